@@ -91,18 +91,18 @@ floorplan-check: $(PLACE_DEF)
 
 # equivalence of the placed netlist, which holds the scan chains, with the RTL
 
-$(EQCHECK_DIR)/inputs.stamp: $(PLACE_NETLIST) FORCE
+$(EQUIVALENCE_DIR)/inputs.stamp: $(PLACE_NETLIST) FORCE
 	$(call content_stamp,$(PLACE_NETLIST) $(RTL_FILES) tools/eqcheck/run.py tools/eqcheck/job.yaml,$(EQCHECK_VERSION) $(GATESYN_VERSION) $(RTL_FILES))
 
-$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.stamp
+$(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.stamp
 	rm -f $@
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SCAN=1 \
-	  tools/eqcheck/run.py $(EQCHECK_DIR) $(PLACE_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+	  tools/eqcheck/run.py $(EQUIVALENCE_DIR) $(PLACE_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 	touch $@
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SCAN=0 \
-	  tools/eqcheck/run.py $(BUILD)/eqcheck-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+	  tools/eqcheck/run.py $(BUILD)/equivalence-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 # simulation: each run of the testbench, four-state, in the simulator
 
@@ -120,4 +120,4 @@ sim:
 	    || { tail -n 30 $(SIM_DIR)/run$$run.log; exit 1; }; \
 	done
 
-.PHONY: floorplan-check eqcheck-synth sim
+.PHONY: floorplan-check equivalence-synth sim
