@@ -1,5 +1,7 @@
 DESIGN := avocet_pims
-THREADS ?= 4
+# Every layout stage, CI and sign-off run at this thread count, because the
+# router's and the placer's results depend on it.
+override THREADS := 8
 
 BUILD := build/$(DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -17,7 +19,7 @@ PDN_ODB := $(RESULTS_DIR)/3_pdn.odb
 PLACE_ODB := $(RESULTS_DIR)/4_place.odb
 PLACE_DEF := $(RESULTS_DIR)/4_place.def
 PLACE_NETLIST := $(RESULTS_DIR)/4_place.v
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIVALENCE_DIR := $(BUILD)/equivalence
 CTS_ODB := $(RESULTS_DIR)/4_cts.odb
 ROUTE_ODB := $(RESULTS_DIR)/5_route.odb
 FINISH_ODB := $(RESULTS_DIR)/6_final.odb
@@ -48,7 +50,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early eqcheck ci signoff picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early equivalence ci signoff picture clean FORCE
 FORCE:
 
 all: place
@@ -70,7 +72,7 @@ eco: $(ECO_ODB)
 gds: $(FINAL_GDS)
 views: $(FINAL_LEF) $(FINAL_LIBS)
 handoff: gds views
-eqcheck: $(EQCHECK_DIR)/pass
+equivalence: $(EQUIVALENCE_DIR)/pass
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench -j $(THREADS)
@@ -78,7 +80,7 @@ bench:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early -j $(THREADS)
 
-ci: bench place eqcheck early floorplan-check
+ci: bench place equivalence early floorplan-check
 
 # the kit's layers and cells; the macros have no layout of their own and stay empty
 KIT_DIR = $(FLOW_HOME)/platforms/asap7

@@ -4,7 +4,7 @@ source [file dirname [info script]]/session.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $::env(THREADS)
 
 read_libraries_by_scene
 read_db $results/4_place.odb

@@ -6,7 +6,7 @@ set reports $::env(REPORTS_DIR)
 set final [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "[file dirname $results]/final"}]
 set source_odb [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "$results/6_final.odb"}]
 file mkdir $reports $final
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set threads $::env(THREADS)
 set_thread_count $threads
 
 set corners {ss tt ff}

@@ -6,7 +6,7 @@ set reports $::env(REPORTS_DIR)
 set final [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "[file dirname $results]/final"}]
 set routed [expr {[info exists ::env(ROUTED_ODB)] ? $::env(ROUTED_ODB) : "$results/5_route.odb"}]
 file mkdir $reports $final
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $::env(THREADS)
 
 # hold is also reported at TT
 set corners {ss tt ff}

@@ -3,7 +3,7 @@ source [file dirname [info script]]/platform.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $::env(THREADS)
 
 read_libraries ss
 read_db $results/3_pdn.odb

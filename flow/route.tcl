@@ -4,7 +4,7 @@ source [file dirname [info script]]/session.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set threads $::env(THREADS)
 set_thread_count $threads
 
 read_libraries_by_scene
