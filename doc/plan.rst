@@ -785,11 +785,14 @@ Die area
    * - area left for cells, 31,325 - 11,142 (planned)
      - 20,183 um2
 
-The first synthesis measured 5,307 um2 of cells, which gives a core of
-29,372 um2. The floorplan script rounds it to whole sites and row pairs,
-216.70 x 135.54 um (1.60 to 1), inside a die of 218.86 x 137.70 um, and this
-outline is the one frozen with the RTL. The planned figures below it are kept
-to show the margin.
+At RTL freeze synthesis measured 5,308 um2 of cells beside 11,142 um2 of
+macros, which at 56% asks for 29,376 um2 of core. The floorplan script rounds
+that to whole row pairs and sites and places the core 1.08 um inside the die.
+The frozen outline is a core of 216.76 x 135.54 um (29,379 um2, 1.60 to 1) in
+a die of 218.92 x 137.70 um (30,145 um2), and sign-off measures the same die.
+From freeze on the script builds this outline from fixed figures, and the
+die area must stay at or below 30,150 um2. The planned figures below it are
+kept to show the margin.
 
 The planned core is about 224 x 140 um. The macros take 36% of it, and the
 cells fill 32% of the area that the macros leave. That difference is what

@@ -50,8 +50,10 @@ close $fd
 set start [expr {([dict get $record cell_area_um2] + [dict get $record macro_area_um2]) / $core_area}]
 check {abs([dict get $record core_area_um2] - $core_area) < 1.0} \
   "core area [format %.0f $core_area] um2 is the one sized at the floorplan"
-check {abs($start - 0.56) < 0.005} \
-  "starting utilization [format %.1f [expr {100 * $start}]]% of the synthesized cells and macros is 56%"
+check {[um [$die area]] / $dbu <= 30150.0} \
+  "die area [format %.1f [expr {[um [$die area]] / $dbu}]] um2 lies inside the 30,150 um2 frozen with the RTL"
+check {$start > 0.54 && $start < 0.58} \
+  "starting utilization [format %.1f [expr {100 * $start}]]% of the synthesized cells and macros is within two points of the frozen 56%"
 
 set cell_area 0.0
 set macro_area 0.0

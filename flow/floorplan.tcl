@@ -10,7 +10,7 @@ link_design avocet_pims
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core from the synthesized area
+# synthesized area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,14 +22,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set target_utilization 0.56
-set aspect_ratio 1.6
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# the core is a whole number of row pairs high and of sites wide
-set pair [expr {2 * $row_height}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $pair) * $pair}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The outline was frozen with the RTL: 56% of the synthesized area then
+# (5,308 um2 of cells, 11,142 um2 of macros) on a 1.6:1 core, in whole row
+# pairs and sites. Later netlists are placed in the same outline.
+set core_width 216.756
+set core_height 135.54
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set core_margin 1.08
 set core_x0 [expr {round($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {round($core_margin / $row_height) * $row_height}]
@@ -54,7 +52,7 @@ puts $fd "core_area_um2 [format %.1f [expr {$core_width * $core_height}]]"
 puts $fd "core_um [format {%.3f %.3f %.3f %.3f} $core_x0 $core_y0 $core_x1 $core_y1]"
 close $fd
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2,\
-  core [format {%.2f x %.2f} $core_width $core_height] um, die [format {%.2f x %.2f} $die_width $die_height] um"
+  utilization [format %.1f [expr {100 * $utilization}]]%, core [format {%.2f x %.2f} $core_width $core_height] um, die [format {%.2f x %.2f} $die_width $die_height] um"
 
 # macros by master, in name order
 proc macros_of {master_name} {
