@@ -50,7 +50,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early equivalence ci signoff picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early equivalence ci signoff picture floorplan-picture clean FORCE
 FORCE:
 
 all: place
@@ -106,6 +106,12 @@ picture: $(PLACE_DEF)
 layout-picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=800 \
 	  openroad -exit -no_splash flow/picture.tcl
+
+# the floorplan picture of the final layout, routing and supply mesh hidden
+floorplan-picture: $(ECO_ODB)
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DEF) --out doc/floorplan.png \
+	  --lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS)))
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench build/signoff-early
