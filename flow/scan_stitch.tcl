@@ -10,7 +10,12 @@ foreach domain [dict keys $chains_per_domain] {
   dict set flops_of $domain {}
 }
 set unclocked {}
+set clock_gates {}
 foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+    continue
+  }
   if {![is_scan_flop $inst]} {
     continue
   }
@@ -184,12 +189,11 @@ foreach chain $chains {
 }
 set leaves [buffer_level $enables 24 leaf]
 
-# each clock gate takes its test enable from the nearest leaf
+# Each clock gate takes its test enable from the nearest leaf. The gates
+# were listed before any driver was removed, because an instance list taken
+# after a removal could still hold a removed repair buffer.
 set gates 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst $clock_gates {
   set enable [$inst findITerm SE]
   lassign [$inst getLocation] x y
   set nearest {}
