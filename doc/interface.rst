@@ -507,6 +507,13 @@ specification, read data interface):
 - Data in a phase whose valid bit is 0 is ignored. The PHY returns no data
   without a read enable.
 
+A ck_core reset returns T_RDEN to 12 with the other registers, but the read
+enables of an RDRES issued before the reset still leave in cycles P + RDEN and
+P + RDEN + 1 with the RDEN under which it issued, also where those cycles fall
+inside the reset. An RDRES after the reset uses 12 until T_RDEN is written
+again, so a PHY that runs with another value needs the register written again
+before the first job after the reset.
+
 Initialization and dfi_reset_n
 ------------------------------
 
@@ -1123,6 +1130,10 @@ Where requests meet
    * - STATUS
      - ring clear, error event
      - The event wins and the bit stays set.
+   * - T_RDEN
+     - ck_core reset, read enables under way
+     - The enables leave at the T_RDEN under which their RDRES issued, as
+       in `Read enable and read data`_.
    * - a register
      - ring access, ck_core reset
      - The access completes after the reset, on reset values. A write that the
