@@ -278,3 +278,47 @@ cover them are added to the testbench in the same change.
 The models also showed that a ck_core reset must not reset the DRAM once
 the PHY has initialized it, or the stored weights are lost, so
 ``dfiN_reset_n`` stays high through later core resets.
+
+After RTL freeze
+----------------
+
+These cases were found in the frozen RTL and its testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Read enable after a core reset with a changed T_RDEN. With T_RDEN at
+       5, ``rst_core_n`` falls just after an RDRES. The timing registers return
+       to 12 while the read-enable history keeps shifting, so the RDRES gets
+       one cycle of ``dfiN_rddata_en`` at 5, the second at 12, and the next
+       RDRES none at its own cycles. The PHY then returns data that belongs to
+       no read.
+     - serious
+     - The scheduler keeps the read-enable delay in a register that does not
+       load during a ck_core reset, so every enable under way leaves at the
+       delay that its RDRES issued with. T_RDEN itself still resets to 12.
+     - reset_core (a ck_core reset in each cycle of the read-enable window of
+       two RDRES, at T_RDEN 5 and 15, with the DRAM model holding every enable
+       to its RDRES's T_RDEN across the reset)
+   * - F3
+     - act_window_pct above 100. The workload read 101.77. The measurement
+       started at the first ACTab with the window empty, and the formula
+       charges every refresh its whole tRFC although a refresh that falls
+       into a wait for the window costs fewer ACTab.
+     - moderate
+     - The figure is now taken over whole tAAW windows from the first ACTab
+       after the window first fills, on each subchannel. That moved it to
+       101.53, so the empty window was 0.24 points of the excess. The rest
+       comes from the refresh charge of the specification's formula, which
+       stays because the goal is defined on it. The gross share over the
+       same windows, with refreshes counted against it, is printed beside
+       it and reads 93.66. The design loses about 1.7 ACTab to each refresh,
+       which waits for the tile's PREab and then blocks for tRP and tRFC.
+     - workload (FIGURE act_window_pct and act_window_gross_pct)

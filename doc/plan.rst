@@ -985,16 +985,31 @@ cannot postpone a refresh by more than its length, at most 1,328 cycles
 more than one refresh owed.
 
 The sustained workload of the testbench measures how closely the schedulers
-reach this bound. Over its measurement window, from the first ACTab to the
-last on either subchannel, the figure is::
+reach the window's limit in steady state. Each subchannel is measured over an
+interval of its own. The interval starts at the first ACTab after the window
+has first filled, that is after NAAW ACTab have issued within tAAW cycles, and
+it spans W whole windows of tAAW cycles, the largest number that ends at or
+before the subchannel's last ACTab. The figure is the share of what the window
+allows in the time that refresh leaves::
 
     act_window_pct = 100 x ACT_count / window_max
-    window_max = sum over subchannels of NAAW x (cycles - REF_count x tRFC) / tAAW
+    window_max = sum over subchannels of NAAW x (W x tAAW - REF_count x tRFC) / tAAW
 
-where ACT_count counts both subchannels and REF_count is each subchannel's
-own. The goal is at least 95. The formula charges every refresh its whole
-tRFC, so a workload whose refreshes fall into waits for the window can read
-slightly above 100.
+where ACT_count counts the ACTab inside both intervals, and W and REF_count
+are each subchannel's own window and REFab counts inside its interval. The
+goal is at least 95.
+
+Each refresh is charged NAAW x tRFC / tAAW ACTab of capacity (2.08 at the
+reset values). A refresh that falls where the window would have held back the
+next ACTab anyway costs less than that, so the figure can read slightly above
+100 even in steady state. The testbench prints the gross share beside it, the
+same ACTab against NAAW per whole window with the refreshes counted against
+it::
+
+    act_window_gross_pct = 100 x ACT_count / (NAAW x (W0 + W1))
+
+No tAAW consecutive cycles hold more than NAAW ACTab, so this share cannot
+exceed 100. It carries no goal.
 
 LANES
 -----
