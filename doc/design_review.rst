@@ -282,7 +282,7 @@ the PHY has initialized it, or the stored weights are lost, so
 After RTL freeze
 ----------------
 
-These cases were found in the frozen RTL and its testbench.
+These cases were found after RTL freeze, in the RTL, the testbench, the flow and the documents.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,47 @@ These cases were found in the frozen RTL and its testbench.
        it and reads 93.66. The design loses about 1.7 ACTab to each refresh,
        which waits for the tile's PREab and then blocks for tRP and tRFC.
      - workload (FIGURE act_window_pct and act_window_gross_pct)
+   * - F4
+     - Worst paths not on record. No run record showed a path, so the
+       margins of the three hold fronts and the setup paths could not be
+       read from the records.
+     - moderate
+     - ``runs/worst_paths.py`` quotes, from a sign-off run's reports, the
+       worst setup path at SS in each mode and the worst hold path at FF and
+       TT on each hold front, with the hold buffers that each front took.
+       Paths that the reports do not list come from a timing session that
+       reads the same netlist, parasitics and constraints, and must match the
+       sign-off slack of their endpoint.
+     - the release run's record
+   * - F5
+     - Thread count not pinned. CI laid out at eight threads and ``make
+       signoff`` at four, while the recorded figures came from eight, and the
+       router's and placer's results depend on the count.
+     - minor
+     - The Makefile pins eight threads for every stage, CI and sign-off, and
+       the layout scripts take the count only from there.
+     - CI and the release run
+   * - F6
+     - Layout picture shows only wires, so the floorplan could not be read
+       from the README.
+     - minor
+     - ``make floorplan-picture`` draws the final layout with routing and
+       supply mesh hidden, the macros outlined by group, the cells coloured by
+       unit and the pin edges marked.
+     - ``doc/floorplan.png`` from the release run's layout
+   * - F7
+     - Outline figures disagree. The plan gave a core of 216.70 x 135.54 um
+       in a die of 218.86 x 137.70 um, the README 216.76 and 218.92.
+     - minor
+     - Both state the outline that the floorplan script builds and sign-off
+       measures, a core of 216.76 x 135.54 um in a die of 218.92 x 137.70 um
+       (30,145 um2). The script now builds it from fixed figures, and the
+       floorplan check holds the die at or below 30,150 um2.
+     - floorplan check and sign-off's die_area_um2 goal
+   * - F8
+     - A tool's name outside the tools folder. The Makefile's equivalence
+       target and build folder were named after the tool.
+     - minor
+     - Both are named after the step (``equivalence``), and the tool's name
+       stays in the tools folder.
+     - ``make ci``
