@@ -27,8 +27,15 @@ ECO_ODB := $(RESULTS_DIR)/7_eco.odb
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-FINAL_LEF := $(FINAL_DIR)/$(DESIGN).lef
-FINAL_LIBS := $(foreach corner,ss tt ff,$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).v \
+  $(HANDOFF_DIR)/$(DESIGN)_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/clock_insertion.txt
+RUN_NAME ?= local
 
 # a field of design.json by its keys, one list item a line
 DESIGN_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json")); \
@@ -70,8 +77,8 @@ route: $(ROUTE_ODB)
 finish: $(FINISH_ODB)
 eco: $(ECO_ODB)
 gds: $(FINAL_GDS)
-views: $(FINAL_LEF) $(FINAL_LIBS)
-handoff: gds views
+views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 bench:
@@ -92,6 +99,39 @@ $(FINAL_GDS): $(ECO_ODB) flow/gds.py
 	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS))) \
 	  --gds $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --empty $(KIT_MACROS) > $(LOG_DIR)/gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/gds.log; exit 1; }
+
+# hand-off views, every one from the final database
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+  SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(ECO_ODB)
+	mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(DESIGN).v $@
+
+# Parasitics come from the final DEF, extracted as sign-off extracts them.
+# ASAP7 has one set of rules, so the three corners share one extraction.
+$(HANDOFF_DIR)/$(DESIGN)_ss.spef: $(ECO_ODB) flow/platform.tcl flow/handoff_spef.tcl
+	mkdir -p $(@D) $(LOG_DIR)
+	$(HANDOFF_ENV) FINAL_DEF=$(FINAL_DEF) HANDOFF_SPEF=$@ openroad -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(LOG_DIR)/9_handoff_spef.log flow/handoff_spef.tcl
+
+$(HANDOFF_DIR)/$(DESIGN)_tt.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef: $(HANDOFF_DIR)/$(DESIGN)_ss.spef
+	cp $< $@
+
+$(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(RESULTS_DIR)/clock_insertion_$(corner).txt)
+	for part in $^; do cat $$part; echo; done | sed '$$d' > $@
+
+# checksums, with the commit and the run that built the views
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
+	{ echo "# $(DESIGN) hand-off views"; \
+	  echo "# commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo -dirty)"; \
+	  echo "# run $(RUN_NAME)"; \
+	  echo "# The SS, TT and FF SPEF files come from one extraction, because ASAP7 has one set of rules."; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
 # sign-off: the command's own checks, then the project's own
 signoff: handoff

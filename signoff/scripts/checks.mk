@@ -27,8 +27,10 @@ CHECK_REPORT_LINES = grep -E '^(ok|FAIL|layout|final|hold buffers|standard-cell|
 
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CHECK_TARGETS = check-scan-shift check-reset-xprop check-reset-xprop-netlist check-hold-tt check-targets
-CHECK_FAULT_TARGETS = check-scan-shift-fault check-reset-xprop-fault check-hold-tt-fault check-targets-fault
+CHECK_TARGETS = check-scan-shift check-reset-xprop check-reset-xprop-netlist check-hold-tt check-targets \
+  check-handoff-sdc
+CHECK_FAULT_TARGETS = check-scan-shift-fault check-reset-xprop-fault check-hold-tt-fault check-targets-fault \
+  check-handoff-sdc-fault
 
 own-checks:
 	@failed=""; \
@@ -199,6 +201,47 @@ check-targets-fault:
 	done
 	@echo "targets check caught every damage"
 
+# hand-off SDC: plain SDC that times as the constraints do, at SS and FF
+CHECK_HANDOFF_DIR ?= $(if $(HANDOFF_DIR),$(HANDOFF_DIR),build/avocet_pims/handoff)
+CHECK_HANDOFF_FUNC_SDC ?= $(CHECK_HANDOFF_DIR)/avocet_pims_func.sdc
+CHECK_HANDOFF_SHIFT_SDC ?= $(CHECK_HANDOFF_DIR)/avocet_pims_shift.sdc
+CHECK_HANDOFF_MODES ?= func shift
+CHECK_HANDOFF_SDC_DIR = $(CHECK_BUILD)/handoff_sdc
+CHECK_STA = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+check-handoff-sdc:
+	@mkdir -p $(CHECK_HANDOFF_SDC_DIR)
+	@CHECK_WORK=$(CHECK_HANDOFF_SDC_DIR) CHECK_HANDOFF_DIR=$(CHECK_HANDOFF_DIR) CHECK_MODES="$(CHECK_HANDOFF_MODES)" \
+	  CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) CHECK_SHIFT_SDC=$(CHECK_SHIFT_SDC) \
+	  CHECK_HANDOFF_FUNC_SDC=$(CHECK_HANDOFF_FUNC_SDC) CHECK_HANDOFF_SHIFT_SDC=$(CHECK_HANDOFF_SHIFT_SDC) \
+	  CHECK_STA="$(CHECK_STA)" FLOW_HOME=$(FLOW_HOME) \
+	  tclsh $(CHECK_SCRIPTS)/handoff_sdc.tcl > $(CHECK_HANDOFF_SDC_DIR)/handoff_sdc.log 2>&1; \
+	grep -E '^(ok|FAIL|      )|^HANDOFF SDC' $(CHECK_HANDOFF_SDC_DIR)/handoff_sdc.log; \
+	grep -q '^HANDOFF SDC PASS' $(CHECK_HANDOFF_SDC_DIR)/handoff_sdc.log \
+	  || { grep -q '^HANDOFF SDC FAIL' $(CHECK_HANDOFF_SDC_DIR)/handoff_sdc.log \
+	    || tail -n 5 $(CHECK_HANDOFF_SDC_DIR)/handoff_sdc.log; exit 1; }
+
+# The functional file with the reference pin taken off both budgets of the first DFI input. The
+# timer keeps one reference pin for a port's -min and -max delays, so both lines must lose it.
+check-handoff-sdc-fault:
+	@test -f $(CHECK_HANDOFF_FUNC_SDC) || { echo "FAIL  missing input: $(CHECK_HANDOFF_FUNC_SDC)"; exit 1; }
+	@mkdir -p $(CHECK_HANDOFF_SDC_DIR)/fault
+	@awk '/^set_input_delay .*-reference_pin .*get_ports \{dfi/ { port = port ? port : $$NF } \
+	  /^set_input_delay / && port && $$NF == port { sub(/ -reference_pin \[get_pins \{[^}]*\}\]/, "") } { print }' \
+	  $(CHECK_HANDOFF_FUNC_SDC) > $(CHECK_HANDOFF_SDC_DIR)/fault/avocet_pims_func.sdc
+	@cmp -s $(CHECK_HANDOFF_FUNC_SDC) $(CHECK_HANDOFF_SDC_DIR)/fault/avocet_pims_func.sdc \
+	  && { echo "no reference pin to take off in $(CHECK_HANDOFF_FUNC_SDC)"; exit 1; } || true
+	@$(CHECK_MAKE) check-handoff-sdc CHECK_BUILD=$(CHECK_HANDOFF_SDC_DIR)/fault CHECK_HANDOFF_MODES=func \
+	  CHECK_HANDOFF_FUNC_SDC=$(CHECK_HANDOFF_SDC_DIR)/fault/avocet_pims_func.sdc \
+	  > $(CHECK_HANDOFF_SDC_DIR)/fault/check.log 2>&1; \
+	grep -E '^FAIL' $(CHECK_HANDOFF_SDC_DIR)/fault/check.log; \
+	grep -q '^FAIL  func SS hold ck_core' $(CHECK_HANDOFF_SDC_DIR)/fault/check.log \
+	  && grep -q '^FAIL  func SS: .* [1-9][0-9]* missing' $(CHECK_HANDOFF_SDC_DIR)/fault/check.log \
+	  && grep -q '^HANDOFF SDC FAIL' $(CHECK_HANDOFF_SDC_DIR)/fault/check.log \
+	  || { echo "hand-off SDC check missed the reference pin taken off"; exit 1; }
+	@echo "hand-off SDC check caught the reference pin taken off"
+
 .PHONY: own-checks own-checks-faults check-scan-netlist check-scan-shift check-scan-shift-fault \
   check-scan-shift-damaged check-reset-xprop check-reset-xprop-netlist check-reset-xprop-fault \
-  check-reset-xprop-damaged check-hold-tt check-hold-tt-fault check-targets check-targets-fault
+  check-reset-xprop-damaged check-hold-tt check-hold-tt-fault check-targets check-targets-fault \
+  check-handoff-sdc check-handoff-sdc-fault

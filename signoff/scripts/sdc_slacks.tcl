@@ -1,0 +1,68 @@
+source [file dirname [info script]]/../../flow/platform.tcl
+
+set sdc $::env(CHECK_SDC)
+set kind $::env(CHECK_SDC_KIND)
+set spef $::env(CHECK_SPEF)
+set out $::env(CHECK_OUT)
+foreach input [list $sdc $spef $::env(CHECK_NETLIST)] {
+  if {![file exists $input]} {
+    puts "FAIL  missing input: $input"
+    exit 1
+  }
+}
+
+foreach file [corner_libraries $::env(CHECK_CORNER)] {
+  read_liberty $file
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design avocet_pims
+read_spef $spef
+
+# The constraints are read as sign-off reads them, with the helper and the
+# clocks propagated after; the hand-off file has to carry both itself, and
+# any message while it is read is a fault.
+if {$kind eq "constraints"} {
+  set ::clock_tree_built 1
+  source $sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+} else {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set text [string trim [sta::redirect_string_end]]
+  if {$failed} {
+    puts "FAIL  $sdc does not read: $message"
+    exit 1
+  }
+  set fd [open $out.messages w]
+  puts -nonewline $fd $text
+  close $fd
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# loads set by the constraints are timed only once the parasitics are read again
+read_spef $spef
+
+# the constraints as the timer holds them
+write_sdc -no_timestamp $out.sdc
+
+# worst setup and hold slack of each clock's endpoints
+set fd [open $out.slacks w]
+foreach clock [all_clocks] {
+  foreach delay {max min} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay -to $clock -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts $fd [list [expr {$delay eq "max" ? "setup" : "hold"}] [get_full_name $clock] $worst]
+  }
+}
+close $fd
