@@ -75,10 +75,25 @@ $(RESULTS_DIR)/eco.stamp: $(FINISH_ODB) FORCE
 $(ECO_ODB): $(RESULTS_DIR)/eco.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
 
-$(FINAL_DIR)/$(DESIGN)_%.lib: $(ECO_ODB) flow/views.tcl
-	CORNER=$* $(LAYPNR_RUN) -log $(LOG_DIR)/9_views_$*.log flow/views.tcl
+# hand-off views
+# Liberty and the clock report take a session for each corner, and the SDC of
+# a mode one with all three, so that its reference pins serve every corner.
 
-$(FINAL_LEF): $(FINAL_DIR)/$(DESIGN)_ss.lib
+HANDOFF_RUN = $(HANDOFF_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FUNC_SDC) $(SDC_HELPER) \
+    flow/platform.tcl flow/views.tcl
+	CORNER=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_views_$*.log flow/views.tcl
+
+$(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN)_lvs.v: $(HANDOFF_DIR)/$(DESIGN)_ss.lib
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(ECO_ODB) $(HANDOFF_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) \
+    flow/platform.tcl flow/handoff_sdc.tcl
+	MODE=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_sdc_$*.log flow/handoff_sdc.tcl
+
+$(RESULTS_DIR)/clock_insertion_%.txt: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FUNC_SDC) $(SHIFT_SDC) \
+    $(SDC_HELPER) flow/platform.tcl flow/session.tcl flow/clock_insertion.tcl
+	CORNER=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_clock_insertion_$*.log flow/clock_insertion.tcl
 
 # The placed netlist for equivalence is written from the database, which only laypnr reads.
 $(PLACE_NETLIST): $(PLACE_DEF)
