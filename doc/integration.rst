@@ -1,0 +1,782 @@
+==============================
+Avocet-PIMS integration notes
+==============================
+
+Avocet-PIMS is delivered as one flat hard block, ``avocet_pims``, in ASAP7.
+It takes jobs from the host-side PHY on ck_host, drives the two DRAM
+subchannels through two DFI 5.1 interfaces on ck_core, and is configured over
+the register ring on ck_ring. ck_scan serves scan shift only. The block holds
+42,334 placed cells and 22 SRAM macros on one supply pair (VDD, VSS), routes
+its signals on M2 to M7 and carries its supply mesh up to M9.
+
+Every figure names the run that made it. Run r08 is the sign-off run of
+commit 4e4f7fb, which gave SIGNOFF PASS (see Runs). Figures that rest on the
+typical-only views of the SRAM macros are marked as estimates. What the ports
+do cycle by cycle is specified in the Avocet-PIMS interface specification,
+and how the block is built in the Avocet-PIMS plan.
+
+
+Placement
+=========
+
+Outline
+-------
+
+The floorplan script builds the outline frozen with the RTL from fixed
+figures: a core of whole row pairs (0.540 um) and sites (0.054 um), placed
+1.080 um inside the die on each side. The final DEF of run r08 carries the
+same die, and sign-off measured it. The die area is held at or below
+30,150 um2, the outline goal frozen with the RTL.
+
+.. list-table:: Outline (script, final DEF and sign-off of r08)
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - 
+     - Lower left (um)
+     - Size (um)
+     - Area (um2)
+   * - die
+     - 0, 0
+     - 218.916 x 137.700
+     - 30,144.7
+   * - core
+     - 1.080, 1.080
+     - 216.756 x 135.540
+     - 29,379.1
+
+The core is 1.60 times as wide as it is high. Its utilization is 56.0% at the
+floorplan and 61.0% in the final layout of r08.
+
+Pins
+----
+
+The signal pins are fixed on the die edge. North and south pins are M5
+rectangles 0.024 um wide and 0.084 um deep, west pins M4 rectangles 0.084 um
+deep and 0.024 um high. No pin is on the east edge. The M5 track pitch is
+0.048 um, and no two pins on the south edge are closer than three tracks
+(four on the north edge).
+
+.. list-table:: Signal pins by interface (final DEF of r08)
+   :header-rows: 1
+   :widths: 30 8 7 19 8 14 14
+
+   * - Interface, ports in order along the edge
+     - Edge
+     - Layer
+     - Span (um)
+     - Pins
+     - Mean pitch (um)
+     - Least spacing (um)
+   * - host in: ``host_in_credit``, ``host_in_data``, ``host_in_valid``,
+       ``host_ready``
+     - north
+     - M5
+     - x 1.200 to 108.864
+     - 515
+     - 0.209
+     - 0.192
+   * - ``ck_host``
+     - north
+     - M5
+     - x 109.440
+     - 1
+     - 
+     - 
+   * - host out: ``host_out_data``, ``host_out_valid``
+     - north
+     - M5
+     - x 110.064 to 217.728
+     - 513
+     - 0.210
+     - 0.192
+   * - DFI write: ``dfi0_wrdata_en``, then ``dfi0_wrdata`` and
+       ``dfi1_wrdata`` alternating by bit, then ``dfi1_wrdata_en``
+     - south
+     - M5
+     - x 1.152 to 97.872
+     - 520
+     - 0.186
+     - 0.144
+   * - DFI commands and control, subchannel 0
+     - south
+     - M5
+     - x 98.064 to 110.352
+     - 69
+     - 0.181
+     - 0.144
+   * - ``ck_core``
+     - south
+     - M5
+     - x 110.976
+     - 1
+     - 
+     - 
+   * - DFI commands and control, subchannel 1
+     - south
+     - M5
+     - x 111.552 to 123.888
+     - 69
+     - 0.181
+     - 0.144
+   * - DFI read: ``dfi0_rddata``, ``dfi0_rddata_valid``, ``dfi1_rddata``,
+       ``dfi1_rddata_valid``
+     - south
+     - M5
+     - x 124.032 to 217.728
+     - 520
+     - 0.181
+     - 0.144
+   * - ring, resets, ck_ring, ck_scan, ``scan_en``, ``scan_mode``
+     - west
+     - M4
+     - y 40.332 to 97.404
+     - 25
+     - 2.38
+     - 2.352
+   * - scan: ``scan_in`` and ``scan_out`` in pairs by bit
+     - west
+     - M4
+     - y 2.268 to 37.932 (bits 0 to 7), 99.756 to 135.420 (bits 8 to 15)
+     - 32
+     - 2.38
+     - 2.352
+
+A command group holds, from west to east, ``dfiN_address``, ``dfiN_cs_n``,
+``dfiN_init_complete``, ``dfiN_init_start``, ``dfiN_phyupd_ack``,
+``dfiN_phyupd_req``, ``dfiN_rddata_en`` and ``dfiN_reset_n``. The west edge
+holds, from south to north, the scan pairs of bits 0 to 7, ``ck_ring``,
+``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``,
+``ring_out_valid``, ``rst_core_n``, ``rst_host_n``, ``rst_ring_n``,
+``ck_scan``, ``scan_en``, ``scan_mode`` and the scan pairs of bits 8 to 15.
+The place of each bit is in the LEF and the DEF.
+
+Macros and keep-outs
+--------------------
+
+.. list-table:: Macro groups (final DEF of r08)
+   :header-rows: 1
+   :widths: 18 22 8 30 22
+
+   * - Group
+     - Master
+     - Count
+     - Extent, x and y (um)
+     - Orientation
+   * - input vectors
+     - fakeram_256x128
+     - 4
+     - 15.080 to 97.960, 17.280 to 101.280
+     - facing pairs, MY and R0
+   * - host ingress
+     - fakeregfile_64x64
+     - 8
+     - 15.080 to 113.960, 103.680 to 131.680
+     - facing pairs, MY and R0
+   * - micro-ops
+     - fakeram_256x64
+     - 2
+     - 111.960 to 153.400, 47.520 to 89.520
+     - one facing pair
+   * - partial sums
+     - fakeregfile_128x64
+     - 8
+     - 168.396 to 217.836, 34.560 to 102.720
+     - facing pairs, MY and R0
+
+Rows are cut 1.0 um around each macro, so no standard cell or tap stands
+within 1.0 um of one. Thirteen soft placement blockages cover the 8 um
+channels between facing macros (only the two ends of each input-vector
+channel). They kept global placement out, and legalization then filled the
+channels with the macros' port registers and hold buffers. These keep-outs
+are internal and do not appear in the abstract. The 1.08 um band between the
+die edge and the core holds no cells, only the pins and the ends of the M8 and
+M9 straps.
+
+The abstract obstructs M1 to M7 where the block has wires, and the chip
+should keep its signals off these layers over the block. On M8 and M9 it
+obstructs only the supply strap pairs (4.8 um wide at a 10.8 um pitch), so
+6.0 um between neighbouring pairs is free on both layers.
+
+Supply pins
+-----------
+
+The block's supply pins are its M9 straps. Each runs the whole die height,
+from y 0 to 137.700, with pin shapes at both edges.
+
+.. list-table:: Supply pins (final DEF and LEF of r08)
+   :header-rows: 1
+   :widths: 12 10 10 14 14 20 20
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First centre, x (um)
+     - Last centre, x (um)
+   * - VSS
+     - M9
+     - 20
+     - 1.6
+     - 10.8
+     - 4.456
+     - 209.656
+   * - VDD
+     - M9
+     - 20
+     - 1.6
+     - 10.8
+     - 7.656
+     - 212.856
+
+Below the pins the mesh is built as follows. The M7, M8 and M9 layers are
+centred on the core, so that their outer straps lie within about 5 um of
+every core edge.
+
+.. list-table:: Supply mesh
+   :header-rows: 1
+   :widths: 10 16 14 14 14 32
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Notes
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 
+     - 0.270
+     - cell rails
+   * - M5
+     - north to south
+     - 0.120
+     - 0.072
+     - 5.4
+     - 2.7 over the register files, down to the macros' M4 supply pins
+   * - M6
+     - east to west
+     - 0.288
+     - 0.096
+     - 5.4
+     - 
+   * - M7
+     - north to south
+     - 0.544
+     - 0.352
+     - 10.8
+     - 
+   * - M8
+     - east to west
+     - 1.6
+     - 1.6
+     - 10.8
+     - 12 pairs, to the die edge, inside the abstract
+   * - M9
+     - north to south
+     - 1.6
+     - 1.6
+     - 10.8
+     - 20 pairs, to the die edge, the block's pins
+
+
+Clocks
+======
+
+Relations at the ports
+----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 22 14 38 14
+
+   * - Clock
+     - Port
+     - Period
+     - Relation at the port
+     - Mode
+   * - ck_core
+     - south, x 110.976, M5
+     - 1,111 ps
+     - from the DRAM-side PHY (DDR5-7200 CK/4)
+     - func
+   * - ck_host
+     - north, x 109.440, M5
+     - 2,222 ps
+     - same PLL as ck_core, each rising edge on a rising edge of ck_core
+     - func
+   * - ck_ring
+     - west, y 40.332, M4
+     - 10 ns
+     - asynchronous to all
+     - func
+   * - ck_scan
+     - west, y 92.652, M4
+     - 10 ns
+     - from the tester, replaces the other three at the root muxes
+     - shift
+
+ck_host and ck_core are synchronous and edge aligned at the block's ports,
+with two ck_core cycles to one ck_host cycle. Paths between them are timed
+both ways as single-cycle paths, with no synchronizer and no exception, and
+the block finds for itself which core edge meets a host edge, so no phase
+relation needs to be set up at reset. Sign-off timed these paths with the two
+edges coincident at the ports and the specification's uncertainties (setup 33
+ps on ck_core and 67 ps on ck_host, hold 8 ps). An offset between the two
+clocks at the ports is not in the constraints, and the chip must keep it
+within what these uncertainties cover.
+
+ck_ring may come from any source. It is crossed only by the register
+handshake, through two-flop synchronizers, and the held address and data are
+bounded by a maximum delay of one ck_core period. ck_scan is used in shift
+mode only and may be held low in func mode. The three root muxes select it
+while ``scan_mode`` is 1.
+
+Insertion delay
+---------------
+
+The chip's trees should treat each clock port as a sink whose insertion delay
+is the mean arrival at the block's registers, so that the outside registers of
+each interface are clocked with the block's port registers. The port budgets
+below count from that mean. Sign-off takes the mean midway between the early
+and late arrivals at the rising-edge registers, macros left out, and measures
+the largest offset of a port register from it (the last column). The
+earliest and latest clock pins come from the project's skew and insertion
+check on the same layout, without derates and with the macro clock pins
+included. The earliest ck_core and ck_scan pins are macro clock pins, which
+are placed about 45 ps ahead of the registers on purpose.
+
+.. table:: Insertion delay from the clock port, ps (run r08)
+
+   =======  =====  ======  ========  =============  ======  ===============
+   Clock    Mode   Corner  Earliest  Mean           Latest  Port registers
+   =======  =====  ======  ========  =============  ======  ===============
+   ck_core  func   SS      212.2     268.5          286.4   6.7
+   ck_core  func   TT      162.8     204.0          218.9   7.5
+   ck_core  func   FF      136.9     169.0          183.4   8.0
+   ck_host  func   SS      251.3     252.9          262.6   5.7
+   ck_host  func   TT      190.9     192.6          201.7   5.4
+   ck_host  func   FF      158.4     160.4          169.5   6.8
+   ck_ring  func   SS      251.7     249.4          253.9   0.6
+   ck_ring  func   TT      193.9     193.2          196.0   0.5
+   ck_ring  func   FF      161.8     161.9          163.9   0.5
+   ck_scan  shift  SS      225.7     282.7          299.8   6.3
+   ck_scan  shift  TT      176.2     217.6          232.2   5.1
+   ck_scan  shift  FF      150.7     182.9          197.2   5.1
+   =======  =====  ======  ========  =============  ======  ===============
+
+The hand-off build writes these figures for its own layout into the clock
+insertion report (see `Views`_), registers and macros apart. The corners are
+SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The mean rests on
+sign-off's extraction of the layout and the extremes on the check's own, so
+the two can differ by a few picoseconds, as the ck_ring rows show. The
+ck_core, ck_host and ck_ring figures hold in func mode only. In shift mode the
+three trees hang on ck_scan behind the root muxes.
+
+Port budgets
+------------
+
+A budget is the largest delay of the outside path, counted from the mean
+clock arrival at the block's port registers. The outside path covers the
+launching register's clock-to-output, the wires and buffers between, and any
+clock skew between the outside register and the block's port registers.
+Every data port is registered next to its pin.
+
+.. list-table:: Port budgets of the constraints
+   :header-rows: 1
+   :widths: 22 10 17 17 10 24
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+     - Output load
+     - Mode
+   * - ``host_*``
+     - ck_host
+     - 1,100 and 550
+     - 1,100 and 0
+     - 10 fF
+     - func
+   * - ``dfi*``
+     - ck_core
+     - 445 and 222
+     - 445 and 0
+     - 5 fF
+     - func
+   * - ``ring_*``
+     - ck_ring
+     - 5,000 and 2,500
+     - 5,000 and 0
+     - 5 fF
+     - func
+   * - ``scan_in``, ``scan_out``
+     - ck_scan
+     - 5,000 and 2,500
+     - 5,000 and 0
+     - 5 fF
+     - shift
+   * - ``rst_core_n``, ``rst_host_n``, ``rst_ring_n``
+     - none
+     - at most 1,111 from the pin to the synchronizer, no hold check
+     - 
+     - 
+     - both
+   * - ``scan_mode``, ``scan_en``
+     - none
+     - static in each mode
+     - 
+     - 
+     - both
+
+Sign-off drives each input, the clock ports included, with a
+BUFx4_ASAP7_75t_R. In each mode the ports of the other mode are cut by false
+paths. The budgets assume the following of the PHYs and the host:
+
+- The host-side PHY sits across the die. Its launching and capturing
+  registers run on ck_host, clocked with the block's host port registers, and
+  its whole path to or from the pin, including its setup, fits in 1,100 ps.
+- The DRAM-side PHYs sit next to the south edge and meet the same rule on
+  ck_core within 445 ps.
+- No input changes sooner than half its budget after the launching edge (550
+  ps for host ports, 222 ps for DFI ports, 2.5 ns for ring and scan ports).
+  Port hold was closed with these minimums, so a shorter outside path can
+  fail hold at the port registers.
+- The minimum output delay is 0, so the hold time of the register that
+  captures an output must be covered by its path from the pin.
+- Output loads stay within the figures above.
+
+The functional rules of the host side (credits, ``host_ready``, no
+backpressure on output words) are in the Avocet-PIMS interface specification,
+Host interface.
+
+
+Resets
+======
+
+Each domain has an active-low reset pin, asynchronous at the pin. It passes a
+two-flop synchronizer in its own domain and is then used synchronously, so the
+domain's clock must run while its reset is asserted. A reset takes effect at
+the second rising edge of its clock after the pin falls and ends at the second
+rising edge after the pin rises.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum length
+   * - ``rst_core_n``
+     - 64 ck_core cycles (71.1 ns)
+   * - ``rst_host_n``
+     - 8 ck_host cycles (17.8 ns)
+   * - ``rst_ring_n``
+     - 8 ck_ring cycles (80 ns)
+   * - all together
+     - each its own minimum, so 80 ns for one common reset
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 13 29 32 26
+
+   * - Reset
+     - Cleared
+     - Ports during the reset
+     - After the reset
+   * - ``rst_host_n``
+     - Host side of the ingress (capture register, credit counter, both FIFO
+       pointers), the decoder's framing and the egress output register. The
+       core aborts all jobs.
+     - ``host_ready`` low from the third ck_host edge after the pin falls,
+       ``host_in_credit`` and ``host_out_valid`` 0, ``host_in_valid``
+       ignored. DFI commands only as the abort allows (open rows are
+       precharged, refresh goes on). Ring unaffected.
+     - ``host_ready`` rises once the abort is done, then 64 credits are
+       granted. Jobs are numbered from 0 again.
+   * - ``rst_core_n``
+     - Every ck_core register, timing registers and counters included. The
+       ingress FIFO is cleared through the host side.
+     - No new DFI command (``dfiN_cs_n`` 4'hF, address all ones,
+       ``dfiN_init_start`` 0). Write data and read enables of commands
+       issued before the reset still leave, within 17 cycles, unless
+       ``dfiN_reset_n`` is 0. A high ``dfiN_phyupd_ack`` stays high until
+       ``dfiN_phyupd_req`` falls. Read data is dropped. ``host_ready`` low
+       within 4 ck_host cycles. A ring access waits.
+     - On each subchannel ``dfiN_init_start`` and a wait of 511 cycles,
+       then, once ``dfiN_init_complete`` has been seen, PREab and four REFab
+       (about 1,100 cycles at the default tRFC) before the first ACTab.
+       ``host_ready`` rises once ``rst_host_n`` is also released.
+   * - ``rst_ring_n``
+     - Ring node and its half of the register handshake.
+     - ``ring_out_valid`` 0, ``ring_in_valid`` ignored. Host and DFI ports
+       unaffected.
+     - The node takes input again after a cycle with ``ring_in_valid`` low.
+       An access in flight is lost without a response.
+
+The resets may be asserted and released in any order and may overlap. Each
+domain then behaves as for its own reset, and the block comes out as after a
+ck_core reset once the last one ends. At power-up the three resets can be
+asserted together for at least 80 ns with the three functional clocks running
+and ``dfiN_init_complete`` low (see `DFI requirements`_). The testbench runs
+each reset alone and all three together (tests reset_host, reset_core,
+reset_ring and reset_all), on the RTL and at gate level from random and
+all-ones start states, and all of them passed in r08.
+
+A ck_core reset returns T_RDEN to its reset value of 12 with the other timing
+registers. Read enables of an RDRES issued before the reset still leave at
+the RDEN under which it issued, also where those cycles fall inside the reset.
+An RDRES after the reset uses 12 until T_RDEN is written again, so a PHY that
+needs another value must have the register written again before the first job
+after a core reset. The full rules are in the Avocet-PIMS interface
+specification, Resets, and Read enable and read data.
+
+
+DFI requirements
+================
+
+The block assumes the following of each DRAM-side PHY and of the setting of
+T_RDEN, and checks none of it. Only an overflow of a return buffer is seen,
+as the sticky RB_ERR bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Requirement
+   * - write data
+     - Configured for tphy_wrlat 3 and tphy_wrdata 0. The block drives
+       ``dfiN_wrdata_en`` 3 and 4 cycles after a MACab.
+   * - read enable
+     - T_RDEN, the delay from an RDRES to its ``dfiN_rddata_en`` (2 to 15
+       cycles, reset value 12), is written over the ring to suit the PHY, and
+       only while no result read is outstanding.
+   * - read latency
+     - Fixed for each subchannel between PHY updates, 0 to 16 cycles from
+       ``dfiN_rddata_en`` to ``dfiN_rddata_valid``.
+   * - skew between subchannels
+     - The delays from an RDRES to its data on the two subchannels differ by
+       at most 4 cycles. This is a training bound of the PHY.
+   * - read bursts
+     - 8 phase words on 8 consecutive phases, each marked by its valid bit,
+       starting in any phase, in the order of their RDRES, and no data
+       without a read enable.
+   * - initialization
+     - ``dfiN_init_complete`` is low at power-up. The block holds
+       ``dfiN_reset_n`` at 0 through its first ck_core reset only while it
+       sees ``dfiN_init_complete`` low, and raises it 511 cycles after the
+       reset. The PHY then initializes the DRAM and raises
+       ``dfiN_init_complete``, which ends ``dfiN_init_start``. A later core
+       reset leaves ``dfiN_reset_n`` at 1, so the DRAM keeps its contents.
+   * - PHY update
+     - The PHY's limit on the update response time allows for about 1,400
+       cycles at the reset timing values, plus tRFC for each further
+       refresh owed. ``dfiN_phyupd_ack`` stays high until
+       ``dfiN_phyupd_req`` falls, through a core reset as well, and no
+       command issues while it is high.
+
+The cycle-level rules are in the Avocet-PIMS interface specification, DFI
+interface.
+
+
+Test
+====
+
+The block has full scan in 16 chains and one signed-off test mode, scan
+shift. ``scan_mode`` at 1 makes the root muxes of ck_core, ck_host and
+ck_ring pass ck_scan, so all flops shift on the one clock. ``scan_en`` at 1
+selects the scan inputs of the flops and opens the clock gates through their
+test enables. Both pins are held by case analysis in each mode (0 and 0 in
+func, 1 and 1 in shift). Shift runs at up to 100 MHz on ck_scan, and the
+longest chain takes 665 cycles.
+
+The root muxes have no glitch protection, so ``scan_mode`` must change only
+while the clocks at the block's ports are stopped low. Capture, with
+``scan_en`` at 0 while ``scan_mode`` is 1, is not one of the block's modes and
+has not been timed. In shift mode the output registers shift with the chains,
+so the registered outputs toggle with the pattern, ``dfiN_reset_n`` and
+``dfiN_cs_n[0]`` among them. The block does not hold them, and the chip must
+keep the PHYs from acting on them if the DRAM contents are to survive a test.
+After a test the block needs all three resets before functional use.
+
+.. table:: Scan chains, with their pins on the west edge (final netlist of r08)
+
+   =====  =======  =====  ==============  ===============  =================
+   Chain  Tree     Flops  scan_in y (um)  scan_out y (um)  scan_out polarity
+   =====  =======  =====  ==============  ===============  =================
+   0      ck_core  664    2.268           4.668            as shifted in
+   1      ck_core  664    7.020           9.420            as shifted in
+   2      ck_core  664    11.772          14.172           as shifted in
+   3      ck_core  664    16.524          18.924           as shifted in
+   4      ck_core  664    21.276          23.676           as shifted in
+   5      ck_core  664    26.028          28.428           as shifted in
+   6      ck_core  665    30.828          33.180           inverted
+   7      ck_ring  163    35.580          37.932           inverted
+   8      ck_core  664    99.756          102.156          as shifted in
+   9      ck_core  664    104.508         106.908          as shifted in
+   10     ck_core  664    109.260         111.660          as shifted in
+   11     ck_core  664    114.012         116.412          as shifted in
+   12     ck_host  531    118.764         121.164          inverted
+   13     ck_core  664    123.564         125.916          as shifted in
+   14     ck_core  665    128.316         130.668          inverted
+   15     ck_host  532    133.068         135.420          as shifted in
+   =====  =======  =====  ==============  ===============  =================
+
+The chains hold all 9,860 scan flops: 8,634 on ck_core, 1,063 on ck_host and
+163 on ck_ring. Each chain stays inside one clock tree, so none needs a lockup
+latch, and the final netlist contains none. The polarity follows from the
+number of inverting stages along the chain. ``scan_en`` reaches the flops
+and the 44 clock gates through a buffer tree of its own (4, 26 and 411
+buffers from the pin down). The project's scan shift simulation drove a
+pattern through all 16 chains of the r08 layout and saw each chain's bits
+come out after as many cycles as the chain has flops. Shift mode met setup
+with +1,032 ps at SS and hold with +9.6 ps at FF in r08.
+
+
+Power
+=====
+
+The supply pins and the mesh are described under `Supply pins`_. The power
+below was computed at TT (0.70 V, 25 C) in func mode with the activity of the
+testbench's sustained workload (test workload, seed 1, 44.5 us of simulated
+time).
+
+.. list-table:: Power at TT with the workload's activity (run r08, estimate)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - mW
+   * - SRAM macros (22)
+     - 114.2
+   * - registers
+     - 7.0
+   * - clock network
+     - 3.9
+   * - other logic
+     - 1.0
+   * - total
+     - 126.1
+
+At 0.70 V the total is a mean current of about 180 mA on each rail. The
+specification's macro figures (2.5 mW per 256x128, 1.5 mW per 256x64, 1.2 mW
+per 128x64 and 0.8 mW per 64x64) add up to 29.0 mW. Sign-off takes the
+macros' power from their typical-only Liberty views together with these
+figures, so the total and the IR drop are estimates.
+
+.. list-table:: Static IR drop (run r08, estimate)
+   :header-rows: 1
+   :widths: 12 18 22 48
+
+   * - Rail
+     - Drop
+     - Share of the 3% (21 mV)
+     - Worst point (x, y in um)
+   * - VDD
+     - 9.67 mV, 1.38%
+     - 46%
+     - 203.094, 66.150, among the partial-sum macros
+   * - VSS
+     - 9.89 mV, 1.41%
+     - 47%
+     - 54.540, 129.600, among the ingress macros
+
+The drop is counted from the block's M9 pins, with ideal supplies on all 20
+straps of each net, so it holds only where the chip's grid lands on every
+strap. Any drop in the chip's grid adds to it. If the 3% is to hold from the
+chip's supply to the cells, the chip's grid may drop about 11 mV on each rail
+above the block's pins.
+
+Paths through the macros are timed with the same typical-only views under a
+10% derate, so the setup and hold figures of those paths, and the arcs through
+the macros in the Liberty views, are estimates as well.
+
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/avocet_pims/handoff``. They
+all come from the final database, which the last stage, the ECO on the routed
+layout, writes together with the final DEF and netlist. Each Liberty model is
+written in a session of its own corner. ``make signoff`` builds the hand-off
+first and runs the hand-off SDC check among the project's own checks, so the
+views of a sign-off run are those of its layout. A manifest in the folder
+lists the checksum of each view with the commit and the run that built them.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - View
+     - File
+     - Built from
+     - Checked by
+   * - GDS
+     - ``avocet_pims.gds``
+     - the final DEF, streamed by KLayout with the kit's layer map and each
+       cell as an instance of the kit's cell GDS (database unit 0.25 nm)
+     - sign-off (r08): DRC on 62 of the die's 308 windows with the macros as
+       black boxes, a trace of the metal to the cell pins without device
+       extraction, and the wires and cells of the GDS against the database
+   * - LEF
+     - ``avocet_pims.lef``
+     - write_abstract_lef on the final database
+     - none
+   * - Liberty
+     - ``avocet_pims_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - write_timing_model on the final database, with the corner's SPEF and
+       the func constraints without their input drivers, clocks propagated
+     - none
+   * - netlist
+     - ``avocet_pims.v``
+     - the final netlist, flat, without taps, fill and supply pins
+     - the hand-off SDC check times it. Sign-off exports its own netlist
+       from the final DEF, proves it equal to the synthesized netlist (with
+       ``scan_en`` at 0) and simulates it (r08)
+   * - LVS netlist
+     - ``avocet_pims_lvs.v``
+     - write_verilog on the final database with taps, fill and supply
+       connections
+     - none
+   * - SPEF
+     - ``avocet_pims_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - one extraction of the final DEF with the kit's RC rules and via
+       resistances, as sign-off extracts it. ASAP7 has one set of rules, so
+       the three files are the same.
+     - the hand-off SDC check times with it. Sign-off extracts the final DEF
+       itself and times that (r08)
+   * - SDC
+     - ``avocet_pims_func.sdc``, ``_shift.sdc``
+     - write_sdc on the final database with the three corners and the SPEF
+       loaded and the clock tree marked as built, so each port budget names
+       its reference pin and the clocks are propagated
+     - the hand-off SDC check: only SDC commands, and at SS and FF in each
+       mode the worst setup and hold slack of each clock within 1 ps of the
+       repository's constraints, with the same constraints apart from the
+       names of the reference pins. Sign-off reads the repository's
+       constraints in both modes at SS, TT and FF, with all ports and
+       endpoints constrained and each of the 16 exceptions with its reason
+       (r08)
+   * - clock insertion
+     - ``clock_insertion.txt``
+     - the final database with the SPEF and both modes' constraints, each
+       clock pin at the mean of its early and late arrival, registers and
+       macros apart, by mode, clock and corner
+     - none
+
+The four SRAM masters are abstract views of the kit with no layout of their
+own, so the GDS holds them as empty cells. The chip must merge the memories'
+layouts and check DRC and LVS with them in place. The Liberty models cover
+func mode only, so ck_scan is an ordinary input there and the shift-mode
+insertion comes from the clock insertion report. Each model carries minimum
+and maximum clock-tree path tables for ck_core, ck_host and ck_ring, which a
+chip tree builder can balance to. The model leaves out the path exceptions
+with -through or -to, which makes some arcs tighter than the constraints.
+
+The hand-off SDC files are plain SDC and need nothing else. The repository's
+constraints, from which they are written, take their port budgets from the
+helper of the sign-off installation (``/opt/signoff/sdc.tcl``), and name
+their reference pins only when the clock tree is marked as built (``set
+::clock_tree_built 1`` before they are read).
