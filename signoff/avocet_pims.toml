@@ -92,10 +92,10 @@ reason = "read data is held by the register block while the acknowledge is high 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.in_valid"]
+from = ["u_ring_node.in_data[7]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the ck_ring chain ends at this scan_out, which is not observed in functional mode"
+reason = "the ck_ring chain ends at this flop and its scan_out, which is not observed in functional mode; the flop is the last of the chain in the stitch order of this netlist"
 
 # the project's own four-state check must see a control output left unknown
 [[fault]]
