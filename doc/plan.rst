@@ -654,10 +654,9 @@ Clock trees
 All three functional trees, ck_ring included, are built from their root muxes
 to one insertion target of about 240 ps at SS. The small ck_ring tree is
 delayed to that target, because otherwise it would clock about 240 ps early in
-shift mode. The ck_core and ck_host muxes stand next to their ports on the
-south and north edges, and the ck_ring mux in the west strip. ck_scan enters at
-the west and is buffered to reach the three muxes with equal delay, about 80
-ps. Insertion from the clock port is therefore about 260 ps in func mode and
+shift mode. The three root muxes stand together at the centre of the ck_core
+registers, so that ck_scan, which enters at the west, reaches all three over
+one net and the skew in shift mode depends on the trees alone. Insertion from the clock port is therefore about 260 ps in func mode and
 320 ps in shift mode, within the 350 ps limit. Skew must stay within 80 ps in
 each domain, and insertion and skew are measured from the port in each mode by
 the project's skew and insertion script on the routed layout.
