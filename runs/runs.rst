@@ -98,3 +98,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,669
      - SIGNOFF PASS; own TT hold check mended
+   * - r09 read-enable fix
+     - 3e14427
+     - GDS, whole sign-off
+     - +73.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 6,634
+     - FAIL, crossings (ring chain end renamed)
