@@ -67,6 +67,7 @@ include tools/checks.mk
 include tools/sim.mk
 include signoff/scripts/checks.mk
 -include model/model.mk
+-include formal/formal.mk
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(SWAP_ODB)

@@ -307,6 +307,17 @@ These cases were found after RTL freeze, in the RTL, the testbench, the flow and
      - reset_core (a ck_core reset in each cycle of the read-enable window of
        two RDRES, at T_RDEN 5 and 15, with the DRAM model holding every enable
        to its RDRES's T_RDEN across the reset)
+   * - F2
+     - Three surviving mutants of sign-off's draw: the collector's in-flight
+       flush term, the host-phase toggle's reset value and the sequencer's
+       done term.
+     - moderate
+     - Two are proved to change no port under the interface rules
+       (``make formal-mutants``), and one survives with a one-cycle later
+       credit as its only port effect, for which the interface specification
+       gives no latency. The design is unchanged. See S1 to S3 below.
+     - proofs ``collector_flush_hold`` and ``host_toggle_reset``; S3 is a
+       known weakness
    * - F3
      - act_window_pct above 100. The workload read 101.77. The measurement
        started at the first ACTab with the window empty, and the formula
@@ -366,3 +377,52 @@ These cases were found after RTL freeze, in the RTL, the testbench, the flow and
      - Both are named after the step (``equivalence``), and the tool's name
        stays in the tools folder.
      - ``make ci``
+
+Surviving mutants
+-----------------
+
+Three mutants of sign-off's draw passed every testbench run. Two change no
+port under the interface rules and are proved equivalent to the design by
+``make formal-mutants``, whose method and assumptions are described with the
+proofs. The third remains a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The collector's second in-flight valid bit ignores a core reset or an
+       abort, so an update that is in flight when the clear begins stays
+       valid one cycle longer.
+     - none
+     - None needed. A core reset lasts at least 64 cycles and an abort at
+       least one ck_host cycle, so the next stage clears the bit before it
+       can write, while both banks are being freed. A one-cycle core reset,
+       which the interface specification (section Resets) rules out, would
+       let it reach the partial-sum write.
+     - proof ``collector_flush_hold``
+   * - S2
+     - The host-phase toggle resets to 1, which moves the ``host_phase``
+       pulse of the first host reset by one core cycle.
+     - none
+     - None needed. From that reset on the toggle and its sample are the
+       inverse of the design's and the phase is unchanged. The moved pulse
+       falls inside the power-up core reset, in which every register that
+       reads the phase ignores it.
+     - proof ``host_toggle_reset``
+   * - S3
+     - A sequencer takes its next micro-op one cycle after the last command
+       of the current one, instead of in the same cycle.
+     - minor
+     - None. The command queue hides the cycle on DFI. In the workload,
+       jobs, rdlat and refresh runs no DFI command or output word moves, and
+       only some credits return one ck_host cycle later, while a micro-op
+       write waits for the job's release. The interface specification gives
+       no latency for the sequencer or for a credit, so no run can require
+       the earlier cycle.
+     - none, a known weakness

@@ -1,0 +1,37 @@
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg open_latch;
+
+  always @*
+    if (!CLK)
+      open_latch = ENA | SE;
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  output wire Y,
+  input  wire A1,
+  input  wire A2,
+  input  wire B1,
+  input  wire B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
+module INVx2_ASAP7_75t_R (
+  output wire Y,
+  input  wire A
+);
+
+  assign Y = ~A;
+
+endmodule
