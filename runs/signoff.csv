@@ -1,16 +1,17 @@
 name,figure,value
-avocet_pims,bench_act_window_pct,101.77
+avocet_pims,bench_act_window_gross_pct,93.66
+avocet_pims,bench_act_window_pct,101.53
 avocet_pims,bench_cycles,40091
-avocet_pims,cell_area_um2,6668.63
+avocet_pims,cell_area_um2,6633.61
 avocet_pims,core_area_um2,29379.1
 avocet_pims,die_area_um2,30144.7
 avocet_pims,excepted_endpoints,2518
 avocet_pims,exceptions,16
-avocet_pims,hold_slack_ns,0.009575
+avocet_pims,hold_slack_ns,0.008523
 avocet_pims,max_delays_ns,1.111
 avocet_pims,period_ns,1.111
-avocet_pims,power_mw,126.072
-avocet_pims,setup_slack_ns,0.056163
-avocet_pims,synth_cells,35034
-avocet_pims,timed_endpoints,43515
-avocet_pims,wire_length_um,369463
+avocet_pims,power_mw,126.262
+avocet_pims,setup_slack_ns,0.073171
+avocet_pims,synth_cells,35247
+avocet_pims,timed_endpoints,43547
+avocet_pims,wire_length_um,371597
