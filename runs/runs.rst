@@ -108,3 +108,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,634
      - FAIL, crossings (ring chain end renamed)
+   * - r10 release 1.0
+     - e7db442
+     - clean checkout, whole sign-off and ``--release``
+     - +73.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 6,634
+     - SIGNOFF PASS, and PASS with ``--release``, record 18 of 18
