@@ -5,12 +5,15 @@ Avocet-PIMS integration notes
 Avocet-PIMS is delivered as one flat hard block, ``avocet_pims``, in ASAP7.
 It takes jobs from the host-side PHY on ck_host, drives the two DRAM
 subchannels through two DFI 5.1 interfaces on ck_core, and is configured over
-the register ring on ck_ring. ck_scan serves scan shift only. The block holds
-42,334 placed cells and 22 SRAM macros on one supply pair (VDD, VSS), routes
-its signals on M2 to M7 and carries its supply mesh up to M9.
+the register ring on ck_ring. ck_scan serves scan shift only. In the layout
+of r10 the block holds 41,863 placed cells and 22 SRAM macros on one supply
+pair (VDD, VSS), routes its signals on M2 to M7 and carries its supply mesh up
+to M9.
 
-Every figure names the run that made it. Run r08 is the sign-off run of
-commit 4e4f7fb, which gave SIGNOFF PASS (see Runs). Figures that rest on the
+Every figure names the run that made it. Run r10 is the release run of
+release 1.0, built from a clean checkout of commit e7db442. Its sign-off run
+and the project's own checks passed, and ``signoff run --release`` gave
+SIGNOFF PASS on the same layout (see Runs). Figures that rest on the
 typical-only views of the SRAM macros are marked as estimates. What the ports
 do cycle by cycle is specified in the Avocet-PIMS interface specification,
 and how the block is built in the Avocet-PIMS plan.
@@ -24,11 +27,11 @@ Outline
 
 The floorplan script builds the outline frozen with the RTL from fixed
 figures: a core of whole row pairs (0.540 um) and sites (0.054 um), placed
-1.080 um inside the die on each side. The final DEF of run r08 carries the
+1.080 um inside the die on each side. The final DEF of run r10 carries the
 same die, and sign-off measured it. The die area is held at or below
 30,150 um2, the outline goal frozen with the RTL.
 
-.. list-table:: Outline (script, final DEF and sign-off of r08)
+.. list-table:: Outline (script, final DEF and sign-off of r10)
    :header-rows: 1
    :widths: 20 26 26 28
 
@@ -45,8 +48,8 @@ same die, and sign-off measured it. The die area is held at or below
      - 216.756 x 135.540
      - 29,379.1
 
-The core is 1.60 times as wide as it is high. Its utilization is 56.0% at the
-floorplan and 61.0% in the final layout of r08.
+The core is 1.60 times as wide as it is high. Its utilization is 56.1% at the
+floorplan and 60.9% in the final layout of r10.
 
 Pins
 ----
@@ -57,7 +60,7 @@ deep and 0.024 um high. No pin is on the east edge. The M5 track pitch is
 0.048 um, and no two pins on the south edge are closer than three tracks
 (four on the north edge).
 
-.. list-table:: Signal pins by interface (final DEF of r08)
+.. list-table:: Signal pins by interface (final DEF of r10)
    :header-rows: 1
    :widths: 30 8 7 19 8 14 14
 
@@ -154,7 +157,7 @@ The place of each bit is in the LEF and the DEF.
 Macros and keep-outs
 --------------------
 
-.. list-table:: Macro groups (final DEF of r08)
+.. list-table:: Macro groups (final DEF of r10)
    :header-rows: 1
    :widths: 18 22 8 30 22
 
@@ -202,9 +205,12 @@ Supply pins
 -----------
 
 The block's supply pins are its M9 straps. Each runs the whole die height,
-from y 0 to 137.700, with pin shapes at both edges.
+from y 0 to 137.700, with pin shapes at both edges. The M8 straps run the
+whole die width and end in pin shapes 0.04 um deep at the east and west edges,
+so the LEF and the DEF list them as pins as well. Sign-off feeds the static IR
+analysis through the M9 pins only.
 
-.. list-table:: Supply pins (final DEF and LEF of r08)
+.. list-table:: Supply pins (final DEF and LEF of r10)
    :header-rows: 1
    :widths: 12 10 10 14 14 20 20
 
@@ -213,22 +219,36 @@ from y 0 to 137.700, with pin shapes at both edges.
      - Straps
      - Width (um)
      - Pitch (um)
-     - First centre, x (um)
-     - Last centre, x (um)
+     - First centre (um)
+     - Last centre (um)
    * - VSS
      - M9
      - 20
      - 1.6
      - 10.8
-     - 4.456
-     - 209.656
+     - x 4.456
+     - x 209.656
    * - VDD
      - M9
      - 20
      - 1.6
      - 10.8
-     - 7.656
-     - 212.856
+     - x 7.656
+     - x 212.856
+   * - VSS
+     - M8
+     - 12
+     - 1.6
+     - 10.8
+     - y 7.048
+     - y 125.848
+   * - VDD
+     - M8
+     - 12
+     - 1.6
+     - 10.8
+     - y 10.248
+     - y 129.048
 
 Below the pins the mesh is built as follows. The M7, M8 and M9 layers are
 centred on the core, so that their outer straps lie within about 5 um of
@@ -273,7 +293,7 @@ every core edge.
      - 1.6
      - 1.6
      - 10.8
-     - 12 pairs, to the die edge, inside the abstract
+     - 12 pairs, to the die edge, pins at the east and west edges
    * - M9
      - north to south
      - 1.6
@@ -340,40 +360,51 @@ Insertion delay
 The chip's trees should treat each clock port as a sink whose insertion delay
 is the mean arrival at the block's registers, so that the outside registers of
 each interface are clocked with the block's port registers. The port budgets
-below count from that mean. Sign-off takes the mean midway between the early
-and late arrivals at the rising-edge registers, macros left out, and measures
-the largest offset of a port register from it (the last column). The
-earliest and latest clock pins come from the project's skew and insertion
-check on the same layout, without derates and with the macro clock pins
-included. The earliest ck_core and ck_scan pins are macro clock pins, which
-are placed about 45 ps ahead of the registers on purpose.
+below count from that mean.
 
-.. table:: Insertion delay from the clock port, ps (run r08)
+The clock insertion report of the hand-off (see `Views`_) takes each clock
+pin at the mean of its early and late arrival, registers and macros apart.
+Sign-off takes its own mean the same way at the rising-edge registers, macros
+left out, and measures the largest offset of a port register from it (the
+last column). Its means lie 0.2 to 0.8 ps above those of the report.
 
-   =======  =====  ======  ========  =============  ======  ===============
-   Clock    Mode   Corner  Earliest  Mean           Latest  Port registers
-   =======  =====  ======  ========  =============  ======  ===============
-   ck_core  func   SS      212.2     268.5          286.4   6.7
-   ck_core  func   TT      162.8     204.0          218.9   7.5
-   ck_core  func   FF      136.9     169.0          183.4   8.0
-   ck_host  func   SS      251.3     252.9          262.6   5.7
-   ck_host  func   TT      190.9     192.6          201.7   5.4
-   ck_host  func   FF      158.4     160.4          169.5   6.8
-   ck_ring  func   SS      251.7     249.4          253.9   0.6
-   ck_ring  func   TT      193.9     193.2          196.0   0.5
-   ck_ring  func   FF      161.8     161.9          163.9   0.5
-   ck_scan  shift  SS      225.7     282.7          299.8   6.3
-   ck_scan  shift  TT      176.2     217.6          232.2   5.1
-   ck_scan  shift  FF      150.7     182.9          197.2   5.1
-   =======  =====  ======  ========  =============  ======  ===============
+.. table:: Insertion delay from the clock port, ps (run r10)
 
-The hand-off build writes these figures for its own layout into the clock
-insertion report (see `Views`_), registers and macros apart. The corners are
-SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The mean rests on
-sign-off's extraction of the layout and the extremes on the check's own, so
-the two can differ by a few picoseconds, as the ck_ring rows show. The
-ck_core, ck_host and ck_ring figures hold in func mode only. In shift mode the
-three trees hang on ck_scan behind the root muxes.
+   =======  =====  ======  =========  ====  =====  =====  =====  ==============
+   Clock    Mode   Corner  Sinks      Pins  Min    Mean   Max    Port registers
+   =======  =====  ======  =========  ====  =====  =====  =====  ==============
+   ck_core  func   SS      registers  8642  249.7  255.8  263.1  6.1
+   ck_core  func   SS      macros     22    192.2  201.6  212.8
+   ck_core  func   TT      registers  8642  189.0  195.1  202.1  6.0
+   ck_core  func   TT      macros     22    147.3  154.3  161.4
+   ck_core  func   FF      registers  8642  154.7  162.2  170.0  6.4
+   ck_core  func   FF      macros     22    123.4  128.8  135.2
+   ck_host  func   SS      registers  1063  244.7  247.5  250.9  3.4
+   ck_host  func   TT      registers  1063  188.3  190.9  193.6  2.7
+   ck_host  func   FF      registers  1063  157.8  160.7  163.3  2.9
+   ck_ring  func   SS      registers  163   239.5  240.2  240.8  0.4
+   ck_ring  func   TT      registers  163   184.1  185.0  185.6  0.4
+   ck_ring  func   FF      registers  163   153.1  154.1  154.7  0.5
+   ck_scan  shift  SS      registers  9868  274.5  285.3  292.7  9.9
+   ck_scan  shift  SS      macros     22    221.8  231.2  242.4
+   ck_scan  shift  TT      registers  9868  211.1  219.9  226.9  7.8
+   ck_scan  shift  TT      macros     22    172.1  179.1  186.2
+   ck_scan  shift  FF      registers  9868  175.9  184.8  192.5  7.7
+   ck_scan  shift  FF      macros     22    145.9  151.3  157.8
+   =======  =====  ======  =========  ====  =====  =====  =====  ==============
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The ck_core, ck_host and ck_ring figures hold in func mode only. In shift mode
+the three trees hang on ck_scan behind the root muxes. The macro clock pins
+are placed ahead of the registers on purpose, by 54 ps on the mean at SS and
+33 ps at FF. The macro rows count the ``clk`` and ``rclk`` pins of the 22
+macros. The report leaves out the ``wclk`` pins of the 16 register files, 8
+on ck_core (partial sums) and 8 on ck_host (host ingress), so their arrivals
+are not in the table. The project's skew and insertion check, on its own
+extraction and without derates, measured an insertion of at most 274.4 ps in
+func mode and 303.7 ps in shift mode (limit 350 ps), and a skew of at most
+75.1 ps within a clock (limit 80 ps), the ``clk`` and ``rclk`` pins of the
+macros included, in r10.
 
 Port budgets
 ------------
@@ -522,15 +553,18 @@ asserted together for at least 80 ns with the three functional clocks running
 and ``dfiN_init_complete`` low (see `DFI requirements`_). The testbench runs
 each reset alone and all three together (tests reset_host, reset_core,
 reset_ring and reset_all), on the RTL and at gate level from random and
-all-ones start states, and all of them passed in r08.
+all-ones start states, and all of them passed in r10.
 
 A ck_core reset returns T_RDEN to its reset value of 12 with the other timing
 registers. Read enables of an RDRES issued before the reset still leave at
 the RDEN under which it issued, also where those cycles fall inside the reset.
 An RDRES after the reset uses 12 until T_RDEN is written again, so a PHY that
 needs another value must have the register written again before the first job
-after a core reset. The full rules are in the Avocet-PIMS interface
-specification, Resets, and Read enable and read data.
+after a core reset. The layout of r10 holds this rule. Its final netlist
+passed the reset_core test, which applies a core reset in each cycle of the
+read-enable window at T_RDEN 5 and 15, from three random start states and the
+all-ones state. The full rules are in the Avocet-PIMS interface specification,
+Resets, and Read enable and read data.
 
 
 DFI requirements
@@ -601,38 +635,38 @@ so the registered outputs toggle with the pattern, ``dfiN_reset_n`` and
 keep the PHYs from acting on them if the DRAM contents are to survive a test.
 After a test the block needs all three resets before functional use.
 
-.. table:: Scan chains, with their pins on the west edge (final netlist of r08)
+.. table:: Scan chains, with their pins on the west edge (final netlist of r10)
 
    =====  =======  =====  ==============  ===============  =================
    Chain  Tree     Flops  scan_in y (um)  scan_out y (um)  scan_out polarity
    =====  =======  =====  ==============  ===============  =================
    0      ck_core  664    2.268           4.668            as shifted in
-   1      ck_core  664    7.020           9.420            as shifted in
-   2      ck_core  664    11.772          14.172           as shifted in
-   3      ck_core  664    16.524          18.924           as shifted in
+   1      ck_core  665    7.020           9.420            inverted
+   2      ck_core  665    11.772          14.172           inverted
+   3      ck_core  665    16.524          18.924           inverted
    4      ck_core  664    21.276          23.676           as shifted in
-   5      ck_core  664    26.028          28.428           as shifted in
+   5      ck_core  665    26.028          28.428           inverted
    6      ck_core  665    30.828          33.180           inverted
    7      ck_ring  163    35.580          37.932           inverted
-   8      ck_core  664    99.756          102.156          as shifted in
+   8      ck_core  665    99.756          102.156          inverted
    9      ck_core  664    104.508         106.908          as shifted in
-   10     ck_core  664    109.260         111.660          as shifted in
-   11     ck_core  664    114.012         116.412          as shifted in
+   10     ck_core  665    109.260         111.660          inverted
+   11     ck_core  665    114.012         116.412          inverted
    12     ck_host  531    118.764         121.164          inverted
-   13     ck_core  664    123.564         125.916          as shifted in
+   13     ck_core  665    123.564         125.916          inverted
    14     ck_core  665    128.316         130.668          inverted
    15     ck_host  532    133.068         135.420          as shifted in
    =====  =======  =====  ==============  ===============  =================
 
-The chains hold all 9,860 scan flops: 8,634 on ck_core, 1,063 on ck_host and
+The chains hold all 9,868 scan flops: 8,642 on ck_core, 1,063 on ck_host and
 163 on ck_ring. Each chain stays inside one clock tree, so none needs a lockup
 latch, and the final netlist contains none. The polarity follows from the
 number of inverting stages along the chain. ``scan_en`` reaches the flops
-and the 44 clock gates through a buffer tree of its own (4, 26 and 411
-buffers from the pin down). The project's scan shift simulation drove a
-pattern through all 16 chains of the r08 layout and saw each chain's bits
+and the 44 clock gates through a buffer tree of its own (one buffer at the
+pin, then 4, 26 and 412 buffers). The project's scan shift simulation drove a
+pattern through all 16 chains of the r10 layout and saw each chain's bits
 come out after as many cycles as the chain has flops. Shift mode met setup
-with +1,032 ps at SS and hold with +9.6 ps at FF in r08.
+with +1,046 ps at SS and hold with +8.5 ps at FF in r10.
 
 
 Power
@@ -643,7 +677,7 @@ below was computed at TT (0.70 V, 25 C) in func mode with the activity of the
 testbench's sustained workload (test workload, seed 1, 44.5 us of simulated
 time).
 
-.. list-table:: Power at TT with the workload's activity (run r08, estimate)
+.. list-table:: Power at TT with the workload's activity (run r10, estimate)
    :header-rows: 1
    :widths: 60 20
 
@@ -652,13 +686,13 @@ time).
    * - SRAM macros (22)
      - 114.2
    * - registers
-     - 7.0
+     - 6.9
    * - clock network
-     - 3.9
+     - 4.1
    * - other logic
      - 1.0
    * - total
-     - 126.1
+     - 126.3
 
 At 0.70 V the total is a mean current of about 180 mA on each rail. The
 specification's macro figures (2.5 mW per 256x128, 1.5 mW per 256x64, 1.2 mW
@@ -666,7 +700,7 @@ per 128x64 and 0.8 mW per 64x64) add up to 29.0 mW. Sign-off takes the
 macros' power from their typical-only Liberty views together with these
 figures, so the total and the IR drop are estimates.
 
-.. list-table:: Static IR drop (run r08, estimate)
+.. list-table:: Static IR drop (run r10, estimate)
    :header-rows: 1
    :widths: 12 18 22 48
 
@@ -679,15 +713,15 @@ figures, so the total and the IR drop are estimates.
      - 46%
      - 203.094, 66.150, among the partial-sum macros
    * - VSS
-     - 9.89 mV, 1.41%
-     - 47%
-     - 54.540, 129.600, among the ingress macros
+     - 9.38 mV, 1.34%
+     - 45%
+     - 203.094, 66.420, among the partial-sum macros
 
 The drop is counted from the block's M9 pins, with ideal supplies on all 20
 straps of each net, so it holds only where the chip's grid lands on every
 strap. Any drop in the chip's grid adds to it. If the 3% is to hold from the
-chip's supply to the cells, the chip's grid may drop about 11 mV on each rail
-above the block's pins.
+chip's supply to the cells, the chip's grid may drop 11.3 mV on VDD and
+11.6 mV on VSS above the block's pins.
 
 Paths through the macros are timed with the same typical-only views under a
 10% derate, so the setup and hold figures of those paths, and the arcs through
@@ -717,7 +751,7 @@ lists the checksum of each view with the commit and the run that built them.
      - ``avocet_pims.gds``
      - the final DEF, streamed by KLayout with the kit's layer map and each
        cell as an instance of the kit's cell GDS (database unit 0.25 nm)
-     - sign-off (r08): DRC on 62 of the die's 308 windows with the macros as
+     - sign-off (r10): DRC on 62 of the die's 308 windows with the macros as
        black boxes, a trace of the metal to the cell pins without device
        extraction, and the wires and cells of the GDS against the database
    * - LEF
@@ -734,7 +768,7 @@ lists the checksum of each view with the commit and the run that built them.
      - the final netlist, flat, without taps, fill and supply pins
      - the hand-off SDC check times it. Sign-off exports its own netlist
        from the final DEF, proves it equal to the synthesized netlist (with
-       ``scan_en`` at 0) and simulates it (r08)
+       ``scan_en`` at 0) and simulates it (r10)
    * - LVS netlist
      - ``avocet_pims_lvs.v``
      - write_verilog on the final database with taps, fill and supply
@@ -746,7 +780,7 @@ lists the checksum of each view with the commit and the run that built them.
        resistances, as sign-off extracts it. ASAP7 has one set of rules, so
        the three files are the same.
      - the hand-off SDC check times with it. Sign-off extracts the final DEF
-       itself and times that (r08)
+       itself and times that (r10)
    * - SDC
      - ``avocet_pims_func.sdc``, ``_shift.sdc``
      - write_sdc on the final database with the three corners and the SPEF
@@ -758,7 +792,7 @@ lists the checksum of each view with the commit and the run that built them.
        names of the reference pins. Sign-off reads the repository's
        constraints in both modes at SS, TT and FF, with all ports and
        endpoints constrained and each of the 16 exceptions with its reason
-       (r08)
+       (r10)
    * - clock insertion
      - ``clock_insertion.txt``
      - the final database with the SPEF and both modes' constraints, each

@@ -25,7 +25,10 @@ Verdicts
     PASS  record       18 of 18 items passed
     SIGNOFF PASS avocet_pims: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The not-applicable checks have nothing to judge here. No configuration freezes
+The release run's record check compared with ``runs/signoff.csv`` as the
+first part of the run had just written it (committed afterwards as b23179a),
+because the csv of e7db442 lacks the new gross share of the activation
+window. The not-applicable checks have nothing to judge here. No configuration freezes
 a layout, the kit has no antenna rules, no view is listed for rebuilding, and
 no macro is a hardened block. ``signoff/pending`` is empty.
 
