@@ -178,7 +178,8 @@ check-targets:
 	grep -q '^TARGETS PASS' $(CHECK_TARGETS_DIR)/targets.log \
 	  || { grep -q '^TARGETS FAIL' $(CHECK_TARGETS_DIR)/targets.log || tail -n 5 $(CHECK_TARGETS_DIR)/targets.log; exit 1; }
 
-# 35 % SLVT, one register clocked from the port, a floorplan at 50 % and a 5 ps clock-path slew limit
+# 35 % SLVT, one register clocked from the port, one register file's write clock behind delay cells,
+# a floorplan at 50 % and a 5 ps clock-path slew limit
 check-targets-fault:
 	@mkdir -p $(CHECK_TARGETS_DIR)/fault
 	@CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_DAMAGED_LAYOUT=$(CHECK_TARGETS_DIR)/fault/avocet_pims.def \
@@ -194,11 +195,15 @@ check-targets-fault:
 	  CHECK_FLOORPLAN_RECORD=$(CHECK_TARGETS_DIR)/fault/floorplan_area.txt \
 	  CHECK_FUNC_SDC=$(CHECK_TARGETS_DIR)/fault/func.sdc CHECK_SHIFT_SDC=$(CHECK_TARGETS_DIR)/fault/shift.sdc \
 	  > $(CHECK_TARGETS_DIR)/fault/check.log 2>&1; \
-	grep -E '^FAIL  (starting|SLVT|tree func [a-z]+ ck_core|clock-pin)' $(CHECK_TARGETS_DIR)/fault/check.log; \
-	for item in 'starting utilization' 'SLVT cells' 'tree func ss ck_core' 'clock-pin slew'; do \
+	grep -E '^FAIL  (starting|SLVT|skew func [a-z]+ ck_(core|host)|clock-pin)' $(CHECK_TARGETS_DIR)/fault/check.log; \
+	for item in 'starting utilization' 'SLVT cells' 'skew func ss ck_core' 'clock-pin slew'; do \
 	  grep -q "^FAIL  $$item" $(CHECK_TARGETS_DIR)/fault/check.log \
 	    || { echo "targets check missed the damage behind: $$item"; exit 1; }; \
-	done
+	done; \
+	late_pin=$$(sed -n 's/^targets damage: \(.*\) behind [0-9]* delay cells$$/\1/p' $(CHECK_TARGETS_DIR)/fault/damage.log); \
+	[ -n "$$late_pin" ] || { echo "no late write clock in $(CHECK_TARGETS_DIR)/fault/damage.log"; exit 1; }; \
+	grep '^FAIL  skew func ss ck_host: ' $(CHECK_TARGETS_DIR)/fault/check.log | grep -qF " to $$late_pin (limit" \
+	  || { echo "targets check missed the damage behind: late $$late_pin"; exit 1; }
 	@echo "targets check caught every damage"
 
 # hand-off SDC: plain SDC that times as the constraints do, at SS and FF

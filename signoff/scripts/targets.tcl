@@ -61,7 +61,7 @@ verdict [expr {$slvt_pct <= $slvt_limit_pct}] \
 
 # Insertion and skew are taken from the late arrival of the rising edge
 # with the derates off, so that OCV does not count as skew. Latency runs from
-# the clock port to every register and macro clock pin.
+# the clock port to every sink.
 proc late_arrival {pin scene clock} {
   with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
   if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
@@ -70,6 +70,33 @@ proc late_arrival {pin scene clock} {
   return {}
 }
 
+# A sink is any pin that Liberty marks as a clock and that the clock reaches:
+# flops, latches and every clock pin of the macros (clk, rclk, wclk). The
+# clock pins of the clock gates are left out, because the gates pass the
+# clock on to sinks of their own.
+proc sink_kind {pin} {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[$master isBlock]} {
+    return "macro [get_property $pin lib_pin_name]"
+  } elseif {[regexp {^ICG} [$master getName]]} {
+    return "clock gate"
+  } elseif {[regexp {^(DHL|DLL)} [$master getName]]} {
+    return latches
+  }
+  return flops
+}
+
+proc arrival_range {times} {
+  return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+foreach corner {ss tt ff} {
+  if {$corner ni $corners} {
+    verdict 0 "clock trees at $corner: corner not timed (corners $corners)"
+  }
+}
+
+set clock_pins [get_pins -hierarchical * -filter "is_clock==1"]
 foreach mode {func shift} {
   set_mode $mode
   unset_timing_derate
@@ -78,15 +105,41 @@ foreach mode {func shift} {
       continue
     }
     set name [get_full_name $clock]
-    set sinks [all_registers -clock $clock -rise_clock $clock -clock_pins]
+    set sinks {}
+    set kinds [dict create]
+    set gates 0
+    foreach pin $clock_pins {
+      if {$name ni [lmap reached [get_property $pin clocks] {get_full_name $reached}]} {
+        continue
+      }
+      set kind [sink_kind $pin]
+      if {$kind eq "clock gate"} {
+        incr gates
+        continue
+      }
+      lappend sinks [list $pin $kind]
+      dict incr kinds $kind
+    }
+    set counts [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}]
+    verdict [expr {$sinks ne {}}] [format "sinks %s %s: %d clock pins (%s), %d clock gates passed through" \
+      $mode $name [llength $sinks] [expr {$counts eq {} ? "none" : [join $counts ", "]}] $gates]
+    if {$sinks eq {}} {
+      continue
+    }
+
     foreach corner $corners {
       set early {}
       set late {}
-      foreach pin $sinks {
+      set unreached {}
+      set times [dict create]
+      foreach sink $sinks {
+        lassign $sink pin kind
         set arrival [late_arrival $pin ${mode}_$corner $name]
         if {$arrival eq {}} {
+          lappend unreached [get_full_name $pin]
           continue
         }
+        dict lappend times $kind $arrival
         if {$early eq {} || $arrival < [lindex $early 0]} {
           set early [list $arrival [get_full_name $pin]]
         }
@@ -94,15 +147,24 @@ foreach mode {func shift} {
           set late [list $arrival [get_full_name $pin]]
         }
       }
+      if {$unreached ne {}} {
+        verdict 0 [format "tree %s %s %s: %d of %d sinks have no rising arrival, %s first" \
+          $mode $corner $name [llength $unreached] [llength $sinks] [lindex $unreached 0]]
+      }
       if {$late eq {}} {
-        verdict 0 "tree $mode $corner $name: no register clock pin reached"
         continue
       }
+      set before [expr {$tree_built ? "" : ", before the clock tree"}]
       set skew [expr {[lindex $late 0] - [lindex $early 0]}]
-      verdict [expr {$tree_built && $skew <= $skew_limit_ps && [lindex $late 0] <= $insertion_limit_ps}] \
-        [format "tree %s %s %s: %d pins, insertion %.1f ps at %s (limit %.0f), skew %.1f ps from %s (limit %.0f)%s" \
-          $mode $corner $name [llength $sinks] [lindex $late 0] [lindex $late 1] $insertion_limit_ps \
-          $skew [lindex $early 1] $skew_limit_ps [expr {$tree_built ? "" : ", before the clock tree"}]]
+      verdict [expr {$tree_built && [lindex $late 0] <= $insertion_limit_ps}] \
+        [format "insertion %s %s %s: %.1f ps at %s (limit %.0f)%s" \
+          $mode $corner $name [lindex $late 0] [lindex $late 1] $insertion_limit_ps $before]
+      verdict [expr {$tree_built && $skew <= $skew_limit_ps}] \
+        [format "skew %s %s %s: %.1f ps over %d sinks, from %s to %s (limit %.0f)%s" \
+          $mode $corner $name $skew [llength $sinks] [lindex $early 1] [lindex $late 1] $skew_limit_ps $before]
+      foreach kind [lsort [dict keys $times]] {
+        puts [format "      %-10s %5d  %s" $kind [llength [dict get $times $kind]] [arrival_range [dict get $times $kind]]]
+      }
     }
   }
 }

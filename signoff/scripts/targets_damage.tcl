@@ -63,6 +63,33 @@ foreach inst $cells {
   }
 }
 
+# Skew: the write clock of one host ingress register file comes through a
+# delay cell and a buffer, which make it the last ck_host sink by far. Both
+# are placed at the pin and their nets are left without wires.
+foreach file [corner_libraries ss] {
+  read_liberty $file
+}
+set late_macro NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set late_macro $inst
+    break
+  }
+}
+set write_clock [$late_macro findITerm wclk]
+if {[[$write_clock getNet] getWire] ne "NULL"} {
+  odb::dbWire_destroy [[$write_clock getNet] getWire]
+}
+set pin_box [$write_clock getBBox]
+set location [list [expr {[$pin_box xCenter] / $dbu}] [expr {[$pin_box yCenter] / $dbu}]]
+set write_clock_pin [get_pins [string map {\[ \\\[ \] \\\]} [$late_macro getName]]/wclk]
+set delay_cells {HB2xp67_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+foreach cell $delay_cells {
+  insert_buffer -load_pins $write_clock_pin -buffer_cell $cell -location $location \
+    -buffer_name late_wclk -net_name late_wclk
+}
+puts "targets damage: [get_full_name $write_clock_pin] behind [llength $delay_cells] delay cells"
+
 # floorplan record at 50 % utilization on this core
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
