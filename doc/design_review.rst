@@ -377,6 +377,20 @@ These cases were found after RTL freeze, in the RTL, the testbench, the flow and
      - Both are named after the step (``equivalence``), and the tool's name
        stays in the tools folder.
      - ``make ci``
+   * - F9
+     - Skew measured over part of the sinks. The own skew check and the
+       hand-off clock report took the timer's register clock pins, which hold
+       the macros' ``clk`` and ``rclk`` pins but not the ``wclk`` pins of the
+       16 register files. These arrive first on ck_host at SS, 192.8 ps
+       against 252.8 ps for its earliest register, so the measured 7.0 ps
+       skew was 67.0 ps.
+     - moderate
+     - Both take every pin that the clock reaches and that Liberty marks as a
+       clock pin, print the count of each kind, and fail on a clock with no
+       sink or a corner not timed. The layout is unchanged and within 80 ps
+       (75.2 ps on ck_core, 67.0 ps on ck_host at SS).
+     - ``make check-targets``, and ``make check-targets-fault`` with one
+       register file's ``wclk`` behind delay cells
 
 Surviving mutants
 -----------------

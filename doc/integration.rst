@@ -362,49 +362,82 @@ is the mean arrival at the block's registers, so that the outside registers of
 each interface are clocked with the block's port registers. The port budgets
 below count from that mean.
 
-The clock insertion report of the hand-off (see `Views`_) takes each clock
-pin at the mean of its early and late arrival, registers and macros apart.
-Sign-off takes its own mean the same way at the rising-edge registers, macros
-left out, and measures the largest offset of a port register from it (the
-last column). Its means lie 0.2 to 0.8 ps above those of the report.
+The sinks of a clock are every pin that it reaches and that Liberty marks as
+a clock pin: the register clock pins and the ``clk``, ``rclk`` and ``wclk``
+pins of the macros. The 16 register files add 8 ``wclk`` pins on ck_core
+(partial sums) and 8 on ck_host (host ingress), and all 16 are on ck_scan in
+shift mode. The clock pins of the clock gates are not sinks, because the
+gates pass the clock on to registers of their own.
+
+The clock insertion report of the hand-off (see `Views`_) takes each sink at
+the mean of its early and late arrival, registers and each kind of macro pin
+apart, and gives a last line over all sinks of the clock. Skew is the
+difference between the latest and the earliest sink of a line. Sign-off takes
+its own mean the same way at the rising-edge registers, macros left out, and
+measures the largest offset of a port register from it (the last column). Its
+means lie 0.2 to 0.8 ps above those of the report.
 
 .. table:: Insertion delay from the clock port, ps (run r10)
 
-   =======  =====  ======  =========  ====  =====  =====  =====  ==============
-   Clock    Mode   Corner  Sinks      Pins  Min    Mean   Max    Port registers
-   =======  =====  ======  =========  ====  =====  =====  =====  ==============
-   ck_core  func   SS      registers  8642  249.7  255.8  263.1  6.1
-   ck_core  func   SS      macros     22    192.2  201.6  212.8
-   ck_core  func   TT      registers  8642  189.0  195.1  202.1  6.0
-   ck_core  func   TT      macros     22    147.3  154.3  161.4
-   ck_core  func   FF      registers  8642  154.7  162.2  170.0  6.4
-   ck_core  func   FF      macros     22    123.4  128.8  135.2
-   ck_host  func   SS      registers  1063  244.7  247.5  250.9  3.4
-   ck_host  func   TT      registers  1063  188.3  190.9  193.6  2.7
-   ck_host  func   FF      registers  1063  157.8  160.7  163.3  2.9
-   ck_ring  func   SS      registers  163   239.5  240.2  240.8  0.4
-   ck_ring  func   TT      registers  163   184.1  185.0  185.6  0.4
-   ck_ring  func   FF      registers  163   153.1  154.1  154.7  0.5
-   ck_scan  shift  SS      registers  9868  274.5  285.3  292.7  9.9
-   ck_scan  shift  SS      macros     22    221.8  231.2  242.4
-   ck_scan  shift  TT      registers  9868  211.1  219.9  226.9  7.8
-   ck_scan  shift  TT      macros     22    172.1  179.1  186.2
-   ck_scan  shift  FF      registers  9868  175.9  184.8  192.5  7.7
-   ck_scan  shift  FF      macros     22    145.9  151.3  157.8
-   =======  =====  ======  =========  ====  =====  =====  =====  ==============
+   =======  =====  ======  ==========  ====  =====  =====  =====  =====  ==============
+   Clock    Mode   Corner  Sinks       Pins  Min    Mean   Max    Skew   Port registers
+   =======  =====  ======  ==========  ====  =====  =====  =====  =====  ==============
+   ck_core  func   SS      registers   8642  249.7  255.8  263.1  13.4   6.1
+   ck_core  func   SS      macro_clk   6     197.8  202.9  212.8  14.9
+   ck_core  func   SS      macro_rclk  16    192.2  201.1  210.0  17.8
+   ck_core  func   SS      macro_wclk  8     192.1  193.2  194.4  2.3
+   ck_core  func   SS      all         8672  192.1  255.6  263.1  71.0
+   ck_core  func   TT      registers   8642  189.0  195.1  202.1  13.1   6.0
+   ck_core  func   TT      macro_clk   6     151.5  154.3  159.7  8.3
+   ck_core  func   TT      macro_rclk  16    147.3  154.3  161.4  14.1
+   ck_core  func   TT      macro_wclk  8     147.2  148.3  149.6  2.4
+   ck_core  func   TT      all         8672  147.2  195.0  202.1  54.9
+   ck_core  func   FF      registers   8642  154.7  162.2  170.0  15.2   6.4
+   ck_core  func   FF      macro_clk   6     126.1  127.5  130.0  3.9
+   ck_core  func   FF      macro_rclk  16    123.4  129.3  135.2  11.9
+   ck_core  func   FF      macro_wclk  8     123.3  124.5  125.8  2.5
+   ck_core  func   FF      all         8672  123.3  162.1  170.0  46.7
+   ck_host  func   SS      registers   1063  244.7  247.5  250.9  6.3    3.4
+   ck_host  func   SS      macro_wclk  8     185.8  187.1  188.5  2.8
+   ck_host  func   SS      all         1071  185.8  247.1  250.9  65.2
+   ck_host  func   TT      registers   1063  188.3  190.9  193.6  5.3    2.7
+   ck_host  func   TT      macro_wclk  8     144.0  145.4  146.8  2.8
+   ck_host  func   TT      all         1071  144.0  190.5  193.6  49.6
+   ck_host  func   FF      registers   1063  157.8  160.7  163.3  5.4    2.9
+   ck_host  func   FF      macro_wclk  8     122.0  123.5  125.0  2.9
+   ck_host  func   FF      all         1071  122.0  160.5  163.3  41.2
+   ck_ring  func   SS      registers   163   239.5  240.2  240.8  1.3    0.4
+   ck_ring  func   SS      all         163   239.5  240.2  240.8  1.3
+   ck_ring  func   TT      registers   163   184.1  185.0  185.6  1.5    0.4
+   ck_ring  func   TT      all         163   184.1  185.0  185.6  1.5
+   ck_ring  func   FF      registers   163   153.1  154.1  154.7  1.7    0.5
+   ck_ring  func   FF      all         163   153.1  154.1  154.7  1.7
+   ck_scan  shift  SS      registers   9868  274.5  285.3  292.7  18.3   9.9
+   ck_scan  shift  SS      macro_clk   6     227.5  232.5  242.4  14.9
+   ck_scan  shift  SS      macro_rclk  16    221.8  230.7  239.7  17.8
+   ck_scan  shift  SS      macro_wclk  16    221.7  223.9  226.4  4.6
+   ck_scan  shift  SS      all         9906  221.7  285.1  292.7  71.0
+   ck_scan  shift  TT      registers   9868  211.1  219.9  226.9  15.8   7.8
+   ck_scan  shift  TT      macro_clk   6     176.3  179.1  184.6  8.3
+   ck_scan  shift  TT      macro_rclk  16    172.1  179.1  186.2  14.1
+   ck_scan  shift  TT      macro_wclk  16    172.0  174.3  176.8  4.7
+   ck_scan  shift  TT      all         9906  172.0  219.7  226.9  54.9
+   ck_scan  shift  FF      registers   9868  175.9  184.8  192.5  16.6   7.7
+   ck_scan  shift  FF      macro_clk   6     148.7  150.0  152.5  3.9
+   ck_scan  shift  FF      macro_rclk  16    145.9  151.8  157.8  11.9
+   ck_scan  shift  FF      macro_wclk  16    145.8  148.1  150.7  4.9
+   ck_scan  shift  FF      all         9906  145.8  184.7  192.5  46.7
+   =======  =====  ======  ==========  ====  =====  =====  =====  =====  ==============
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The ck_core, ck_host and ck_ring figures hold in func mode only. In shift mode
 the three trees hang on ck_scan behind the root muxes. The macro clock pins
-are placed ahead of the registers on purpose, by 54 ps on the mean at SS and
-33 ps at FF. The macro rows count the ``clk`` and ``rclk`` pins of the 22
-macros. The report leaves out the ``wclk`` pins of the 16 register files, 8
-on ck_core (partial sums) and 8 on ck_host (host ingress), so their arrivals
-are not in the table. The project's skew and insertion check, on its own
-extraction and without derates, measured an insertion of at most 274.4 ps in
-func mode and 303.7 ps in shift mode (limit 350 ps), and a skew of at most
-75.1 ps within a clock (limit 80 ps), the ``clk`` and ``rclk`` pins of the
-macros included, in r10.
+are placed ahead of the registers on purpose, by 53 to 63 ps on the mean at
+SS and 33 to 38 ps at FF, the ``wclk`` pins furthest. The project's skew and
+insertion check, on its own extraction and without derates, measured an
+insertion of at most 274.4 ps in func mode and 303.7 ps in shift mode (limit
+350 ps), and a skew over all sinks of at most 75.2 ps on ck_core and ck_scan,
+67.0 ps on ck_host and 1.7 ps on ck_ring (limit 80 ps), on the layout of r10.
 
 Port budgets
 ------------
@@ -796,8 +829,9 @@ lists the checksum of each view with the commit and the run that built them.
    * - clock insertion
      - ``clock_insertion.txt``
      - the final database with the SPEF and both modes' constraints, each
-       clock pin at the mean of its early and late arrival, registers and
-       macros apart, by mode, clock and corner
+       sink at the mean of its early and late arrival, registers and each
+       kind of macro clock pin apart and all sinks together, by mode, clock
+       and corner
      - none
 
 The four SRAM masters are abstract views of the kit with no layout of their

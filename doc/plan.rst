@@ -659,7 +659,10 @@ registers, so that ck_scan, which enters at the west, reaches all three over
 one net and the skew in shift mode depends on the trees alone. Insertion from the clock port is therefore about 260 ps in func mode and
 320 ps in shift mode, within the 350 ps limit. Skew must stay within 80 ps in
 each domain, and insertion and skew are measured from the port in each mode by
-the project's skew and insertion script on the routed layout.
+the project's skew and insertion script on the routed layout. The sinks of a
+domain are all pins that its clock reaches and that Liberty marks as clock
+pins, the macros' ``clk``, ``rclk`` and ``wclk`` pins included. The clock
+gates pass the clock on and are not sinks.
 
 The macro clock pins are hung about 45 ps ahead of the mean register arrival
 at SS, which is about 24 ps at FF and stays within the 80 ps skew. This
