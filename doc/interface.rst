@@ -7,7 +7,7 @@ on a credit-controlled 512-bit port, drives the two subchannels of a DDR5 PIM
 module through two DFI 5.1 interfaces at a 1:4 ratio, and returns the finished
 FP32 outputs to the host on a 512-bit port. Its registers are reached over a
 byte-serial ring. This document specifies everything that can be seen at
-those ports and registers.
+those ports and registers in release 1.1.
 
 Cycle counts are ck_core cycles (1,111 ps) unless another clock is named. A
 timing rule of n cycles from one DRAM command to another lets the second
@@ -512,7 +512,7 @@ enables of an RDRES issued before the reset still leave in cycles P + RDEN and
 P + RDEN + 1 with the RDEN under which it issued, also where those cycles fall
 inside the reset. An RDRES after the reset uses 12 until T_RDEN is written
 again, so a PHY that runs with another value needs the register written again
-before the first job after the reset.
+before CTRL.enable (see `Boot order`_).
 
 Initialization and dfi_reset_n
 ------------------------------
@@ -675,8 +675,9 @@ holds for the window counters and the refresh interval counter as well. T_RFC
 does not change the post-reset wait, which uses the constant TRFC_MAX.
 
 T_RDEN may be written only while no result read is outstanding, for example
-before the first job. A change while reads are in flight could move their read
-enables out of order, and the outcome is undefined.
+after a ck_core reset before CTRL.enable is written. A change while reads are
+in flight could move their read enables out of order, and the outcome is
+undefined.
 
 
 Issue rules
@@ -872,9 +873,10 @@ Register map
    * - 0x01
      - CTRL
      - RW
-     - 0x1
+     - 0x0
      - bit 0 enable. While it is 0, the sequencers stop before their next
-       tile, and refresh continues.
+       tile, and refresh continues. Written 1 last after a ck_core reset
+       (see `Boot order`_).
    * - 0x02
      - STATUS
      - RO, W1C
@@ -1004,7 +1006,8 @@ Each reset alone
        in `Initialization and dfi_reset_n`_. Read data dropped. ``host_ready`` low within 4
        ck_host cycles of the pin falling, ``host_out_valid`` 0 within 3,
        ``host_in_valid`` ignored. A ring access waits.
-     - The post-reset sequence below. ``host_ready`` rises once rst_host_n is
+     - The post-reset sequence below. No tile starts before CTRL.enable is
+       written 1 (see `Boot order`_). ``host_ready`` rises once rst_host_n is
        also released and the FIFO is clear, then the full grant of credits. A
        waiting ring access completes.
    * - ``rst_ring_n``
@@ -1042,7 +1045,28 @@ Each subchannel runs this sequence, counted from cycle 0 of ck_core:
    update is acknowledged, PREab issues.
 4. tRP later, REFab issues four times, tRFC apart, for the refreshes owed at
    reset (about 1,100 cycles at the default tRFC).
-5. tRFC after the last, ACTab may issue, once the window allows it.
+5. tRFC after the last, ACTab may issue, once the window allows it and
+   CTRL.enable is 1.
+
+Boot order
+----------
+
+CTRL.enable is 0 after a ck_core reset, so no sequencer starts a tile until the
+ring master writes it to 1. The ring master writes the timing registers first
+and CTRL.enable last, so that every command of the first job uses the
+programmed values, T_RDEN included.
+
+The host port does not depend on CTRL.enable. While it is 0, words are taken,
+queued and credited, and job descriptors are accepted and numbered, as at any
+other time. Each job waits before its first tile, and no command issues but
+the PREab and REFab of the post-reset sequence and of refresh. Writes for a
+later job wait for the halves that the waiting jobs hold, as in `Job numbering
+and loading`_, so the host sees credits held back once both halves are taken.
+Once CTRL.enable is 1 the waiting jobs run in order, with the same results as
+jobs loaded after the write.
+
+Release 1.0 reset CTRL.enable to 1, so a job that arrived before the ring
+master had written the timing registers ran at their reset values.
 
 Host side of a reset
 --------------------
@@ -1127,6 +1151,10 @@ Where requests meet
      - ring write, issue decision
      - Used from the next decision. Running timers keep their load. T_RDEN
        only while no read is outstanding.
+   * - CTRL.enable
+     - ring write of 1, jobs waiting after a ck_core reset
+     - The waiting jobs start from the next decision of each sequencer. A job
+       loaded before the write gives the same results as one loaded after it.
    * - STATUS
      - ring clear, error event
      - The event wins and the bit stays set.
