@@ -1,10 +1,33 @@
+SHELL := /bin/bash
 DESIGN := avocet_pims
 # Every layout stage, CI and sign-off run at this thread count, because the
 # router's and the placer's results depend on it.
 override THREADS := 8
 
-BUILD := build/$(DESIGN)
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Two levels share these rules: release 1.0 (LEVEL base), built by the flow,
+# and release 1.1 (LEVEL eco1), a functional ECO on release 1.0's layout whose
+# RTL and testbench are release 1.0's with the patch in eco/ applied.
+LEVEL ?= base
+BASE_BUILD := build/$(DESIGN)
+ECO_LEVEL := $(DESIGN)_eco1
+ECO_PATCH := eco/$(ECO_LEVEL).patch
+ECO_SRC := build/$(ECO_LEVEL)/src
+ifeq ($(LEVEL),eco1)
+LEVEL_NAME := $(ECO_LEVEL)
+DESIGN_JSON := eco/design.json
+SOURCE_READY := $(ECO_SRC)/patched
+CHECK_BUILD = $(BUILD)/checks
+CHECK_FLOORPLAN_RECORD = $(BASE_BUILD)/results/floorplan_area.txt
+else ifeq ($(LEVEL),base)
+LEVEL_NAME := $(DESIGN)
+DESIGN_JSON := design.json
+SOURCE_READY :=
+else
+$(error LEVEL is base or eco1)
+endif
+
+BUILD := build/$(LEVEL_NAME)
+SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
@@ -23,7 +46,11 @@ EQUIVALENCE_DIR := $(BUILD)/equivalence
 CTS_ODB := $(RESULTS_DIR)/4_cts.odb
 ROUTE_ODB := $(RESULTS_DIR)/5_route.odb
 FINISH_ODB := $(RESULTS_DIR)/6_final.odb
+ifeq ($(LEVEL),eco1)
+ECO_ODB := $(RESULTS_DIR)/eco_final.odb
+else
 ECO_ODB := $(RESULTS_DIR)/7_eco.odb
+endif
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -37,8 +64,18 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(H
   $(HANDOFF_DIR)/$(DESIGN)_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/clock_insertion.txt
 RUN_NAME ?= local
 
+# release 1.0's database, the start of the ECO
+ECO_BASE_ODB := $(BASE_BUILD)/results/7_eco.odb
+ECO_BASE_DEF := $(BASE_BUILD)/final/$(DESIGN).def
+ECO_BASE_NETLIST := $(BASE_BUILD)/final/$(DESIGN).v
+ECO_SCRIPTS := flow/eco_derive.py flow/eco_patch.tcl flow/eco_repair.tcl flow/handoff_spef.tcl flow/platform.tcl \
+  flow/session.tcl
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,SEQ_$(vt)_TT_nldm_220123.lib \
+  INVBUF_$(vt)_TT_nldm_220122.lib.gz AO_$(vt)_TT_nldm_211120.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_TT_nldm_211120.lib.gz)) $(addprefix $(KIT_DIR)/lib/NLDM/,$(addsuffix .lib,$(KIT_MACROS)))
+
 # a field of design.json by its keys, one list item a line
-DESIGN_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json")); \
+DESIGN_FIELD = python3 -c 'import json, sys; value = json.load(open("$(DESIGN_JSON)")); \
   [value := value[int(key) if key.isdigit() else key] for key in sys.argv[1:]]; \
   print("\n".join(map(str, value)) if isinstance(value, list) else value)'
 RTL_FILES := $(shell $(DESIGN_FIELD) files 2>/dev/null)
@@ -57,7 +94,8 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early equivalence ci signoff picture floorplan-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early equivalence ci signoff \
+  signoff-level picture floorplan-picture clean FORCE
 FORCE:
 
 all: place
@@ -82,13 +120,24 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 equivalence: $(EQUIVALENCE_DIR)/pass
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench -j $(THREADS)
+bench: $(SOURCE_READY)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench-$(LEVEL) -j $(THREADS)
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early -j $(THREADS)
 
 ci: bench place equivalence early floorplan-check
+	$(MAKE) --no-print-directory LEVEL=eco1 bench
+
+# the patched copy of the RTL and testbench of release 1.1
+$(ECO_SRC)/inputs.stamp: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCH),)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
 
 # the kit's layers and cells; the macros have no layout of their own and stay empty
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -128,15 +177,21 @@ $(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(RESULT
 
 # checksums, with the commit and the run that built the views
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
-	{ echo "# $(DESIGN) hand-off views"; \
+	{ echo "# $(DESIGN) hand-off views, level $(LEVEL_NAME)"; \
 	  echo "# commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo -dirty)"; \
 	  echo "# run $(RUN_NAME)"; \
 	  echo "# The SS, TT and FF SPEF files come from one extraction, because ASAP7 has one set of rules."; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
-# sign-off: the command's own checks, then the project's own
-signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) | tee build/signoff-$(DESIGN).log
+# sign-off of both levels: the command's own checks, then the project's own
+# The verdict's exit status passes through the log's pipe.
+signoff:
+	$(MAKE) --no-print-directory LEVEL=base signoff-level
+	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
+
+signoff-level: handoff $(SOURCE_READY)
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
+	  | tee build/signoff-$(LEVEL_NAME).log
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(FINAL_DEF)
 
 picture: $(PLACE_DEF)
@@ -155,4 +210,4 @@ floorplan-picture: $(ECO_ODB)
 	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS)))
 
 clean:
-	rm -rf $(BUILD) build/signoff-bench build/signoff-early
+	rm -rf $(BUILD) build/signoff-bench-* build/signoff-early
