@@ -10,7 +10,7 @@ EQCHECK_VERSION = $(shell $(EQCHECK) --version)
 
 # synthesis
 
-$(SYNTH_DIR)/inputs.stamp: FORCE
+$(SYNTH_DIR)/inputs.stamp: $(SOURCE_READY) FORCE
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER),$(GATESYN_VERSION) $(RTL_FILES) $(RTL_INCLUDES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
@@ -68,12 +68,44 @@ $(RESULTS_DIR)/finish.stamp: $(ROUTE_ODB) FORCE
 $(FINISH_ODB): $(RESULTS_DIR)/finish.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/7_finish.log flow/finish.tcl
 
+ifeq ($(LEVEL),base)
 $(RESULTS_DIR)/eco.stamp: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(FINISH_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/eco.tcl,$(LAYPNR_VERSION))
 
 # the ECO rewrites the final folder, so the views and the GDS follow it
 $(ECO_ODB): $(RESULTS_DIR)/eco.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
+else
+# functional ECO on release 1.0's database: cell changes derived from the
+# resynthesized patched RTL, patched, routed and timed on sign-off's extraction
+base-database:
+	$(MAKE) --no-print-directory LEVEL=base eco
+
+$(RESULTS_DIR)/eco1.stamp: $(SYNTH_NETLIST) base-database FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_BASE_ODB) $(ECO_BASE_DEF) $(ECO_BASE_NETLIST) $(ECO_SCRIPTS) \
+	  $(FUNC_SDC) $(SHIFT_SDC),$(LAYPNR_VERSION))
+
+$(ECO_ODB): $(RESULTS_DIR)/eco1.stamp
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(PYTHON_EXE) flow/eco_derive.py --layout $(ECO_BASE_NETLIST) --def $(ECO_BASE_DEF) --synth $(SYNTH_NETLIST) \
+	  --liberty $(ECO_LIBERTY) --tcl $(RESULTS_DIR)/eco_changes.tcl --report $(REPORTS_DIR)/eco_changes.txt \
+	  > $(LOG_DIR)/1_eco_derive.log 2>&1 || { tail -n 20 $(LOG_DIR)/1_eco_derive.log; exit 1; }
+	BASE_ODB=$(ECO_BASE_ODB) ECO_CHANGES=$(RESULTS_DIR)/eco_changes.tcl \
+	  $(LAYPNR_RUN) -log $(LOG_DIR)/2_eco_patch.log flow/eco_patch.tcl
+	$(HANDOFF_ENV) FINAL_DEF=$(RESULTS_DIR)/eco_patch.def HANDOFF_SPEF=$(RESULTS_DIR)/eco_patch.spef \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LOG_DIR)/3_eco_extract.log flow/handoff_spef.tcl
+	ECO_SPEF=$(RESULTS_DIR)/eco_patch.spef $(LAYPNR_RUN) -log $(LOG_DIR)/4_eco_repair.log flow/eco_repair.tcl
+
+# timing of the ECO layout on the hand-off extraction, beside release 1.0's
+eco-report: $(HANDOFF_DIR)/$(DESIGN)_ss.spef
+	ECO_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef $(LAYPNR_RUN) -log $(LOG_DIR)/5_eco_report.log flow/eco_report.tcl
+	mkdir -p $(REPORTS_DIR)/base
+	$(LAYOUT_ENV) ECO_SPEF=$(BASE_BUILD)/handoff/$(DESIGN)_ss.spef FINAL_DIR=$(BASE_BUILD)/final \
+	  REPORTS_DIR=$(REPORTS_DIR)/base $(LAYPNR) -exit -no_splash -threads $(THREADS) \
+	  -log $(LOG_DIR)/5_eco_report_base.log flow/eco_report.tcl
+
+.PHONY: base-database eco-report
+endif
 
 # hand-off views
 # Liberty and the clock report take a session for each corner, and the SDC of
