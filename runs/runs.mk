@@ -1,0 +1,26 @@
+# extraction correlation of one level's final layout
+# The record is written only by this target, and only where asked for.
+CORRELATION_LEVEL ?= avocet_pims
+CORRELATION_LAYOUT ?= build/$(CORRELATION_LEVEL)/final/$(CORRELATION_LEVEL).def
+CORRELATION_TOP ?= avocet_pims
+CORRELATION_FLOW_SPEF ?= build/$(CORRELATION_LEVEL)/final/$(CORRELATION_LEVEL).spef
+CORRELATION_SIGNOFF ?= build/signoff/$(CORRELATION_LEVEL)
+CORRELATION_FUNC_SDC ?= constraints/func.sdc
+CORRELATION_SHIFT_SDC ?= constraints/shift.sdc
+CORRELATION_COUNT ?= 5
+CORRELATION_RECORD ?= runs/correlation-$(CORRELATION_LEVEL).rst
+CORRELATION_TITLE ?= $(CORRELATION_LEVEL)
+CORRELATION_WORK ?= build/correlation/$(CORRELATION_LEVEL)
+
+# Four sessions of one thread each run at once, 1.5 GB apiece.
+CORRELATION_JOBS ?= 4
+
+correlation:
+	FLOW_HOME=$(FLOW_HOME) PYTHONDONTWRITEBYTECODE=1 python3 runs/correlation.py \
+	  --layout $(CORRELATION_LAYOUT) --top $(CORRELATION_TOP) --title "$(CORRELATION_TITLE)" \
+	  --flow-spef $(CORRELATION_FLOW_SPEF) --signoff $(CORRELATION_SIGNOFF) \
+	  --func-sdc $(CORRELATION_FUNC_SDC) --shift-sdc $(CORRELATION_SHIFT_SDC) \
+	  --count $(CORRELATION_COUNT) --jobs $(CORRELATION_JOBS) \
+	  --work $(CORRELATION_WORK) --out $(CORRELATION_RECORD)
+
+.PHONY: correlation
