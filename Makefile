@@ -95,7 +95,7 @@ define content_stamp
 endef
 
 .PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early equivalence ci signoff \
-  signoff-level picture floorplan-picture clean FORCE
+  ci-bench-base ci-bench-eco1 ci-layout signoff-level picture floorplan-picture clean FORCE
 FORCE:
 
 all: place
@@ -104,6 +104,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/sim.mk
 include signoff/scripts/checks.mk
+include runs/runs.mk
 -include model/model.mk
 -include formal/formal.mk
 
@@ -120,14 +121,27 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 equivalence: $(EQUIVALENCE_DIR)/pass
 
+BENCH_JOBS ?= $(THREADS)
+
 bench: $(SOURCE_READY)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench-$(LEVEL) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench-$(LEVEL) \
+	  -j $(BENCH_JOBS)
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early -j $(THREADS)
 
-ci: bench place equivalence early floorplan-check
-	$(MAKE) --no-print-directory LEVEL=eco1 bench
+# The benches of both levels run beside the layout steps, four jobs each.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench-base ci-bench-eco1 ci-layout
+
+ci-bench-base:
+	$(MAKE) --no-print-directory LEVEL=base bench BENCH_JOBS=4
+
+ci-bench-eco1:
+	$(MAKE) --no-print-directory LEVEL=eco1 bench BENCH_JOBS=4
+
+ci-layout:
+	$(MAKE) --no-print-directory LEVEL=base place equivalence early floorplan-check
 
 # the patched copy of the RTL and testbench of release 1.1
 $(ECO_SRC)/inputs.stamp: FORCE
