@@ -377,7 +377,41 @@ These cases were found after RTL freeze, in the RTL, the testbench, the flow and
      - Both are named after the step (``equivalence``), and the tool's name
        stays in the tools folder.
      - ``make ci``
-   * - F9
+
+After release 1.0
+-----------------
+
+A review of release 1.0 (run r10) read its constraints, flow, run records,
+hand-off views and notes, both layout pictures and the worst-path excerpts,
+and ran ``make signoff`` from a clean checkout. Its findings are fixed in
+release 1.1 without a change to the frozen design of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``make signoff`` passes a failed sign-off. The recipe piped the
+       sign-off command into ``tee`` without ``pipefail``, so a SIGNOFF FAIL
+       left make's status at 0 and the own checks ran on.
+     - serious
+     - The Makefile's shell is bash, and the sign-off recipe sets
+       ``pipefail``, so the command's status is make's. With the limits file
+       changed by one value and ``--only lock``, the release 1.0 recipe line
+       returned 0 and the new one stops make with status 2.
+     - run r11's record (the lock failure with the new recipe)
+   * - P2
+     - act_window_pct not a share of a true capacity.
+     - serious
+     - ACT_CAPACITY_FIX
+     - workload (FIGURE act_window_pct), and a fault of the ECO level that
+       damages the ideal issuer in the built copy
+   * - P3
      - Skew measured over part of the sinks. The own skew check and the
        hand-off clock report took the timer's register clock pins, which hold
        the macros' ``clk`` and ``rclk`` pins but not the ``wclk`` pins of the
@@ -391,6 +425,38 @@ These cases were found after RTL freeze, in the RTL, the testbench, the flow and
        (75.2 ps on ck_core, 67.0 ps on ck_host at SS).
      - ``make check-targets``, and ``make check-targets-fault`` with one
        register file's ``wclk`` behind delay cells
+   * - P4
+     - A release tag claimed that is not in the repository. The README and
+       the release record of r10 named a tag, but only the commits of the
+       main line are delivered.
+     - minor
+     - Each release is named by its commit in a release table in the README
+       (release, commit, run, level), and the records name commits only.
+     - the README
+   * - P5
+     - Flow and sign-off parasitics differ. The closure ECO stage of release
+       1.0 times on the flow's own extraction, while sign-off extracts the
+       final DEF itself.
+     - moderate
+     - Release 1.0's flow is frozen and keeps its extraction. ``make
+       correlation`` times a final layout on both extractions, and the record
+       of r10 lists the worst setup endpoints and the worst hold endpoints of
+       each front side by side: setup at SS reads 5.7 ps lower on the flow's
+       extraction, hold at most 0.3 ps higher at the worst endpoints. The
+       flow's extraction does carry via resistance (its total is within 2% of
+       sign-off's); the difference is about 10% more capacitance per net, with
+       less of it as coupling. The ECO stage of release 1.1 times on an
+       extraction made as sign-off makes it.
+     - the correlation record of r10, and the ECO record of r11
+   * - P6
+     - Dead cells in the handed-off netlist. A chain of four repair buffers
+       on ``scan_en`` (rebuffer1 to rebuffer4) ended on a net with no load.
+     - minor
+     - The ECO stage removes every cell whose outputs drive nothing, repeating
+       until none is left, and lists each with its reason. In release 1.1 it
+       removed the four buffers and the gate that the change left without a
+       load, and nothing else.
+     - the ECO stage's list and sign-off's frozen check (cells removed 5)
 
 Surviving mutants
 -----------------

@@ -14,6 +14,8 @@ CHECK_FLOORPLAN_RECORD ?= $(if $(RESULTS_DIR),$(RESULTS_DIR),build/avocet_pims/r
 CHECK_RTL_FILES ?= $(if $(RTL_FILES),$(RTL_FILES),rtl/pims_pkg.sv $(filter-out rtl/pims_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 CHECK_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 CHECK_MACRO_MODELS = $(addprefix models/,$(addsuffix .v,$(CHECK_MACROS)))
+# whatever makes the RTL files, such as a patched copy
+CHECK_RTL_READY ?= $(SOURCE_READY)
 
 # kit views: the RTL instantiates the clock mux and gate cells, netlists get models from Liberty
 CHECK_KIT = $(FLOW_HOME)/platforms/asap7
@@ -111,7 +113,7 @@ endef
 
 CHECK_XPROP_DIR = $(CHECK_BUILD)/reset_xprop
 
-check-reset-xprop:
+check-reset-xprop: $(CHECK_RTL_READY)
 	$(call CHECK_RESET_XPROP,$(addprefix -v ,$(CHECK_KIT_MODELS)) $(CHECK_MACRO_MODELS) $(CHECK_RTL_FILES),$(CHECK_XPROP_DIR)/rtl)
 
 check-reset-xprop-netlist:
@@ -122,7 +124,7 @@ check-reset-xprop-netlist:
 	$(call CHECK_RESET_XPROP,$(CHECK_XPROP_DIR)/netlist/cells.v $(CHECK_MACRO_MODELS) $(CHECK_SYNTH_NETLIST),$(CHECK_XPROP_DIR)/netlist)
 
 # dfi_reset_n of the schedulers without its reset
-check-reset-xprop-fault:
+check-reset-xprop-fault: $(CHECK_RTL_READY)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/reset_drop.py --rtl $(CHECK_RTL_FILES) --file pims_sched.sv \
 	  --register dfi_reset_n -o $(CHECK_XPROP_DIR)/fault/rtl
 	@$(CHECK_MAKE) check-reset-xprop-damaged > $(CHECK_XPROP_DIR)/fault/check.log 2>&1; \
