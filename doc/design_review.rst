@@ -408,9 +408,18 @@ release 1.1 without a change to the frozen design of release 1.0.
    * - P2
      - act_window_pct not a share of a true capacity.
      - serious
-     - ACT_CAPACITY_FIX
-     - workload (FIGURE act_window_pct), and a fault of the ECO level that
-       damages the ideal issuer in the built copy
+     - The plan defines the capacity as the most ACTab that any command
+       sequence can hold in the measured interval under the specified issue
+       rules and refresh obligations, and shows that an ideal issuer with
+       unlimited ready work reaches it. Release 1.1's testbench runs that
+       issuer over the same intervals from the same histories and fails when
+       the figure passes 100. On release 1.0's RTL and on release 1.1's the
+       workload reads 95.44 (502 ACTab against 526; 93.66 gross), above the
+       goal of 95. Release 1.0's frozen testbench still prints its old
+       figure, 101.53.
+     - workload (FIGURE act_window_pct), and the fault
+       ``act_capacity_not_a_bound`` of the ECO level, which gives the ideal
+       issuer one window counter fewer in the patch and is caught at 126.77
    * - P3
      - Skew measured over part of the sinks. The own skew check and the
        hand-off clock report took the timer's register clock pins, which hold

@@ -969,11 +969,12 @@ Refresh and activation-window throughput
 ----------------------------------------
 
 The activation window allows NAAW ACTab in any tAAW cycles on each
-subchannel, one per 128 cycles at the reset values. Refresh takes tRFC of
-every tREFI cycles, 266 of 3,510 or 7.6% of the time. Each subchannel can
-therefore issue at most 4 x (3,510 - 266) / 512 = 25.3 ACTab per refresh
-interval, and both together 50.7 per 3.9 us, about 13.0 million tiles a
-second.
+subchannel, one per 128 cycles at the reset values, so no subchannel issues
+more than NAAW x tREFI / tAAW = 27.4 ACTab per refresh interval, and both
+together 54.8 per 3.9 us, about 14.1 million tiles a second. Refresh takes
+tRFC of every tREFI cycles, 266 of 3,510 or 7.6% of the time, and how much of
+the window's allowance it costs depends on where it falls; the capacity below
+measures that.
 
 At the reset values, a tile of S MACs and B result reads takes this many
 cycles from its ACTab to the next, plus up to 3 cycles of slot alignment::
@@ -986,32 +987,79 @@ cannot postpone a refresh by more than its length, at most 1,328 cycles
 (S 255, B 63), which is well under tREFI, so only a long PHY update can make
 more than one refresh owed.
 
+Activation window capacity
+--------------------------
+
+The capacity of a subchannel over an interval is the most ACTab that any
+command sequence can hold in that interval under the issue rules of the
+interface specification (section "Issue rules") and the same refresh
+obligations: a refresh falls due at each expiry of the refresh interval
+counter, no ACTab issues while one is owed, a REFab needs every bank
+precharged, tRP since the PREab and tRFC since the last REFab, and an ACTab
+needs tRP since the PREab, tRFC since the last REFab and a free window
+counter. The sequence starts from the subchannel's own history, its ACTab,
+REFab and refreshes owed before the interval.
+
+An ideal issuer with unlimited ready work reaches the capacity. Its tiles are
+the shortest that the rules allow, ACTab and then PREab tRAS later, and in
+each cycle it issues the earliest command that the rules allow: PREab as soon
+as tRAS has passed, REFab as soon as one is owed and the banks are closed,
+ACTab otherwise. No sequence holds its n-th ACTab earlier than the ideal
+issuer does, by induction over n:
+
+- The window and the row cycle bound the n-th ACTab by earlier ACTab, which
+  the ideal issuer holds no later.
+- A refresh that falls due at d after the ideal issuer's ACTab at a delays
+  its REFab to at most a + tRAS + tRP, so its next ACTab comes no later than
+  d + tRAS + tRP + tRFC. A sequence without the ACTab at a holds that ACTab
+  only after its own REFab, at d + tRFC or later, and the ACTab after it at
+  least tRAS + tRP later, at the same bound or later.
+
+The ideal issuer's count over the interval is therefore the capacity, and no
+design can exceed it. Two rules are left out of it, both of which can only
+raise the capacity: PHY updates, which the sustained workload does not
+request, and the slots of MACab and RDRES, which its tiles do not need. The
+refresh obligations are those of the specified refresh counter; the DRAM
+itself would allow up to four refreshes to be postponed, which the issue
+rules do not use.
+
+With no refresh the ideal issuer holds NAAW ACTab in every whole window,
+NAAW of them tRAS + tRP apart and then a gap until the first one's window
+counter expires. A refresh costs nothing only when it falls due in that gap at
+least tRFC before the window next allows an ACTab, a span of
+tAAW - (NAAW - 1)(tRAS + tRP) - tRFC = 114 of every 512 cycles at the reset
+values. Anywhere else it pushes the next ACTab past its block, and that ACTab
+stays later by as much in every window after it, because its window counter
+is loaded only when it issues. The capacity is therefore less than NAAW per
+whole window by an amount that depends on where the refreshes fall, and only
+a sequence of the issuer's own can say how much.
+
 The sustained workload of the testbench measures how closely the schedulers
-reach the window's limit in steady state. Each subchannel is measured over an
+reach the capacity in steady state. Each subchannel is measured over an
 interval of its own. The interval starts at the first ACTab after the window
 has first filled, that is after NAAW ACTab have issued within tAAW cycles, and
 it spans W whole windows of tAAW cycles, the largest number that ends at or
-before the subchannel's last ACTab. The figure is the share of what the window
-allows in the time that refresh leaves::
+before the subchannel's last ACTab. The figure is the share of the capacity::
 
-    act_window_pct = 100 x ACT_count / window_max
-    window_max = sum over subchannels of NAAW x (W x tAAW - REF_count x tRFC) / tAAW
+    act_window_pct = 100 x ACT_count / (C0 + C1)
 
-where ACT_count counts the ACTab inside both intervals, and W and REF_count
-are each subchannel's own window and REFab counts inside its interval. The
-goal is at least 95.
-
-Each refresh is charged NAAW x tRFC / tAAW ACTab of capacity (2.08 at the
-reset values). A refresh that falls where the window would have held back the
-next ACTab anyway costs less than that, so the figure can read slightly above
-100 even in steady state. The testbench prints the gross share beside it, the
-same ACTab against NAAW per whole window with the refreshes counted against
-it::
+where ACT_count counts the ACTab inside both intervals and C0 and C1 are the
+ideal issuer's counts over the same intervals, from the same histories. The
+goal is at least 95. The figure cannot exceed 100, and the testbench fails if
+it does, since its capacity would then not be a bound. The testbench prints
+the capacity beside the ideal issuer's count without refresh and NAAW x (W0 +
+W1), and the gross share, the same ACTab against NAAW per whole window::
 
     act_window_gross_pct = 100 x ACT_count / (NAAW x (W0 + W1))
 
-No tAAW consecutive cycles hold more than NAAW ACTab, so this share cannot
-exceed 100. It carries no goal.
+which carries no goal.
+
+Release 1.0's testbench charged every REFab in the interval its whole tRFC,
+as NAAW x tRFC / tAAW ACTab of capacity. That is not a bound: a refresh in the
+window's gap costs nothing, and its figure read 101.53. Release 1.1's
+testbench computes the capacity above; on release 1.0's RTL and on release
+1.1's, the workload holds 502 ACTab against a capacity of 526 (536 without
+refresh and by NAAW per window), 95.44%, with a gross share of 93.66%.
 
 LANES
 -----

@@ -134,3 +134,11 @@ name = "lost_dram_reset"
 build = "sed -i '/dfi_reset_n <= dfi_reset_n/d' rtl/pims_sched.sv"
 command = "make LEVEL=eco1 check-reset-xprop"
 says = "dfi0_reset_n is x"
+
+# the workload's capacity must be a bound: with the ideal issuer given one
+# window counter fewer in the patched copy, the figure passes 100 and the bench fails
+[[fault]]
+name = "act_capacity_not_a_bound"
+build = "sed -i 's/ideal_limit = limit;/ideal_limit = limit - 1;/' eco/avocet_pims_eco1.patch"
+command = "make LEVEL=eco1 sim SIM_MATCH=test=workload"
+says = "is above 100"
