@@ -94,7 +94,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff bench early equivalence ci signoff \
+.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff handoff-level bench early equivalence ci signoff \
   ci-bench-base ci-bench-eco1 ci-layout signoff-level picture floorplan-picture clean FORCE
 FORCE:
 
@@ -118,7 +118,13 @@ finish: $(FINISH_ODB)
 eco: $(ECO_ODB)
 gds: $(FINAL_GDS)
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
+# the views of one level in its own folder, and those of both releases:
+# release 1.0's in build/avocet_pims/handoff, release 1.1's in
+# build/avocet_pims_eco1/handoff
+handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
+handoff:
+	$(MAKE) --no-print-directory LEVEL=base handoff-level
+	$(MAKE) --no-print-directory LEVEL=eco1 handoff-level
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 BENCH_JOBS ?= $(THREADS)
@@ -203,7 +209,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=base signoff-level
 	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
 
-signoff-level: handoff $(SOURCE_READY)
+signoff-level: handoff-level $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
 	  | tee build/signoff-$(LEVEL_NAME).log
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(FINAL_DEF)

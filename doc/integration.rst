@@ -19,6 +19,40 @@ do cycle by cycle is specified in the Avocet-PIMS interface specification,
 and how the block is built in the Avocet-PIMS plan.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes one register's reset value. After a ck_core reset
+CTRL.enable is 0, where release 1.0 set it to 1, so no sequencer starts a
+tile until the ring master writes CTRL.enable = 1. The boot order after any
+ck_core reset, the power-up reset included, is therefore:
+
+1. Write the timing registers that differ from their reset values, T_RDEN
+   among them for a PHY whose read latency needs another value.
+2. Write CTRL.enable = 1.
+
+While CTRL.enable is 0 the host port works as before: words are taken,
+queued and credited, and job descriptors are accepted and numbered. The jobs
+wait before their first tile, and the DRAM sees only the post-reset sequence
+and refresh. A ring master written for release 1.0 that never writes
+CTRL.enable leaves the block idle after a core reset, with the host's jobs
+queued and its credits held back once the queue is full; it must add the
+write. The ports, pins, outline, abstract, clock trees and placement are
+release 1.0's, so the chip's floorplan, routing and clock budgets carry over
+unchanged. The full rules are in the Avocet-PIMS interface specification,
+Boot order and the register map.
+
+The change was made as a functional ECO on release 1.0's routed layout: one
+gate added in the register block for the new next state of CTRL.enable, the
+gate of the old one removed, and a dead chain of four repair buffers on
+``scan_en`` removed, with 13 nets routed again and no other cell moved or
+resized. ``make handoff`` writes release 1.1's views into
+``build/avocet_pims_eco1/handoff`` and release 1.0's, still buildable, into
+``build/avocet_pims/handoff``. The figures of these notes are
+release 1.0's from run r10 unless they name another run; the release record of
+release 1.1 (``runs/r11-release-1.1.rst``) gives the ECO layout's figures, which
+match them wherever the ECO does not touch them.
+
 Placement
 =========
 
@@ -589,11 +623,12 @@ reset_ring and reset_all), on the RTL and at gate level from random and
 all-ones start states, and all of them passed in r10.
 
 A ck_core reset returns T_RDEN to its reset value of 12 with the other timing
-registers. Read enables of an RDRES issued before the reset still leave at
-the RDEN under which it issued, also where those cycles fall inside the reset.
-An RDRES after the reset uses 12 until T_RDEN is written again, so a PHY that
-needs another value must have the register written again before the first job
-after a core reset. The layout of r10 holds this rule. Its final netlist
+registers, and, from release 1.1, CTRL.enable to 0. Read enables of an RDRES
+issued before the reset still leave at the RDEN under which it issued, also
+where those cycles fall inside the reset. An RDRES after the reset uses 12
+until T_RDEN is written again, so a PHY that needs another value must have the
+register written again after a core reset, before CTRL.enable is written 1
+(see `Release 1.1`_). The layout of r10 holds this rule. Its final netlist
 passed the reset_core test, which applies a core reset in each cycle of the
 read-enable window at T_RDEN 5 and 15, from three random start states and the
 all-ones state. The full rules are in the Avocet-PIMS interface specification,
@@ -764,9 +799,13 @@ the macros in the Liberty views, are estimates as well.
 Views
 =====
 
-``make handoff`` writes the views into ``build/avocet_pims/handoff``. They
-all come from the final database, which the last stage, the ECO on the routed
-layout, writes together with the final DEF and netlist. Each Liberty model is
+``make handoff`` writes the views of release 1.0 into
+``build/avocet_pims/handoff`` and those of release 1.1 into
+``build/avocet_pims_eco1/handoff``, each with the same files. They
+all come from the level's final database: for release 1.0 the last stage of
+the flow, the closure ECO on the routed layout, and for release 1.1 the
+functional ECO stage on release 1.0's database. Each writes the final DEF and
+netlist with it. Each Liberty model is
 written in a session of its own corner. ``make signoff`` builds the hand-off
 first and runs the hand-off SDC check among the project's own checks, so the
 views of a sign-off run are those of its layout. A manifest in the folder
