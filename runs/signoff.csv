@@ -15,3 +15,19 @@ avocet_pims,setup_slack_ns,0.073171
 avocet_pims,synth_cells,35247
 avocet_pims,timed_endpoints,43547
 avocet_pims,wire_length_um,371597
+avocet_pims_eco1,bench_act_window_gross_pct,93.66
+avocet_pims_eco1,bench_act_window_pct,95.44
+avocet_pims_eco1,bench_cycles,40091
+avocet_pims_eco1,cell_area_um2,6633.23
+avocet_pims_eco1,core_area_um2,29379.1
+avocet_pims_eco1,die_area_um2,30144.7
+avocet_pims_eco1,excepted_endpoints,2518
+avocet_pims_eco1,exceptions,16
+avocet_pims_eco1,hold_slack_ns,0.00852
+avocet_pims_eco1,max_delays_ns,1.111
+avocet_pims_eco1,period_ns,1.111
+avocet_pims_eco1,power_mw,126.262
+avocet_pims_eco1,setup_slack_ns,0.073171
+avocet_pims_eco1,synth_cells,35115
+avocet_pims_eco1,timed_endpoints,43547
+avocet_pims_eco1,wire_length_um,371595
