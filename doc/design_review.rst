@@ -451,7 +451,8 @@ release 1.1 without a change to the frozen design of release 1.0.
        correlation`` times a final layout on both extractions, and the record
        of r10 lists the worst setup endpoints and the worst hold endpoints of
        each front side by side: setup at SS reads 5.7 ps lower on the flow's
-       extraction, hold at most 0.3 ps higher at the worst endpoints. The
+       extraction, hold at most 0.3 ps higher at the worst endpoint of each
+       corner and up to 2.6 ps higher at the worst crossing endpoints. The
        flow's extraction does carry via resistance (its total is within 2% of
        sign-off's); the difference is about 10% more capacitance per net, with
        less of it as coupling. The ECO stage of release 1.1 times on an

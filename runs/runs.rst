@@ -118,3 +118,15 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,634
      - SIGNOFF PASS, and PASS with ``--release``, record 18 of 18
+   * - r11 release 1.1
+     - b2ca54b
+     - clean checkout, both levels' whole sign-off, ECO stage, ``--release``
+       on the ECO level
+     - +73.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 6,633
+     - SIGNOFF PASS on both levels, and PASS with ``--release``, record 18
+       of 18 (``runs/r11-release-1.1.rst``)
