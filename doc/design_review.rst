@@ -413,9 +413,10 @@ release 1.1 without a change to the frozen design of release 1.0.
        rules and refresh obligations, and shows that an ideal issuer with
        unlimited ready work reaches it. Release 1.1's testbench runs that
        issuer over the same intervals from the same histories and fails when
-       the figure passes 100. On release 1.0's RTL and on release 1.1's the
-       workload reads 95.44 (502 ACTab against 526; 93.66 gross), above the
-       goal of 95. Release 1.0's frozen testbench still prints its old
+       the figure passes 100. The workload reads 95.44 (502 ACTab against
+       526; 93.66 gross), above the goal of 95, on release 1.1's RTL in run
+       r11 and with the same testbench on release 1.0's RTL outside a
+       recorded run. Release 1.0's frozen testbench still prints its old
        figure, 101.53.
      - workload (FIGURE act_window_pct), and the fault
        ``act_capacity_not_a_bound`` of the ECO level, which gives the ideal

@@ -1057,9 +1057,12 @@ which carries no goal.
 Release 1.0's testbench charged every REFab in the interval its whole tRFC,
 as NAAW x tRFC / tAAW ACTab of capacity. That is not a bound: a refresh in the
 window's gap costs nothing, and its figure read 101.53. Release 1.1's
-testbench computes the capacity above; on release 1.0's RTL and on release
-1.1's, the workload holds 502 ACTab against a capacity of 526 (536 without
-refresh and by NAAW per window), 95.44%, with a gross share of 93.66%.
+testbench computes the capacity above. In run r11 the workload on release
+1.1's RTL held 502 ACTab against a capacity of 526 (536 without refresh and by
+NAAW per window), 95.44%, with a gross share of 93.66%. The same testbench run
+on release 1.0's RTL, outside a recorded run (``make LEVEL=base sim
+SIM_MATCH=test=workload`` with the patched testbench), gave the same counts,
+since the workload writes CTRL.enable before its first job.
 
 LANES
 -----
