@@ -410,9 +410,14 @@ run r10, with the skew over every sink of ``runs/r10-clock-sinks.rst``.
 What was not run or not judged
 ------------------------------
 
-- ``make own-checks-faults`` was not run on this build; sign-off's fault
-  check ran the two faults of the ECO level (a lost DRAM reset in the patched
-  copy, caught by the four-state check, and a capacity issuer with one window
+- ``make own-checks-faults`` is not part of ``make signoff``. After the run,
+  ``make LEVEL=eco1 own-checks-faults`` on its build saw each own check fail
+  on its damaged input (two damaged scan netlists, a register without reset,
+  a damaged layout for the TT hold check, the targets check's damages with a
+  late register-file write clock among them, and a hand-off SDC without its
+  reference pin): ``every damaged input was caught``. Sign-off's fault check
+  ran the two faults of the ECO level (a lost DRAM reset in the patched copy,
+  caught by the four-state check, and a capacity issuer with one window
   counter fewer, caught by the workload) and the one of release 1.0.
 - The extraction correlation was not run again on the ECO layout, whose
   parasitics differ from release 1.0's only on the 13 rerouted nets.
