@@ -3,26 +3,27 @@
 POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
 
-SIM_DESIGN_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json")); \
+SIM_DESIGN_JSON ?= $(if $(DESIGN_JSON),$(DESIGN_JSON),design.json)
+SIM_DESIGN_FIELD = python3 -c 'import json, sys; value = json.load(open("$(SIM_DESIGN_JSON)")); \
   [value := value[key] for key in sys.argv[1:]]; print("\n".join(value) if isinstance(value, list) else value)'
 RTL_FILES ?= $(shell $(SIM_DESIGN_FIELD) files)
 BENCH_FILES ?= $(shell $(SIM_DESIGN_FIELD) bench files)
 BENCH_TOP ?= $(shell $(SIM_DESIGN_FIELD) bench top)
-CORE_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CORE_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 MACRO_MODELS ?= $(wildcard models/*.v)
 
 # the kit cells that the clock mux and gate wrappers instantiate
 SIM_KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
-SIM_RANDOM_DIR ?= build/avocet_pims/sim-random
+SIM_RANDOM_DIR ?= $(if $(BUILD),$(BUILD),build/avocet_pims)/sim-random
 SIM_RANDOM_RUNS ?= reset_all reset_core reset_host reset_ring
 SIM_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 # Only the design starts from drawn values, the testbench as written. Each run takes its
 # plusargs from design.json, and fails on a nonzero exit ($error or a failed assertion), an
 # ERROR line, BENCH FAIL, or a last line other than BENCH PASS.
-sim-random-start:
+sim-random-start: $(SOURCE_READY)
 	@mkdir -p $(SIM_RANDOM_DIR)
 	@printf -- '-v %s\n' $(SIM_KIT_MODELS) > $(SIM_RANDOM_DIR)/files.f
 	@printf '%s\n' $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) >> $(SIM_RANDOM_DIR)/files.f

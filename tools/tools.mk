@@ -68,7 +68,7 @@ $(RESULTS_DIR)/finish.stamp: $(ROUTE_ODB) FORCE
 $(FINISH_ODB): $(RESULTS_DIR)/finish.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/7_finish.log flow/finish.tcl
 
-ifeq ($(LEVEL),base)
+ifneq ($(LEVEL),eco1)
 $(RESULTS_DIR)/eco.stamp: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(FINISH_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/eco.tcl,$(LAYPNR_VERSION))
 
