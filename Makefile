@@ -4,26 +4,36 @@ DESIGN := avocet_pims
 # router's and the placer's results depend on it.
 override THREADS := 8
 
-# Two levels share these rules: release 1.0 (LEVEL base), built by the flow,
-# and release 1.1 (LEVEL eco1), a functional ECO on release 1.0's layout whose
-# RTL and testbench are release 1.0's with the patch in eco/ applied.
+# Three levels share these rules: release 1.0 (LEVEL base), built by the flow;
+# release 1.1 (LEVEL eco1), a functional ECO on release 1.0's layout whose RTL
+# and testbench are release 1.0's with the patch in eco/ applied; and the
+# DDR5-8000 grade (LEVEL 8000), built by the flow from release 1.1's sources
+# with the changed files and the testbench patch in grade/.
 LEVEL ?= base
 BASE_BUILD := build/$(DESIGN)
 ECO_LEVEL := $(DESIGN)_eco1
 ECO_PATCH := eco/$(ECO_LEVEL).patch
 ECO_SRC := build/$(ECO_LEVEL)/src
+GRADE_LEVEL := $(DESIGN)_8000
+GRADE_TB_PATCH := grade/$(GRADE_LEVEL)_tb.patch
+GRADE_SRC := build/$(GRADE_LEVEL)/src
 ifeq ($(LEVEL),eco1)
 LEVEL_NAME := $(ECO_LEVEL)
 DESIGN_JSON := eco/design.json
 SOURCE_READY := $(ECO_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
 CHECK_FLOORPLAN_RECORD = $(BASE_BUILD)/results/floorplan_area.txt
+else ifeq ($(LEVEL),8000)
+LEVEL_NAME := $(GRADE_LEVEL)
+DESIGN_JSON := grade/design.json
+SOURCE_READY := $(GRADE_SRC)/patched
+CHECK_BUILD = $(BUILD)/checks
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json
 SOURCE_READY :=
 else
-$(error LEVEL is base or eco1)
+$(error LEVEL is base, eco1 or 8000)
 endif
 
 BUILD := build/$(LEVEL_NAME)
@@ -95,7 +105,7 @@ define content_stamp
 endef
 
 .PHONY: all synth floorplan pdn place cts route finish eco gds views handoff handoff-level bench early equivalence ci signoff \
-  ci-bench-base ci-bench-eco1 ci-layout signoff-level picture floorplan-picture clean FORCE
+  signoff-level picture floorplan-picture clean FORCE
 FORCE:
 
 all: place
@@ -118,13 +128,14 @@ finish: $(FINISH_ODB)
 eco: $(ECO_ODB)
 gds: $(FINAL_GDS)
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
-# the views of one level in its own folder, and those of both releases:
-# release 1.0's in build/avocet_pims/handoff, release 1.1's in
-# build/avocet_pims_eco1/handoff
+# the views of one level in its own folder, and those of every release:
+# build/avocet_pims/handoff (1.0), build/avocet_pims_eco1/handoff (1.1) and
+# build/avocet_pims_8000/handoff (the DDR5-8000 grade)
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 handoff:
 	$(MAKE) --no-print-directory LEVEL=base handoff-level
 	$(MAKE) --no-print-directory LEVEL=eco1 handoff-level
+	$(MAKE) --no-print-directory LEVEL=8000 handoff-level
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 BENCH_JOBS ?= $(THREADS)
@@ -134,20 +145,19 @@ bench: $(SOURCE_READY)
 	  -j $(BENCH_JOBS)
 
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
 
-# The benches of both levels run beside the layout steps, four jobs each.
+# The benches of every level run beside the layout steps of the two levels
+# that the flow places, four jobs each.
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench-base ci-bench-eco1 ci-layout
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
+	  ci-layout-base ci-layout-8000
 
-ci-bench-base:
-	$(MAKE) --no-print-directory LEVEL=base bench BENCH_JOBS=4
+ci-bench-%:
+	$(MAKE) --no-print-directory LEVEL=$* bench BENCH_JOBS=4
 
-ci-bench-eco1:
-	$(MAKE) --no-print-directory LEVEL=eco1 bench BENCH_JOBS=4
-
-ci-layout:
-	$(MAKE) --no-print-directory LEVEL=base place equivalence early floorplan-check
+ci-layout-%:
+	$(MAKE) --no-print-directory LEVEL=$* place equivalence early floorplan-check
 
 # the patched copy of the RTL and testbench of release 1.1
 $(ECO_SRC)/inputs.stamp: FORCE
@@ -157,6 +167,19 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.stamp
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp -r rtl tb $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# the grade's copy: release 1.1's sources, the grade's changed RTL files over
+# them, and the testbench patch
+$(GRADE_SRC)/inputs.stamp: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv grade/rtl/*.sv)) $(ECO_PATCH) $(GRADE_TB_PATCH),)
+
+$(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.stamp
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	cp -r rtl tb $(GRADE_SRC)/
+	patch -s -p1 -d $(GRADE_SRC) < $(ECO_PATCH)
+	cp grade/rtl/*.sv $(GRADE_SRC)/rtl/
+	patch -s -p1 -d $(GRADE_SRC) < $(GRADE_TB_PATCH)
 	touch $@
 
 # the kit's layers and cells; the macros have no layout of their own and stay empty
@@ -203,11 +226,12 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
 	  echo "# The SS, TT and FF SPEF files come from one extraction, because ASAP7 has one set of rules."; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
-# sign-off of both levels: the command's own checks, then the project's own
+# sign-off of every level: the command's own checks, then the project's own
 # The verdict's exit status passes through the log's pipe.
 signoff:
 	$(MAKE) --no-print-directory LEVEL=base signoff-level
 	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
+	$(MAKE) --no-print-directory LEVEL=8000 signoff-level
 
 signoff-level: handoff-level $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
@@ -230,4 +254,4 @@ floorplan-picture: $(ECO_ODB)
 	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS)))
 
 clean:
-	rm -rf $(BUILD) build/signoff-bench-* build/signoff-early
+	rm -rf $(BUILD) build/signoff-bench-$(LEVEL) build/signoff-early-$(LEVEL)
