@@ -20,17 +20,20 @@ GRADE_SRC := build/$(GRADE_LEVEL)/src
 ifeq ($(LEVEL),eco1)
 LEVEL_NAME := $(ECO_LEVEL)
 DESIGN_JSON := eco/design.json
+GDS_DATE := 2026-12-25T12:59:12
 SOURCE_READY := $(ECO_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
 CHECK_FLOORPLAN_RECORD = $(BASE_BUILD)/results/floorplan_area.txt
 else ifeq ($(LEVEL),8000)
 LEVEL_NAME := $(GRADE_LEVEL)
 DESIGN_JSON := grade/design.json
+GDS_DATE := 2026-12-25T15:22:17
 SOURCE_READY := $(GRADE_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json
+GDS_DATE := 2026-12-25T12:36:04
 SOURCE_READY :=
 else
 $(error LEVEL is base, eco1 or 8000)
@@ -186,8 +189,14 @@ $(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.stamp
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 
-$(FINAL_GDS): $(ECO_ODB) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --out $@ --tech $(KIT_DIR)/KLayout/asap7.lyt \
+# The GDS carries its level's fixed date in place of the build time, so that a
+# rebuild gives the release's checksum. Releases 1.0 and 1.1 keep the dates of
+# run r11's GDS, and the grade has the date of the commit that added it.
+$(FINAL_DIR)/gds.stamp: FORCE
+	$(call content_stamp,flow/gds.py,$(GDS_DATE))
+
+$(FINAL_GDS): $(ECO_ODB) $(FINAL_DIR)/gds.stamp
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --out $@ --date $(GDS_DATE) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS))) \
 	  --gds $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
