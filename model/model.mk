@@ -1,6 +1,6 @@
 MODEL_DIR := model
 MODEL_BUILD ?= build/model
-MODEL_NAMES := pims_protocol pims_issue
+MODEL_NAMES := pims_protocol pims_issue pims_issue_8000
 MODEL_THREADS ?= 4
 MODEL_RUMUR ?= rumur
 MODEL_CC ?= cc
