@@ -111,3 +111,17 @@ name = "act_capacity_not_a_bound"
 build = "sed -i 's/ideal_limit = limit;/ideal_limit = limit - 1;/' eco/avocet_pims_eco1.patch"
 command = "make LEVEL=8000 sim SIM_MATCH=test=workload"
 says = "is above 100"
+
+# the grade must be safe from reset: with release 1.1's T_RP and T_RFC reset values the
+# post-reset PREab and REFab come closer than the DRAM's tRP and tRFC in ns
+[[fault]]
+name = "release_reset_gaps"
+build = "sed -i -e '/t_rp:/s/d17/d15/' -e '/t_rfc:/s/d296/d266/' grade/rtl/pims_pkg.sv"
+command = "make LEVEL=8000 sim SIM_MATCH=test=reset_core"
+says = "post-reset tRP: REFab 15.000 ns after the PREab, need 16.7 ns"
+
+[[fault]]
+name = "release_reset_trfc"
+build = "sed -i -e '/t_rfc:/s/d296/d266/' grade/rtl/pims_pkg.sv"
+command = "make LEVEL=8000 sim SIM_MATCH=test=reset_core"
+says = "post-reset tRFC: REFab 266.000 ns after REFab 1, need 295.5 ns"
