@@ -100,7 +100,7 @@ reason = "the ck_ring chain ends at this flop and its scan_out, which is not obs
 # the project's own four-state check must see a control output left unknown
 [[fault]]
 name = "lost_dram_reset"
-build = "sed -i '/dfi_reset_n <= dfi_reset_n/d' rtl/pims_sched.sv"
+build = "sed -i '/dfi_reset_n <= dfi_reset_n/d' grade/rtl/pims_sched.sv"
 command = "make LEVEL=8000 check-reset-xprop"
 says = "dfi0_reset_n is x"
 
