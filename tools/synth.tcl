@@ -1,4 +1,4 @@
-lassign $argv out_dir sdc
+lassign $argv out_dir sdc_files
 set sources [lrange $argv 2 end]
 set top avocet_pims
 set platform $::env(PLATFORM_DIR)
@@ -46,6 +46,18 @@ foreach folder [expr {[info exists ::env(INCLUDE_DIRS)] ? $::env(INCLUDE_DIRS) :
     lappend include_options -include $folder
 }
 read_rtl -top $top {*}$include_options $sources
+
+# The constraint files are joined into one in their order, because gatesyn ends
+# the variables of each file that it reads, and the grade's file sets the
+# periods for the next.
+set sdc $out_dir/func.sdc
+set joined [open $sdc w]
+foreach file $sdc_files {
+    set part [open $file]
+    puts $joined [read -nonewline $part]
+    close $part
+}
+close $joined
 read_sdc -read_dir /opt/signoff $sdc
 
 # The clock-gate wrappers instantiate ICG cells. An always-enabled gate would otherwise be

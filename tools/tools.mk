@@ -16,7 +16,7 @@ $(SYNTH_DIR)/inputs.stamp: $(SOURCE_READY) FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) INCLUDE_DIRS="$(RTL_INCLUDES)" \
-	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
+	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) "$(FUNC_SDC)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
@@ -26,7 +26,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 CTS_ARGS ?= -max_skew 30
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
-  NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+  NETLIST=$(SYNTH_NETLIST) SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS) \
   FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)"
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
