@@ -41,8 +41,17 @@ endif
 
 BUILD := build/$(LEVEL_NAME)
 SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+
+# Each mode's constraints are a list of files, read in order in one session.
+# The grade's own file sets its periods ahead of the shared constraints, and
+# the releases, which have none, keep the periods written in them.
+ifeq ($(LEVEL),8000)
+LEVEL_SDC := constraints/$(GRADE_LEVEL).sdc
+else
+LEVEL_SDC :=
+endif
+FUNC_SDC := $(strip $(LEVEL_SDC) constraints/func.sdc)
+SHIFT_SDC := $(strip $(LEVEL_SDC) constraints/shift.sdc)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 SYNTH_DIR := $(BUILD)/synth
@@ -204,7 +213,7 @@ $(FINAL_GDS): $(ECO_ODB) $(FINAL_DIR)/gds.stamp
 
 # hand-off views, every one from the final database
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-  SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
+  SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	mkdir -p $(@D)

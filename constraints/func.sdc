@@ -1,9 +1,16 @@
 # clocks
-create_clock -name ck_core -period 1111 [get_ports ck_core]
+# A speed grade sets core_period in a file of its own, read ahead of this one.
+# ck_host runs at half the ck_core rate from the same PLL.
+if {![info exists core_period]} {
+    set core_period 1111
+}
+set host_period [expr {2 * $core_period}]
+
+create_clock -name ck_core -period $core_period [get_ports ck_core]
 set_clock_uncertainty -setup 33 [get_clocks ck_core]
 set_clock_uncertainty -hold 8 [get_clocks ck_core]
 
-create_clock -name ck_host -period 2222 [get_ports ck_host]
+create_clock -name ck_host -period $host_period [get_ports ck_host]
 set_clock_uncertainty -setup 67 [get_clocks ck_host]
 set_clock_uncertainty -hold 8 [get_clocks ck_host]
 
@@ -66,10 +73,10 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # ck_ring and ck_core crossings
 # ck_ring is asynchronous to ck_core and is crossed only by the register handshake, whose request and
-# acknowledge pass two-flop synchronizers. The bound keeps the held address and data ahead of the
-# synchronized request, and hold has no meaning between unrelated clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ck_ring] -to [get_clocks ck_core]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks ck_ring]
+# acknowledge pass two-flop synchronizers. A bound of one core period keeps the held address and data
+# ahead of the synchronized request, and hold has no meaning between unrelated clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ck_ring] -to [get_clocks ck_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks ck_ring]
 set_false_path -hold -from [get_clocks ck_ring] -to [get_clocks ck_core]
 set_false_path -hold -from [get_clocks ck_core] -to [get_clocks ck_ring]
 
@@ -77,7 +84,7 @@ set_false_path -hold -from [get_clocks ck_core] -to [get_clocks ck_ring]
 # The resets are asynchronous at the pins and enter two-flop synchronizers in their own domains. One
 # core period bounds the wire to the first stage, and hold is meaningless for an asynchronous edge.
 set resets [get_ports rst_*]
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # scan ports

@@ -51,6 +51,10 @@ set_false_path -to $functional_outputs
 # resets
 # The resets stay asynchronous at the pins in this mode too and enter two-flop synchronizers. One
 # core period bounds the wire to the first stage, and hold is meaningless for an asynchronous edge.
+# A speed grade sets core_period in a file of its own, read ahead of this one.
+if {![info exists core_period]} {
+    set core_period 1111
+}
 set resets [get_ports rst_*]
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -16,7 +16,9 @@ foreach corner $corners {
   read_spef -corner $corner $handoff/avocet_pims_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc [dict get $mode_sdc $mode]
+foreach file [dict get $mode_sdc $mode] {
+  read_sdc $file
+}
 foreach clock [all_clocks] {
   if {[llength [get_property $clock sources]] > 0} {
     set_propagated_clock $clock

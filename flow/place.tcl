@@ -7,7 +7,9 @@ set_thread_count $::env(THREADS)
 
 read_libraries ss
 read_db $results/3_pdn.odb
-read_sdc $::env(SDC)
+foreach file $::env(SDC) {
+  read_sdc $file
+}
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

@@ -1,7 +1,7 @@
 set modes {func shift}
 set corners {ss ff}
-set mode_sdc [dict create func $::env(SDC) \
-  shift [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "[file dirname $::env(SDC)]/shift.sdc"}]]
+# each mode's constraint files, read in order
+set mode_sdc [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
 set functional_clocks {ck_core ck_host ck_ring}
 set root_muxes {ck_core u_core_clk_mux.u_mux ck_host u_host_clk_mux.u_mux ck_ring u_ring_clk_mux.u_mux}
 
@@ -27,7 +27,9 @@ proc read_constraints {} {
     }
   }
   foreach mode $modes {
-    read_sdc -mode $mode [dict get $mode_sdc $mode]
+    foreach file [dict get $mode_sdc $mode] {
+      read_sdc -mode $mode $file
+    }
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     propagate_clocks

@@ -17,14 +17,16 @@ read_spef $handoff/avocet_pims_$corner.spef
 # input drivers, which would count the clock port's driving cell into
 # every arc of the model.
 set sdc $results/views_func.sdc
-set in [open $::env(SDC)]
 set out [open $sdc w]
-foreach line [split [read $in] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $out $line
+foreach file $::env(SDC) {
+  set in [open $file]
+  foreach line [split [read -nonewline $in] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $out $line
+    }
   }
+  close $in
 }
-close $in
 close $out
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -22,13 +22,14 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# the grade's periods come first, for the shared constraints that follow
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/avocet_pims_8000.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/avocet_pims_8000.sdc", "constraints/shift.sdc"]
 
 # drivers and loads of the ports that a mode cuts, so that every port has both in every mode
 [[timing.port]]
