@@ -68,7 +68,15 @@ proc pin_arrival {inst pin clock scene} {
   return [rising_arrival [get_pins [string map {\[ \\\[ \] \\\]} [$inst getName]]/$pin] $scene $clock]
 }
 
+# A port's pin belongs to the top cell, which has no database instance.
+proc is_port_pin {pin} {
+  return [expr {[sta::sta_to_db_inst [get_cells -of_objects $pin]] eq "NULL"}]
+}
+
 proc is_macro_pin {pin} {
+  if {[is_port_pin $pin]} {
+    return 0
+  }
   return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
 }
 
@@ -260,7 +268,9 @@ proc hold_buffer_cause {name} {
         set end [get_property $path endpoint]
         set start_clock [get_property $path startpoint_clock]
         set end_clock [get_property $path endpoint_clock]
-        if {[is_macro_pin $end]} {
+        if {[is_port_pin $end]} {
+          set cause other
+        } elseif {[is_macro_pin $end]} {
           set cause macros
         } elseif {[get_property $end lib_pin_name] eq "SI"} {
           set cause scan
