@@ -130,3 +130,53 @@ area. Records of the runs that decided something stand beside this table.
      - 6,633
      - SIGNOFF PASS on both levels, and PASS with ``--release``, record 18
        of 18 (``runs/r11-release-1.1.rst``)
+   * - g03 grade, first placement
+     - cd4ad96
+     - placement at 1,000 ps
+     - +50.7 (ideal clocks)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 6,379
+     - within 5%, adder's last stage the front
+   * - g04 grade, four-stage adder
+     - 848909f
+     - routing, stopped in its hold-buffer report
+     - +45.1 placed, +32.3 after the trees
+     - 0
+     - +10.0 (FF, trees)
+     - 0
+     - 0
+     - 6,766 (trees)
+     - adder front gone; report mended
+   * - g05 grade, first GDS
+     - 848909f
+     - GDS, sign-off slack and electrical
+     - +97.7
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 6,861
+     - both items pass
+   * - g06 grade, slot rules
+     - 7ef29b1
+     - GDS, sign-off slack and electrical
+     - +90.4
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 6,775
+     - both items pass
+   * - g07 lane operand select, trial
+     - 7ef29b1 and a changed collector outside the repository
+     - GDS, sign-off slack and electrical
+     - +87.4
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 6,774
+     - pre-repair front removed, sign-off unchanged
