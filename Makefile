@@ -52,6 +52,11 @@ LEVEL_SDC :=
 endif
 FUNC_SDC := $(strip $(LEVEL_SDC) constraints/func.sdc)
 SHIFT_SDC := $(strip $(LEVEL_SDC) constraints/shift.sdc)
+
+# the variables that sign-off gives each mode's constraints, as a Tcl dict by mode
+MODE_VARS := $(shell python3 -c 'import tomllib; modes = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("mode", []); \
+  print(" ".join("%s {%s}" % (mode["name"], " ".join("%s %s" % item for item in mode.get("vars", {}).items())) \
+  for mode in modes))')
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 SYNTH_DIR := $(BUILD)/synth

@@ -10,14 +10,13 @@ set_thread_count $::env(THREADS)
 read_libraries_by_scene
 read_db $results/eco_patch.odb
 set ::clock_tree_built 1
-read_constraints
+
+# timing on the parasitics that sign-off extracts
+read_constraints [at_every_corner $::env(ECO_SPEF)]
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# timing on the parasitics that sign-off extracts
-read_spef $::env(ECO_SPEF)
 set fd [open $reports/eco_timing_before.txt w]
 report_slacks $fd
 close $fd

@@ -7,9 +7,8 @@ set_thread_count $::env(THREADS)
 read_libraries_by_scene
 read_db $::env(FINAL_DIR)/avocet_pims.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints [at_every_corner $::env(ECO_SPEF)]
 set_wire_values
-read_spef $::env(ECO_SPEF)
 
 set fd [open $reports/eco_summary.txt w]
 report_slacks $fd

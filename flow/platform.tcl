@@ -97,3 +97,8 @@ proc set_wire_values {} {
   set_wire_rc -signal -resistance 0.0323 -capacitance 0.173
   set_wire_rc -clock -layer M5
 }
+
+# the layout tool's own timer settings, which its make include names
+if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
+  source $::env(TIMER_SETTINGS)
+}

@@ -16,7 +16,25 @@ proc read_libraries_by_scene {} {
   }
 }
 
-proc read_constraints {} {
+# Sign-off gives each mode's constraints SIGNOFF_MODE and the variables of
+# its [[mode]] entry (MODE_VARS, a dict by mode), as Tcl and environment
+# variables.
+proc set_mode_variables {mode} {
+  set values [dict create SIGNOFF_MODE $mode]
+  if {[info exists ::env(MODE_VARS)] && [dict exists $::env(MODE_VARS) $mode]} {
+    set values [dict merge $values [dict get $::env(MODE_VARS) $mode]]
+  }
+  dict for {name value} $values {
+    set ::$name $value
+    set ::env($name) $value
+  }
+}
+
+# Where parasitics are given (a dict by corner), they are read before the
+# constraints as well as after, as sign-off reads them, so that each port
+# budget takes its reference register from extracted arrivals and the
+# port loads reach the reduced nets.
+proc read_constraints {{parasitics {}}} {
   global modes corners mode_sdc
   foreach mode $modes {
     set_mode $mode
@@ -26,13 +44,44 @@ proc read_constraints {} {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     }
   }
+  read_parasitics $parasitics
   foreach mode $modes {
+    set_mode_variables $mode
     foreach file [dict get $mode_sdc $mode] {
       read_sdc -mode $mode $file
     }
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     propagate_clocks
+  }
+  read_parasitics $parasitics
+}
+
+# the same file for every corner, as for ASAP7's one set of extraction rules
+proc at_every_corner {file} {
+  global corners
+  set files [dict create]
+  foreach corner $corners {
+    dict set files $corner $file
+  }
+  return $files
+}
+
+# one read where every corner has the same file, else one a scene
+proc read_parasitics {parasitics} {
+  global modes corners
+  if {$parasitics eq {}} {
+    return
+  }
+  set files [lsort -unique [lmap corner $corners {dict get $parasitics $corner}]]
+  if {[llength $files] == 1} {
+    read_spef [lindex $files 0]
+    return
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      read_spef -corner ${mode}_$corner [dict get $parasitics $corner]
+    }
   }
 }
 

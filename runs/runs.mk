@@ -24,3 +24,18 @@ correlation:
 	  --work $(CORRELATION_WORK) --out $(CORRELATION_RECORD)
 
 .PHONY: correlation
+
+# the flow's own timer against sign-off's, on one level's final layout and
+# sign-off's parasitics; TIMER_SETTINGS= times with the timer's defaults
+TIMER_SIGNOFF ?= build/signoff/$(LEVEL_NAME)
+TIMER_LAYOUT ?= $(FINAL_DIR)/$(DESIGN).odb
+TIMER_TOLERANCE_PS ?= 1.0
+TIMER_OUT ?=
+
+timer-correlation:
+	FLOW_HOME=$(FLOW_HOME) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) TIMER_LAYOUT=$(TIMER_LAYOUT) \
+	  TIMER_SIGNOFF=$(TIMER_SIGNOFF) TIMER_TOLERANCE_PS=$(TIMER_TOLERANCE_PS) TIMER_OUT=$(TIMER_OUT) \
+	  $(CHECK_PNR) runs/timer_correlation.tcl | grep -v '^\[\|^read \|^wrote \|^generated-by'; \
+	  exit $${PIPESTATUS[0]}
+
+.PHONY: timer-correlation
