@@ -25,13 +25,19 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 # the tree builder's own skew bound, so that it does not spend skew on timing
 CTS_ARGS ?= -max_skew 30
 
+# The timer settings that read as sign-off does. Release 1.0 was built and
+# frozen with laypnr's defaults, so its stages keep them.
+ifneq ($(LEVEL),base)
+TIMER_SETTINGS ?= tools/timer.tcl
+endif
+
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   NETLIST=$(SYNTH_NETLIST) SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS) \
-  FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)"
+  FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)" TIMER_SETTINGS=$(TIMER_SETTINGS) MODE_VARS='$(MODE_VARS)'
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 $(RESULTS_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) flow/platform.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(LAYPNR_VERSION))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/platform.tcl flow/floorplan.tcl flow/scan_swap.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(SWAP_ODB): $(RESULTS_DIR)/floorplan.stamp
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -39,38 +45,38 @@ $(SWAP_ODB): $(RESULTS_DIR)/floorplan.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/2_scan_swap.log flow/scan_swap.tcl
 
 $(RESULTS_DIR)/pdn.stamp: $(SWAP_ODB) FORCE
-	$(call content_stamp,$(SWAP_ODB) flow/platform.tcl flow/pdn.tcl,$(LAYPNR_VERSION))
+	$(call content_stamp,$(SWAP_ODB) flow/platform.tcl flow/pdn.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(PDN_ODB): $(RESULTS_DIR)/pdn.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
 
 $(RESULTS_DIR)/place.stamp: $(PDN_ODB) FORCE
-	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl,$(LAYPNR_VERSION))
+	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/4_place.log flow/place.tcl
 
 $(RESULTS_DIR)/cts.stamp: $(PLACE_DEF) FORCE
-	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl,$(LAYPNR_VERSION) $(CTS_ARGS))
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS))
 
 $(CTS_ODB): $(RESULTS_DIR)/cts.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
 
 $(RESULTS_DIR)/route.stamp: $(CTS_ODB) FORCE
-	$(call content_stamp,$(CTS_ODB) flow/platform.tcl flow/session.tcl flow/route.tcl,$(LAYPNR_VERSION))
+	$(call content_stamp,$(CTS_ODB) flow/platform.tcl flow/session.tcl flow/route.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(ROUTE_ODB): $(RESULTS_DIR)/route.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/6_route.log flow/route.tcl
 
 $(RESULTS_DIR)/finish.stamp: $(ROUTE_ODB) FORCE
-	$(call content_stamp,$(ROUTE_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/finish.tcl,$(LAYPNR_VERSION))
+	$(call content_stamp,$(ROUTE_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/finish.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(FINISH_ODB): $(RESULTS_DIR)/finish.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/7_finish.log flow/finish.tcl
 
 ifneq ($(LEVEL),eco1)
 $(RESULTS_DIR)/eco.stamp: $(FINISH_ODB) FORCE
-	$(call content_stamp,$(FINISH_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/eco.tcl,$(LAYPNR_VERSION))
+	$(call content_stamp,$(FINISH_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/eco.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 # the ECO rewrites the final folder, so the views and the GDS follow it
 $(ECO_ODB): $(RESULTS_DIR)/eco.stamp
@@ -83,7 +89,7 @@ base-database:
 
 $(RESULTS_DIR)/eco1.stamp: $(SYNTH_NETLIST) base-database FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_BASE_ODB) $(ECO_BASE_DEF) $(ECO_BASE_NETLIST) $(ECO_SCRIPTS) \
-	  $(FUNC_SDC) $(SHIFT_SDC),$(LAYPNR_VERSION))
+	  $(FUNC_SDC) $(SHIFT_SDC) $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(ECO_ODB): $(RESULTS_DIR)/eco1.stamp
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -111,7 +117,7 @@ endif
 # Liberty and the clock report take a session for each corner, and the SDC of
 # a mode one with all three, so that its reference pins serve every corner.
 
-HANDOFF_RUN = $(HANDOFF_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
+HANDOFF_RUN = $(HANDOFF_ENV) TIMER_SETTINGS=$(TIMER_SETTINGS) MODE_VARS='$(MODE_VARS)' $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FUNC_SDC) $(SDC_HELPER) \
     flow/platform.tcl flow/views.tcl
