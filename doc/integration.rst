@@ -861,7 +861,8 @@ lists the checksum of each view with the commit and the run that built them.
      - the hand-off SDC check: only SDC commands, and at SS and FF in each
        mode the worst setup and hold slack of each clock within 1 ps of the
        repository's constraints, with the same constraints apart from the
-       names of the reference pins. Sign-off reads the repository's
+       names of the reference pins, and no fewer setup or hold endpoints
+       timed than in sign-off. Sign-off reads the repository's
        constraints in both modes at SS, TT and FF, with all ports and
        endpoints constrained and each of the 16 exceptions with its reason
        (r10)
@@ -881,6 +882,53 @@ insertion comes from the clock insertion report. Each model carries minimum
 and maximum clock-tree path tables for ck_core, ck_host and ck_ring, which a
 chip tree builder can balance to. The model leaves out the path exceptions
 with -through or -to, which makes some arcs tighter than the constraints.
+
+Cell Liberty for flat timing
+----------------------------
+
+A flat timing run of the block with the hand-off netlist, SPEF and SDC reads
+the kit's cell Liberty. Every file is read as the kit ships it except the nine
+SEQ files (``asap7sc7p5t_SEQ_{RVT,LVT,SLVT}_{SS,TT,FF}_nldm_220123.lib``),
+which must be read with one condition removed from each clock gate, as
+sign-off reads them. In these files the CLK to GCLK fall arc of each ICG cell
+carries ``when : "(ENA) + (!ENA * SE)";``. In shift mode ``scan_en`` holds
+SE at 1, so the condition is true, and OpenSTA and OpenROAD then disable the
+cell's plain CLK to GCLK arc (``Disabled by constant`` in report_edges). Only
+the falling edge of ck_scan passes the 44 clock gates, the registers behind
+them have no rising clock, and their endpoints drop out of the timing without
+a message. Func mode is not affected, because SE is 0 there and the condition
+follows the enable.
+
+The edit deletes the ``when`` line that directly follows ``timing_type :
+combinational_fall;`` with that condition, one line for each of the 10 ICG
+cells of a file, for example with::
+
+    sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$/d}'
+
+.. list-table:: Endpoints timed in shift mode at SS, release 1.1's hand-off views (run r11)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SEQ Liberty
+     - Setup endpoints
+     - Hold endpoints
+     - Scan inputs and scan outputs
+   * - as the kit ships it
+     - 12,396
+     - 12,393
+     - 5,663
+   * - with the condition removed
+     - 20,713
+     - 20,710
+     - 9,884
+   * - sign-off
+     - 20,713
+     - 20,710
+     - 9,884
+
+Only OpenSTA and OpenROAD were tried. The hand-off SDC check reads the edited
+files, and fails where either of its sessions in a mode times fewer setup or
+hold endpoints than sign-off did.
 
 The hand-off SDC files are plain SDC and need nothing else. The repository's
 constraints, from which they are written, take their port budgets from the

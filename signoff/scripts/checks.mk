@@ -208,7 +208,7 @@ check-targets-fault:
 	  || { echo "targets check missed the damage behind: late $$late_pin"; exit 1; }
 	@echo "targets check caught every damage"
 
-# hand-off SDC: plain SDC that times as the constraints do, at SS and FF
+# hand-off SDC: plain SDC that times as the constraints do, at SS and FF, and every endpoint that sign-off times
 CHECK_HANDOFF_DIR ?= $(if $(HANDOFF_DIR),$(HANDOFF_DIR),build/avocet_pims/handoff)
 CHECK_HANDOFF_FUNC_SDC ?= $(CHECK_HANDOFF_DIR)/avocet_pims_func.sdc
 CHECK_HANDOFF_SHIFT_SDC ?= $(CHECK_HANDOFF_DIR)/avocet_pims_shift.sdc
@@ -216,11 +216,32 @@ CHECK_HANDOFF_MODES ?= func shift
 CHECK_HANDOFF_SDC_DIR = $(CHECK_BUILD)/handoff_sdc
 CHECK_STA = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-check-handoff-sdc:
+CHECK_SIGNOFF_DIR ?= build/signoff/$(LEVEL_NAME)
+
+# The kit's SEQ Liberty with the condition taken off the clock gates' CLK to
+# GCLK fall arc, as the integration notes give it and sign-off reads it. Each
+# file must lose exactly one line for each clock gate.
+CHECK_CELL_LIBERTY_DIR = $(CHECK_BUILD)/liberty
+CHECK_CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,\
+  $(CHECK_CELL_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+ifneq ($(CHECK_CELL_LIBERTY_DIR),)
+$(CHECK_CELL_LIBERTY_DIR)/%.lib: $(CHECK_KIT)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@.new
+	@gates=$$(grep -c '^ *cell (ICG' $<); removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.new) )); \
+	[ $$gates -gt 0 ] && [ $$removed = $$gates ] \
+	  || { echo "FAIL  $<: $$removed conditions taken off for $$gates clock gates"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+endif
+
+# CHECK_CELL_LIBERTY_DIR= reads the kit's own files
+check-handoff-sdc: $(if $(CHECK_CELL_LIBERTY_DIR),$(CHECK_CELL_LIBERTY))
 	@mkdir -p $(CHECK_HANDOFF_SDC_DIR)
 	@CHECK_WORK=$(CHECK_HANDOFF_SDC_DIR) CHECK_HANDOFF_DIR=$(CHECK_HANDOFF_DIR) CHECK_MODES="$(CHECK_HANDOFF_MODES)" \
 	  CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) CHECK_SHIFT_SDC=$(CHECK_SHIFT_SDC) \
 	  CHECK_HANDOFF_FUNC_SDC=$(CHECK_HANDOFF_FUNC_SDC) CHECK_HANDOFF_SHIFT_SDC=$(CHECK_HANDOFF_SHIFT_SDC) \
+	  CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) CHECK_CELL_LIBERTY_DIR=$(CHECK_CELL_LIBERTY_DIR) \
 	  CHECK_STA="$(CHECK_STA)" FLOW_HOME=$(FLOW_HOME) \
 	  tclsh $(CHECK_SCRIPTS)/handoff_sdc.tcl > $(CHECK_HANDOFF_SDC_DIR)/handoff_sdc.log 2>&1; \
 	grep -E '^(ok|FAIL|      )|^HANDOFF SDC' $(CHECK_HANDOFF_SDC_DIR)/handoff_sdc.log; \
@@ -247,6 +268,14 @@ check-handoff-sdc-fault:
 	  && grep -q '^HANDOFF SDC FAIL' $(CHECK_HANDOFF_SDC_DIR)/fault/check.log \
 	  || { echo "hand-off SDC check missed the reference pin taken off"; exit 1; }
 	@echo "hand-off SDC check caught the reference pin taken off"
+	@mkdir -p $(CHECK_HANDOFF_SDC_DIR)/kit
+	@$(CHECK_MAKE) check-handoff-sdc CHECK_BUILD=$(CHECK_HANDOFF_SDC_DIR)/kit CHECK_HANDOFF_MODES=shift \
+	  CHECK_CELL_LIBERTY_DIR= > $(CHECK_HANDOFF_SDC_DIR)/kit/check.log 2>&1; \
+	grep -E '^FAIL' $(CHECK_HANDOFF_SDC_DIR)/kit/check.log; \
+	grep -q '^FAIL  shift SS hold: [0-9]* endpoints timed with the hand-off file' $(CHECK_HANDOFF_SDC_DIR)/kit/check.log \
+	  && grep -q '^HANDOFF SDC FAIL' $(CHECK_HANDOFF_SDC_DIR)/kit/check.log \
+	  || { echo "hand-off SDC check missed the endpoints that the kit's own Liberty leaves untimed"; exit 1; }
+	@echo "hand-off SDC check caught the endpoints that the kit's own Liberty leaves untimed"
 
 .PHONY: own-checks own-checks-faults check-scan-netlist check-scan-shift check-scan-shift-fault \
   check-scan-shift-damaged check-reset-xprop check-reset-xprop-netlist check-reset-xprop-fault \

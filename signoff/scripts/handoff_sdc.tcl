@@ -5,6 +5,7 @@ set corners {ss ff}
 set constraints [dict create func $::env(CHECK_FUNC_SDC) shift $::env(CHECK_SHIFT_SDC)]
 set written [dict create func $::env(CHECK_HANDOFF_FUNC_SDC) shift $::env(CHECK_HANDOFF_SHIFT_SDC)]
 set netlist $handoff/avocet_pims.v
+set signoff $::env(CHECK_SIGNOFF_DIR)
 set sta $::env(CHECK_STA)
 set session_script [file normalize [file dirname [info script]]/sdc_slacks.tcl]
 set tolerance_ps 1.0
@@ -31,6 +32,9 @@ foreach mode $modes {
 }
 foreach corner $corners {
   lappend inputs $handoff/avocet_pims_$corner.spef
+  foreach mode $modes {
+    lappend inputs $signoff/timing/$mode/[string toupper $corner]/sta.tsv
+  }
 }
 foreach input $inputs {
   if {![file exists $input]} {
@@ -106,6 +110,33 @@ proc start_session {kind sdc corner out} {
   return [open "|$sta [list $session_script] >& [list $out.log]" w]
 }
 
+# endpoints that sign-off timed in one session, setup and hold, each counted once
+proc signoff_ends {file} {
+  set ends [dict create setup {} hold {}]
+  set ended 0
+  set fd [open $file]
+  foreach line [split [read $fd] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "slack"} {
+      dict set ends [expr {[lindex $fields 1] eq "max" ? "setup" : "hold"}] [lindex $fields 5] 1
+    } elseif {[lindex $fields 0] eq "end"} {
+      set ended 1
+    }
+  }
+  close $fd
+  if {!$ended} {
+    return {}
+  }
+  return [dict map {side names} $ends {dict size $names}]
+}
+
+proc read_ends {file} {
+  set fd [open $file]
+  set ends [string trim [read $fd]]
+  close $fd
+  return [concat {*}[split $ends \n]]
+}
+
 proc read_slacks {file} {
   set slacks [dict create]
   set fd [open $file]
@@ -160,7 +191,7 @@ foreach mode $modes {
     dict set sessions handoff [start_session handoff [dict get $written $mode] $corner $folder/handoff]
     set ran 1
     dict for {kind pipe} $sessions {
-      if {[catch {close $pipe}] || ![file exists $folder/$kind.slacks]} {
+      if {[catch {close $pipe}] || ![file exists $folder/$kind.slacks] || ![file exists $folder/$kind.ends]} {
         set log [open $folder/$kind.log]
         set lines [lrange [split [string trim [read $log]] \n] end-4 end]
         close $log
@@ -191,6 +222,23 @@ foreach mode $modes {
           $scene $side $clock $got $want]
       } else {
         verdict 0 "$scene $side $clock: worst [expr {$got eq {} ? "none" : $got}], [expr {$want eq {} ? "none" : $want}] from the constraints"
+      }
+    }
+
+    # An endpoint that the timer leaves out shows in no worst slack, so the
+    # counts of both sessions are held to sign-off's own.
+    set expected [signoff_ends $signoff/timing/$mode/[string toupper $corner]/sta.tsv]
+    if {$expected eq {}} {
+      verdict 0 "$scene: sign-off's table $signoff/timing/$mode/[string toupper $corner]/sta.tsv ends early"
+    } else {
+      foreach kind {constraints handoff} {
+        set counted [read_ends $folder/$kind.ends]
+        foreach side {setup hold} {
+          set got [dict get $counted $side]
+          set want [dict get $expected $side]
+          verdict [expr {$got >= $want}] [format "%s %s: %d endpoints timed with the %s, %d in sign-off" \
+            $scene $side $got [expr {$kind eq "handoff" ? "hand-off file" : "constraints"}] $want]
+        }
       }
     }
 

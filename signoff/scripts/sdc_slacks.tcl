@@ -11,7 +11,12 @@ foreach input [list $sdc $spef $::env(CHECK_NETLIST)] {
   }
 }
 
+# the kit's sequential cells as the integration notes give them, where a folder is named
+set cell_liberty [expr {[info exists ::env(CHECK_CELL_LIBERTY_DIR)] ? $::env(CHECK_CELL_LIBERTY_DIR) : ""}]
 foreach file [corner_libraries $::env(CHECK_CORNER)] {
+  if {$cell_liberty ne "" && [string match *_SEQ_* [file tail $file]]} {
+    set file $cell_liberty/[file tail $file]
+  }
   read_liberty $file
 }
 read_verilog $::env(CHECK_NETLIST)
@@ -64,5 +69,16 @@ foreach clock [all_clocks] {
     }
     puts $fd [list [expr {$delay eq "max" ? "setup" : "hold"}] [get_full_name $clock] $worst]
   }
+}
+close $fd
+
+# endpoints timed, setup and hold, each counted once
+set fd [open $out.ends w]
+foreach delay {max min} {
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
+    dict set seen [get_full_name [get_property $path endpoint]] 1
+  }
+  puts $fd [list [expr {$delay eq "max" ? "setup" : "hold"}] [dict size $seen]]
 }
 close $fd
