@@ -469,6 +469,175 @@ release 1.1 without a change to the frozen design of release 1.0.
        load, and nothing else.
      - the ECO stage's list and sign-off's frozen check (cells removed 5)
 
+DDR5-8000 grade
+---------------
+
+The plan of the DDR5-8000 grade was reviewed against the requirements, the
+whole plan of release 1.1 and the grade's limits, with its budgets, mode
+changes and register ranges recomputed. The three faults V1 to V3 were
+checked against release 1.1's RTL and testbench and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Power-up at 1,000 ps with release 1.1's reset values: the post-reset
+       PREab is followed by a REFab 15 ns later (tRP 16.7 ns), and the four
+       REFab come 266 ns apart (tRFC 295.5 ns). The ring can't rewrite T_RP
+       and T_RFC in time (packets 640 ns apart), and the testbench's DRAM
+       model judged gaps only against the register values.
+     - serious
+     - The grade's timing registers reset to its own 1,000 ps values. The
+       grade's testbench patch judges every timing rule in ns at the run's
+       period and the post-reset gaps in ns with no exemption. On release
+       1.1's RTL at 1,000 ps all twelve runs fail at power-up with
+       ``post-reset tRP: REFab 15.000 ns after the PREab, need 16.7 ns``.
+     - reset_core and reset_all of the grade, and the faults
+       ``release_reset_gaps`` and ``release_reset_trfc``, which restore
+       release 1.1's T_RP and T_RFC reset values
+   * - V2
+     - The workload writes no timing register and ran at 1,111 ps, so the
+       grade's bench would print release 1.1's figure whatever the grade
+       does. At the grade's values the fixed slots hold MACab 6 cycles
+       apart and RDRES 8, and the power check would take activity at the
+       wrong period.
+     - serious
+     - Every run of the grade is at ``+period_ns=1.0``, at the grade's
+       reset values. The workload read 94.36 on release 1.1's slot rules
+       (run g01), so the slots were redesigned (rows W1 to W5), and it reads
+       95.80.
+     - the workload's figure in sign-off's bench check and goal (run g01)
+   * - V3
+     - The grade's limit of 1.0 ns for the longest set_max_delay while both
+       modes' constraints bound the reset pins with 1,111 ps.
+     - moderate
+     - The reset pins' and the ck_ring handshake's max delays follow the
+       ck_core period in both modes.
+     - sign-off's timing check of the grade in both modes
+
+The slot change of the grade was reviewed on its own, from the requirements,
+the plan and interface specification of release 1.1, the grade's section of
+the plan, the proposed text and the RTL change. No case lost data, set
+RB_ERR, stalled a job or starved subchannel 1. The findings are figures and
+sentences that the change had left wrong, and gaps in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The longest tile (S 255, B 63) takes 1,649 cycles on subchannel 0 and
+       up to 1,904 on subchannel 1 in the grade, against the 1,328 cycles
+       that the documents give, so a PHY update's acknowledge can take about
+       1,670 and 1,920 cycles. The window bound becomes S + B at most 16.
+     - moderate
+     - The grade's figures are given in the plan and the interface
+       specification (section DDR5-8000 grade). A tile still postpones at
+       most one refresh.
+     - none in simulation, a known weakness (no run has a tile of S 255 and
+       B 63 during a PHY update)
+   * - W2
+     - "At least two cycles in every four are free for writes, which
+       exceeds the host's word rate" is false. The decoder can't write in
+       two consecutive cycles, so at T_CCD 5 with both subchannels reading
+       in adjacent cycles the writes reach 0.40 a cycle.
+     - minor
+     - The plan says that a write waits at most 2 cycles and that the host
+       is held by its credits. The fixed slots gave 0.33 a cycle.
+     - a stand-alone simulation of the broadcast path with a requester like
+       the decoder (0.400, 0.251 and 0.334 a cycle)
+   * - W3
+     - The collector takes a complete entry within three cycles, not two, so
+       the adder's hazard margin is 10 cycles, not 11.
+     - minor
+     - Corrected in the plan. The loop needs 6.
+     - the collector's update hazard assertion, at the order-queue depth of
+       3 that the workload reaches
+   * - W4
+     - No run issues RDRES on both subchannels in one cycle, a MACab of
+       subchannel 1 yields only 3 to 92 times a run, nothing checks its
+       one-cycle wait, and the DRAM model checks RDRES spacing against 4 at
+       every LANES.
+     - minor
+     - The grade's issue model covers both cases and checks the one-cycle
+       wait. The testbench has no cover point for them, and LANES 4 is not
+       run.
+     - ``make model`` (``pims_issue_8000``: covers of RDRES on both
+       subchannels in one cycle and of a yielded MACab; the bounded-wait
+       check), a known weakness in simulation
+   * - W5
+     - The round trip covered by the limit of 8 outstanding result reads is
+       RDEN plus the PHY's latency plus 9 cycles, 40 at RDEN 15 against the
+       limit's 40, not about 7 plus RDEN plus the latency.
+     - minor
+     - Corrected in the plan. The limit still costs no throughput.
+     - rdlat (a round trip of 37 cycles measured)
+
+A review of release 1.1 (run r11) found four further points, each closed in
+the grade's work without a change to release 1.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The ECO stage's timing session read +62.8 ps setup at SS where
+       sign-off read +73.2 ps on byte-equal parasitics.
+     - moderate
+     - The layout tool's timer adds delay where several inputs of one gate
+       carry one net (9.0 ps on two gates of the worst path), and carries no
+       slew from a pin held by case analysis. Every level after release 1.0
+       times such inputs one by one and reads parasitics before and after
+       the constraints, as sign-off does, and the flow then agrees with
+       sign-off within 1 ps at the worst endpoint of each front.
+     - ``make timer-correlation`` on release 1.1 and the grade (records
+       r11-timer-correlation and the grade's release record)
+   * - Q2
+     - A session that read the kit's Liberty timed only 5,663 of 9,884
+       scan endpoints in shift mode.
+     - moderate
+     - The kit's clock gates carry a fall-arc condition that is true with
+       ``scan_en`` at 1, and the timer then disables the gate's arc. The
+       integration notes name the edited Liberty to use, and the hand-off
+       SDC check counts the endpoints of each mode against sign-off's and
+       fails on a shortfall.
+     - ``make check-handoff-sdc``, and its fault with the kit's own
+       Liberty in shift mode
+   * - Q3
+     - The router reports one M5 spacing marker in the routed layouts of
+       releases 1.0 and 1.1 and does not count it.
+     - minor
+     - It lies between the core grid's VDD stripe and the router's temporary
+       obstruction over a macro's pin column, which is taken out before the
+       layout is written. No M5 shape of the GDS is within the rule there,
+       so it is no error of either release.
+     - the README (place and measurement), the router's check with the
+       obstructions restored on the grade's layout
+   * - Q4
+     - The ECO level's random-start reset runs wrote into the base level's
+       folder.
+     - minor
+     - Each level's runs go to its own build folder and read its own design
+       file.
+     - ``make LEVEL=eco1 sim-random-start`` and ``make LEVEL=8000
+       sim-random-start``
+
 Surviving mutants
 -----------------
 

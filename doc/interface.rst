@@ -7,7 +7,8 @@ on a credit-controlled 512-bit port, drives the two subchannels of a DDR5 PIM
 module through two DFI 5.1 interfaces at a 1:4 ratio, and returns the finished
 FP32 outputs to the host on a 512-bit port. Its registers are reached over a
 byte-serial ring. This document specifies everything that can be seen at
-those ports and registers in release 1.1.
+those ports and registers in release 1.1. The DDR5-8000 grade differs from it
+only in the points given in section `DDR5-8000 grade`_.
 
 Cycle counts are ck_core cycles (1,111 ps) unless another clock is named. A
 timing rule of n cycles from one DRAM command to another lets the second
@@ -1203,3 +1204,179 @@ Credits and ``host_ready`` across each reset:
      - dropped
      - cleared
      - full
+
+
+DDR5-8000 grade
+===============
+
+The DDR5-8000 grade (level ``avocet_pims_8000``) has the function of release
+1.1 at a ck_core period of 1,000 ps (DDR5-8000 CK/4) and a ck_host period of
+2,000 ps, still 2:1 and edge aligned. ck_ring and ck_scan stay at 100 MHz.
+Everything in this document holds for the grade, with cycle counts in cycles
+of 1,000 ps, except the reset values of the timing registers, the MACab and
+RDRES issue rules, and the outcomes that follow from them below.
+
+Reset values
+------------
+
+The timing registers reset to the grade's own values, the DRAM's figures in
+ns divided by 1,000 ps and rounded up, so the grade meets every rule from
+reset without a ring write. The widths, addresses and rules are those of
+section `Timing registers`_. The post-reset wait of TRFC_MAX (511 cycles)
+before the first PREab is unchanged and covers tRFC at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Register
+     - ns
+     - DDR5-7200 (1,111 ps)
+     - DDR5-8000 (1,000 ps)
+     - Bits
+   * - T_RCD
+     - 16.7
+     - 15
+     - 17
+     - 6
+   * - T_RAS
+     - 32.2
+     - 29
+     - 33
+     - 7
+   * - T_RP
+     - 16.7
+     - 15
+     - 17
+     - 6
+   * - T_CCD
+     - 4.4
+     - 4
+     - 5
+     - 4
+   * - T_RTP
+     - 7.8
+     - 7
+     - 8
+     - 5
+   * - T_WR
+     - 33.3
+     - 30
+     - 34
+     - 6
+   * - T_WTR
+     - 26.7
+     - 24
+     - 27
+     - 6
+   * - T_RFC
+     - 295.5
+     - 266
+     - 296
+     - 9
+   * - T_REFI
+     - 3,900
+     - 3,510
+     - 3,900
+     - 13
+   * - T_AAW
+     - 568.9
+     - 512
+     - 569
+     - 10
+   * - N_AAW
+     - 
+     - 4
+     - 4
+     - 4
+   * - T_RDEN
+     - 13.3
+     - 12
+     - 14
+     - 4
+
+After a ck_core reset the post-reset PREab is followed by the first REFab
+after T_RP (17 ns) and the four REFab come T_RFC (296 ns) apart, against
+tRP 16.7 ns and tRFC 295.5 ns. A ring write of the registers can't arrive in
+that time, because ring packets are at least 64 ck_ring cycles (640 ns)
+apart. Release 1.1's values run at 1,000 ps would give 15 ns and 266 ns.
+T_REFI of 3,900 cycles is 4.33 us at 1,111 ps, so the grade must not be
+clocked at the 900 MHz period without a write of T_REFI.
+
+Vector-memory port and result-read spacing
+------------------------------------------
+
+The grade has no vector or pacing slots, and the section `Vector and pacing
+slots`_ does not apply to it. The MACab and RDRES rows of section `Issue
+rules`_ read as follows, and the other rows are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 28
+
+   * - Command
+     - Issues when
+     - Starts
+   * - MACab
+     - At the head of the queue. Row open. tRCD since ACTab. tCCD since the
+       last MACab or RDRES. On subchannel 1, no MACab of subchannel 0 in the
+       same cycle. No PHY update acknowledged.
+     - tCCD, tWTR, tWR, write data
+   * - RDRES
+     - At the head of the queue. Row open. tRCD since ACTab. tWTR since the
+       last MACab. tCCD since the last MACab or RDRES. 32/LANES cycles since
+       the last RDRES of this subchannel. Fewer than 8 result reads of this
+       subchannel outstanding. No PHY update acknowledged.
+     - tCCD, tRTP, one outstanding read, and at LANES 4 the RDRES spacing
+
+Subchannel 0 issues a MACab whenever its own rules allow. Subchannel 1 issues
+none in a cycle in which subchannel 0 issues one, and issues it in the next
+cycle that its rules allow. Because the MACab of subchannel 0 are at least 4
+cycles apart, a MACab of subchannel 1 waits one cycle at most. At LANES 8 the
+RDRES spacing of 4 cycles is already given by tCCD, because T_CCD acts as at
+least 4, and the RDRES of one subchannel do not depend on those of the other.
+
+At the DFI ports MACab commands of the two subchannels never appear in the
+same cycle, and those of one subchannel appear at least max(T_CCD, 4) cycles
+apart. RDRES commands of one subchannel appear at least max(T_CCD, 32/LANES)
+cycles apart, with no fixed phase, and those of the two subchannels may
+appear in any cycles, the same cycle included. Write data and read enables
+keep their offsets from their commands.
+
+The longest tile (S 255, B 63) takes 1,649 cycles on subchannel 0 and up to
+1,904 cycles on subchannel 1, where each MACab can wait one cycle. In the
+grade the acknowledge of a PHY update (section `PHY update`_) can therefore
+take about 1,670 cycles on subchannel 0 and 1,920 on subchannel 1, plus tRFC
+for each further refresh owed, and the PHY's limit on the update response
+time must allow for that.
+
+The rows of section `Where requests meet`_ for the input-vector memory port
+and for the two subchannels read as follows in the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - input-vector memory port
+     - MAC reads of subchannels 0 and 1
+     - Subchannel 0 first. A MACab of subchannel 1 that meets one of
+       subchannel 0 in a cycle waits one cycle.
+   * - input-vector memory port
+     - decoder write, MAC read
+     - The read goes first, and the write takes a cycle without a read. They
+       never address the same half, so the order has no effect on data.
+   * - the two subchannels
+     - their commands
+     - Independent, apart from the input-vector memory port.
+
+Output timing
+-------------
+
+The collector's FP32 adder has four stages in the grade, one more than in
+release 1.1, with the same results. A job's output words can leave one
+ck_host cycle later than they would in release 1.1 when the job waited only
+for its last update, and JOBS_DONE counts the job with its last word. This
+document gives no latency from a burst to an output word, so no rule changes.

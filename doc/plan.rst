@@ -1114,3 +1114,211 @@ the collector, whose FP32 lanes came to about 1,070 cells each.
    * - cell area, trial synthesis
      - 4,781 um2
      - 5,317 um2
+
+
+DDR5-8000 grade
+===============
+
+The DDR5-8000 grade, level ``avocet_pims_8000``, runs the block on DDR5-8000
+modules. ck_core comes from the DRAM-side PHY at CK/4, 1,000 MHz, and ck_host
+from the host-side PHY at 500 MHz, still 2:1, edge aligned and off one PLL.
+ck_ring and ck_scan stay at 100 MHz. The function is that of release 1.1.
+Everything that is not a period stays as in the 900 MHz part: the outline,
+pin sides and pin order, the 22 macros and their places, LANES 8, both modes,
+5% OCV, the skew, insertion, hold-buffer, SLVT, routing-layer and IR-drop
+targets, and act_window_pct of at least 95. Clock uncertainty stays at 33 ps
+(ck_core), 67 ps (ck_host) and 8 ps (hold), because the PLL's jitter does not
+scale with the grade, and the port budgets stay in picoseconds, because they
+are the PHYs' own delays and the wire across the die.
+
+The grade is built by the flow from synthesis on the floorplan of the 900 MHz
+part. Its RTL is release 1.1's with the changed files in ``grade/rtl``, and
+its testbench release 1.1's with the patch in ``grade/``, both applied by make
+to a copy. Releases 1.0 and 1.1 keep their own RTL, testbench and layout.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - 900 MHz
+     - 1,000 MHz
+   * - ck_core, ck_host period
+     - 1,111, 2,222 ps
+     - 1,000, 2,000 ps
+   * - ck_core to ck_host and back, setup window
+     - 1,111 ps
+     - 1,000 ps
+   * - DFI output, time left after the 445 ps budget and 33 ps uncertainty
+     - 633 ps
+     - 522 ps
+   * - host output, time left after the 1,100 ps budget and 67 ps uncertainty
+     - 1,055 ps
+     - 833 ps
+   * - longest set_max_delay (ck_ring handshake and reset pins, both modes)
+     - 1,111 ps
+     - 1,000 ps
+   * - macro access power, 256x128, 256x64, 128x64, 64x64
+     - 2.5, 1.5, 1.2, 0.8 mW
+     - 2.78, 1.67, 1.34, 0.89 mW
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay does not come out of the DFI's 522 ps. Access power scales
+with the access rate, so the macros' figures are those of the 900 MHz part
+times 10/9, rounded up. Logic power scales the same way, and static IR drop
+is expected to grow from release 1.1's 1.38% to about 1.55%.
+
+Timing registers at reset
+-------------------------
+
+The timing registers keep their widths and reset to the grade's own values,
+the DRAM's figures in ns at 1,000 ps rounded up (interface specification,
+section DDR5-8000 grade). The grade must be safe from reset without a ring
+write. With release 1.1's reset values, which are cycle counts for 1,111 ps,
+the post-reset PREab would be followed by the first REFab 15 ns later (tRP is
+16.7 ns) and the four REFab would come 266 ns apart (tRFC is 295.5 ns). The
+ring can't rewrite T_RP and T_RFC in time, because its packets are at least
+640 ns apart. The post-reset wait of TRFC_MAX (511 cycles) still covers tRFC.
+
+Collector adder
+---------------
+
+At 900 MHz sign-off left 23 of 21,870 setup endpoints at SS within 111 ps of
+the period, all in the last stage of the collector's FP32 adder (normalize
+and round, 31 cells, +73.2 ps with SLVT already on its worst cells). At
+1,000 ps that stage would miss by about 38 ps, which sizing and Vt can't
+recover at that depth. The grade's adder therefore has four stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 34
+
+   * - Stage
+     - Function
+     - Registers at its end, per lane
+   * - 1
+     - unpack, subnormal inputs taken as zero, magnitude compare and swap,
+       exponent difference, NaN and infinity flags
+     - larger and smaller significand, shift, exponent, flags
+   * - 2
+     - alignment of the smaller significand with guard, round and sticky
+       bits, 28-bit add or subtract
+     - 28-bit sum, exponent, flags
+   * - 3
+     - leading-zero count, normalizing shift, exponent less the leading
+       zeros, round-to-nearest-even decision
+     - 24-bit significand, 10-bit exponent, round-up bit, five flags (40
+       flops)
+   * - 4
+     - significand increment, carry into the exponent, overflow to infinity,
+       flush of a subnormal result, special values, packing
+     - the FP32 result
+
+The arithmetic is that of release 1.1, bit for bit. The added stage is 320
+flops at LANES 8, which raises the utilization of the frozen outline by
+about 0.3%.
+
+An update taken in cycle c is written back at the end of cycle c+5, and the
+collector has no bypass from the adder or the write port to the operand
+select, so a later update of the same entry must be taken in cycle c+6 or
+later. Two updates of one entry come from successive tiles of one output
+group on one subchannel, so their RDRES are at least tRTP + tRP + tRCD apart
+(42 cycles). The read latency can shorten between them by at most 13 cycles
+(a T_RDEN write) and 16 (a PHY update), and the collector takes a complete
+entry within three cycles (see `Return-buffer occupancy in the grade`_),
+which leaves at least 10 cycles against the 6 that the loop needs. The collector's update hazard assertion covers all five
+cycles in flight.
+
+A job is complete when its last update has left the adder, one cycle later
+than in release 1.1. The drain starts only in a cycle without ``host_phase``,
+so its start moves by 0 or 2 core cycles, and a job's output words by 0 or 1
+ck_host cycle.
+
+Vector-memory port and result-read spacing
+------------------------------------------
+
+Release 1.1 divided the vector-memory port and the collector's rate between
+the subchannels by fixed phases of a free-running counter. At the grade's
+T_CCD of 5 those phases round the command gaps up, to 6 cycles between MACab
+and 8 between RDRES, and the workload read 94.36% of the window's capacity
+(run g01), under the goal. The grade has no slots.
+
+Subchannel 0 issues a MACab whenever its rules allow, and subchannel 1 yields
+the port to subchannel 0's claim. The claim is the AND of four flops of
+subchannel 0 (a MAC at the head of the queue, the row open, tRCD and tCCD
+expired), one gate from the flops, where subchannel 1's own MAC terms are
+two, so it does not lengthen subchannel 1's decision. Nothing passes from
+subchannel 1 into subchannel 0's decision, and the RDRES decision takes no
+term from the other subchannel. The claim covers every MACab that subchannel
+0 issues and differs from its issue only during an abort flush, which stops
+both subchannels. An assertion in the scheduler checks that relation, and
+one in the broadcast path fails on two reads in one cycle.
+
+The broadcast path keeps its stages and shares its read address register and
+its low-half register between the subchannels. With one read a cycle the low
+half of a read is used in the cycle after its load, before the next read's
+data arrives, and the high halves are held per subchannel. Write data is at
+the port registers in P+3 and P+4, 5 cycles after the decision. The
+decoder's writes take cycles without a read and can't take two cycles in a
+row. A write waits at most 2 cycles, so writes are never starved, and the
+host's word rate is held by its credits. At T_CCD 5 with both subchannels
+reading in adjacent cycles the writes reach 0.40 a cycle, against 0.33 with
+the fixed slots.
+
+Each subchannel spaces its RDRES by 32/LANES cycles. At LANES 8 tCCD already
+gives the 4 cycles, so no logic is added. At LANES 4 the 8 cycles are a 4-bit
+timer of the kind of the other timers.
+
+Return-buffer occupancy in the grade
+------------------------------------
+
+A subchannel's bursts start at least 32/LANES cycles apart, so over any
+32/LANES cycles the two subchannels deliver at most two bursts, which at
+LANES 8 is four entries in four cycles, the collector's rate. An entry is 4
+phase words and a burst 8, on consecutive phases, so a burst's two entries
+complete in consecutive cycles and the same subchannel's next burst no
+earlier than 4 cycles later. In any k consecutive cycles one subchannel
+completes at most::
+
+    f(k) = 2 floor(k / 4) + min(k mod 4, 2)
+
+entries. The collector takes one complete entry a cycle, oldest first, from
+the cycle after it completes, so the entries waiting are at most the largest
+value of 2 f(k) - (k - 1), which is 3 (at k = 2 and 6), of the order queue's
+8 places. A buffer then holds at most one burst, 8 phase words of its 16, and
+RB_ERR is never set in legal operation. The bound holds for every offset
+between the subchannels, so it no longer rests on the 4-cycle bound between
+their read latencies. At LANES 4 it gives at most 7 waiting entries of 16.
+With three entries waiting an entry is taken at most three cycles after it
+completes.
+
+The limit of 8 outstanding result reads per subchannel covers a round trip of
+8 x T_CCD cycles, 40 at the grade's value. The round trip from the decision
+to the collector's take is at most RDEN plus the PHY's read latency plus 9
+cycles, 39 at RDEN 14 and 40 at RDEN 15 with a latency of 16, so the limit
+still costs no throughput, with a margin of 0 to 1 cycle.
+
+Tile length and throughput
+--------------------------
+
+At the grade's register values a tile of S MACs and B result reads takes
+this many cycles from its ACTab to the next::
+
+    tRCD + 5(S - 1) + tWTR + 5(B - 1) + tRTP + tRP = 59 + 5(S + B)
+
+On subchannel 1 each MACab can add one cycle where it meets a MACab of
+subchannel 0. With the fixed slots the same tile took 55 + 6S + 8B cycles
+and up to 3 more for slot alignment. The window allows one ACTab per 142.25
+cycles, so a tile runs at the window's rate when S + B is at most 16. The
+workload's tiles of 12 MACs and 2 result reads take 129 cycles under the
+grade's rule, where the fixed slots gave 143, and act_window_pct reads 95.80
+(502 ACTab against a capacity of 524, run g01).
+
+The longest tile (S 255, B 63) takes 1,649 cycles on subchannel 0 and up to
+1,904 on subchannel 1, still well under tREFI, so a tile postpones no more
+than one refresh. A PHY update's acknowledge can therefore take about 1,670
+cycles on subchannel 0 and 1,920 on subchannel 1, plus tRFC for each further
+refresh owed (interface specification, section DDR5-8000 grade).
