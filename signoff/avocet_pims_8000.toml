@@ -93,7 +93,7 @@ reason = "read data is held by the register block while the acknowledge is high 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.in_data[7]"]
+from = ["u_ring_node.in_data[6]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the ck_ring chain ends at this flop and its scan_out, which is not observed in functional mode; the flop is the last of the chain in the stitch order of this netlist"
