@@ -25,9 +25,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 # the tree builder's own skew bound, so that it does not spend skew on timing
 CTS_ARGS ?= -max_skew 30
 
-# The timer settings that read as sign-off does. Release 1.0 was built and
-# frozen with laypnr's defaults, so its stages keep them.
-ifneq ($(LEVEL),base)
+# The timer settings that read as sign-off does. Releases 1.0 and 1.1 were
+# built and frozen with laypnr's defaults, so their stages keep them: with
+# these settings the ECO stage of release 1.1 routes its nets otherwise and
+# its GDS is no longer run r11's. make LEVEL=eco1 timer-correlation
+# TIMER_SETTINGS=tools/timer.tcl times release 1.1 with them.
+ifeq ($(LEVEL),8000)
 TIMER_SETTINGS ?= tools/timer.tcl
 endif
 
