@@ -602,10 +602,12 @@ the grade's work without a change to release 1.1's layout.
      - moderate
      - The layout tool's timer adds delay where several inputs of one gate
        carry one net (9.0 ps on two gates of the worst path), and carries no
-       slew from a pin held by case analysis. Every level after release 1.0
-       times such inputs one by one and reads parasitics before and after
-       the constraints, as sign-off does, and the flow then agrees with
-       sign-off within 1 ps at the worst endpoint of each front.
+       slew from a pin held by case analysis. The grade's sessions time
+       such inputs one by one and every level's read parasitics before and
+       after the constraints, as sign-off does, and the flow then agrees
+       with sign-off within 1 ps at the worst endpoint of each front.
+       Releases 1.0 and 1.1 keep the default in their stages, because the
+       setting moves two of release 1.1's rerouted nets and so its GDS.
      - ``make timer-correlation`` on release 1.1 and the grade (records
        r11-timer-correlation and the grade's release record)
    * - Q2
