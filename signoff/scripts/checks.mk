@@ -7,8 +7,9 @@ CHECK_SEED ?= 1
 CHECK_LAYOUT ?= $(if $(FINAL_DEF),$(FINAL_DEF),build/avocet_pims/final/avocet_pims.def)
 CHECK_NETLIST ?=
 CHECK_SYNTH_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/avocet_pims/synth/avocet_pims.v)
-CHECK_FUNC_SDC ?= constraints/func.sdc
-CHECK_SHIFT_SDC ?= constraints/shift.sdc
+# each mode's constraint files, read in order in one session
+CHECK_FUNC_SDC ?= $(if $(FUNC_SDC),$(FUNC_SDC),constraints/func.sdc)
+CHECK_SHIFT_SDC ?= $(if $(SHIFT_SDC),$(SHIFT_SDC),constraints/shift.sdc)
 CHECK_SPEF ?=
 CHECK_FLOORPLAN_RECORD ?= $(if $(RESULTS_DIR),$(RESULTS_DIR),build/avocet_pims/results)/floorplan_area.txt
 CHECK_RTL_FILES ?= $(if $(RTL_FILES),$(RTL_FILES),rtl/pims_pkg.sv $(filter-out rtl/pims_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -23,11 +24,16 @@ CHECK_KIT_MODELS = $(addprefix $(CHECK_KIT)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 CHECK_LIBERTY_TT = $(shell FLOW_HOME=$(FLOW_HOME) tclsh $(CHECK_SCRIPTS)/kit_liberty.tcl tt)
 
-CHECK_LAYOUT_ENV = CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) CHECK_SHIFT_SDC=$(CHECK_SHIFT_SDC) \
+CHECK_LAYOUT_ENV = CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_FUNC_SDC="$(CHECK_FUNC_SDC)" CHECK_SHIFT_SDC="$(CHECK_SHIFT_SDC)" \
   CHECK_SPEF=$(CHECK_SPEF) CHECK_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME)
 CHECK_REPORT_LINES = grep -E '^(ok|FAIL|layout|final|hold buffers|standard-cell|[A-Z ]+ (PASS|FAIL))'
 
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# A damaged copy of the constraints edits the mode's shared file, the last of
+# its list, and keeps the level's period files ahead of it.
+CHECK_SHARED_SDC = $(lastword $(1))
+CHECK_DAMAGED_SDC = "$(strip $(filter-out $(lastword $(1)),$(1)) $(2))"
 
 CHECK_TARGETS = check-scan-shift check-reset-xprop check-reset-xprop-netlist check-hold-tt check-targets \
   check-handoff-sdc
@@ -156,12 +162,13 @@ check-hold-tt-fault:
 	  $(CHECK_PNR) $(CHECK_SCRIPTS)/hold_damage.tcl > $(CHECK_HOLD_DIR)/fault/damage.log 2>&1 \
 	  || { tail -n 5 $(CHECK_HOLD_DIR)/fault/damage.log; exit 1; }
 	@for mode in func shift; do \
-	  sdc=$(CHECK_FUNC_SDC); [ $$mode = shift ] && sdc=$(CHECK_SHIFT_SDC); \
+	  sdc=$(call CHECK_SHARED_SDC,$(CHECK_FUNC_SDC)); [ $$mode = shift ] && sdc=$(call CHECK_SHARED_SDC,$(CHECK_SHIFT_SDC)); \
 	  { cat $$sdc; echo 'set_clock_uncertainty -hold 300 [all_clocks]'; } > $(CHECK_HOLD_DIR)/fault/$$mode.sdc; \
 	done
 	@$(CHECK_MAKE) check-hold-tt CHECK_BUILD=$(CHECK_HOLD_DIR)/fault \
 	  CHECK_LAYOUT=$(CHECK_HOLD_DIR)/fault/avocet_pims.def CHECK_SPEF= \
-	  CHECK_FUNC_SDC=$(CHECK_HOLD_DIR)/fault/func.sdc CHECK_SHIFT_SDC=$(CHECK_HOLD_DIR)/fault/shift.sdc \
+	  CHECK_FUNC_SDC=$(call CHECK_DAMAGED_SDC,$(CHECK_FUNC_SDC),$(CHECK_HOLD_DIR)/fault/func.sdc) \
+	  CHECK_SHIFT_SDC=$(call CHECK_DAMAGED_SDC,$(CHECK_SHIFT_SDC),$(CHECK_HOLD_DIR)/fault/shift.sdc) \
 	  > $(CHECK_HOLD_DIR)/fault/check.log 2>&1; \
 	grep -E '^FAIL  hold' $(CHECK_HOLD_DIR)/fault/check.log; \
 	grep -q '^FAIL  hold tt' $(CHECK_HOLD_DIR)/fault/check.log \
@@ -189,13 +196,14 @@ check-targets-fault:
 	  $(CHECK_PNR) $(CHECK_SCRIPTS)/targets_damage.tcl > $(CHECK_TARGETS_DIR)/fault/damage.log 2>&1 \
 	  || { tail -n 5 $(CHECK_TARGETS_DIR)/fault/damage.log; exit 1; }
 	@for mode in func shift; do \
-	  sdc=$(CHECK_FUNC_SDC); [ $$mode = shift ] && sdc=$(CHECK_SHIFT_SDC); \
+	  sdc=$(call CHECK_SHARED_SDC,$(CHECK_FUNC_SDC)); [ $$mode = shift ] && sdc=$(call CHECK_SHARED_SDC,$(CHECK_SHIFT_SDC)); \
 	  { cat $$sdc; echo 'set_max_transition 5 -clock_path [all_clocks]'; } > $(CHECK_TARGETS_DIR)/fault/$$mode.sdc; \
 	done
 	@$(CHECK_MAKE) check-targets CHECK_BUILD=$(CHECK_TARGETS_DIR)/fault \
 	  CHECK_LAYOUT=$(CHECK_TARGETS_DIR)/fault/avocet_pims.def CHECK_SPEF= \
 	  CHECK_FLOORPLAN_RECORD=$(CHECK_TARGETS_DIR)/fault/floorplan_area.txt \
-	  CHECK_FUNC_SDC=$(CHECK_TARGETS_DIR)/fault/func.sdc CHECK_SHIFT_SDC=$(CHECK_TARGETS_DIR)/fault/shift.sdc \
+	  CHECK_FUNC_SDC=$(call CHECK_DAMAGED_SDC,$(CHECK_FUNC_SDC),$(CHECK_TARGETS_DIR)/fault/func.sdc) \
+	  CHECK_SHIFT_SDC=$(call CHECK_DAMAGED_SDC,$(CHECK_SHIFT_SDC),$(CHECK_TARGETS_DIR)/fault/shift.sdc) \
 	  > $(CHECK_TARGETS_DIR)/fault/check.log 2>&1; \
 	grep -E '^FAIL  (starting|SLVT|skew func [a-z]+ ck_(core|host)|clock-pin)' $(CHECK_TARGETS_DIR)/fault/check.log; \
 	for item in 'starting utilization' 'SLVT cells' 'skew func ss ck_core' 'clock-pin slew'; do \
@@ -239,7 +247,7 @@ endif
 check-handoff-sdc: $(if $(CHECK_CELL_LIBERTY_DIR),$(CHECK_CELL_LIBERTY))
 	@mkdir -p $(CHECK_HANDOFF_SDC_DIR)
 	@CHECK_WORK=$(CHECK_HANDOFF_SDC_DIR) CHECK_HANDOFF_DIR=$(CHECK_HANDOFF_DIR) CHECK_MODES="$(CHECK_HANDOFF_MODES)" \
-	  CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) CHECK_SHIFT_SDC=$(CHECK_SHIFT_SDC) \
+	  CHECK_FUNC_SDC="$(CHECK_FUNC_SDC)" CHECK_SHIFT_SDC="$(CHECK_SHIFT_SDC)" \
 	  CHECK_HANDOFF_FUNC_SDC=$(CHECK_HANDOFF_FUNC_SDC) CHECK_HANDOFF_SHIFT_SDC=$(CHECK_HANDOFF_SHIFT_SDC) \
 	  CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) CHECK_CELL_LIBERTY_DIR=$(CHECK_CELL_LIBERTY_DIR) \
 	  CHECK_STA="$(CHECK_STA)" FLOW_HOME=$(FLOW_HOME) \

@@ -28,7 +28,7 @@ if {$modes eq {}} {
 }
 set inputs [list $netlist]
 foreach mode $modes {
-  lappend inputs [dict get $constraints $mode] [dict get $written $mode]
+  lappend inputs {*}[dict get $constraints $mode] [dict get $written $mode]
 }
 foreach corner $corners {
   lappend inputs $handoff/avocet_pims_$corner.spef

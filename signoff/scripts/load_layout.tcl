@@ -20,7 +20,7 @@ proc verdict {passed message} {
   }
 }
 
-foreach input [concat [list $layout] [dict values $mode_sdc]] {
+foreach input [concat [list $layout] {*}[dict values $mode_sdc]] {
   if {![file exists $input]} {
     puts "FAIL  missing input: $input"
     exit 1
@@ -105,8 +105,10 @@ foreach mode [dict keys $mode_sdc] {
 # Port delays count from the mean clock arrival once the tree is built, as
 # in sign-off, or every input's hold would be judged against an ideal launch.
 set ::clock_tree_built 1
-dict for {mode sdc} $mode_sdc {
-  read_sdc -mode $mode $sdc
+dict for {mode files} $mode_sdc {
+  foreach sdc $files {
+    read_sdc -mode $mode $sdc
+  }
 }
 
 # parasitics

@@ -4,7 +4,7 @@ set sdc $::env(CHECK_SDC)
 set kind $::env(CHECK_SDC_KIND)
 set spef $::env(CHECK_SPEF)
 set out $::env(CHECK_OUT)
-foreach input [list $sdc $spef $::env(CHECK_NETLIST)] {
+foreach input [concat $sdc [list $spef $::env(CHECK_NETLIST)]] {
   if {![file exists $input]} {
     puts "FAIL  missing input: $input"
     exit 1
@@ -28,7 +28,9 @@ read_spef $spef
 # any message while it is read is a fault.
 if {$kind eq "constraints"} {
   set ::clock_tree_built 1
-  source $sdc
+  foreach part $sdc {
+    source $part
+  }
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
       set_propagated_clock $clock

@@ -173,17 +173,19 @@ set_mode func
 # Clock-path slew limits come only from set_max_transition -clock_path in the
 # constraints, which are read as text: the timer keeps no such limit apart.
 set clock_path_limits {}
-dict for {mode sdc} $mode_sdc {
-  set fd [open $sdc]
-  set text [read $fd]
-  close $fd
-  foreach command [split [string map {"\\\n" " "} $text] \n] {
-    if {[regexp {^\s*set_max_transition\s+(.*)$} $command -> arguments] && [string match *-clock_path* $arguments]} {
-      if {![regexp {(?:^|\s)([0-9.]+)(?:\s|$)} $arguments -> limit]} {
-        verdict 0 "$sdc: cannot read the limit of set_max_transition $arguments"
-        continue
+dict for {mode files} $mode_sdc {
+  foreach sdc $files {
+    set fd [open $sdc]
+    set text [read $fd]
+    close $fd
+    foreach command [split [string map {"\\\n" " "} $text] \n] {
+      if {[regexp {^\s*set_max_transition\s+(.*)$} $command -> arguments] && [string match *-clock_path* $arguments]} {
+        if {![regexp {(?:^|\s)([0-9.]+)(?:\s|$)} $arguments -> limit]} {
+          verdict 0 "$sdc: cannot read the limit of set_max_transition $arguments"
+          continue
+        }
+        lappend clock_path_limits [list $mode $limit $command]
       }
-      lappend clock_path_limits [list $mode $limit $command]
     }
   }
 }
