@@ -73,7 +73,7 @@ class Session:
             "CORRELATION_LAYOUT": str(arguments.layout),
             "CORRELATION_TOP": arguments.top,
             "CORRELATION_SPEF": str(self.spef),
-            "CORRELATION_SDC": str(self.sdc),
+            "CORRELATION_SDC": " ".join("{" + str(path) + "}" for path in self.sdc),
             "CORRELATION_MODE": self.mode,
             "CORRELATION_CORNER": self.corner,
             "CORRELATION_SETUP": "1" if self.setup else "0",
@@ -419,8 +419,8 @@ def main():
     parser.add_argument("--flow-spef", required=True, type=Path, help="the flow's own extraction")
     parser.add_argument("--signoff", required=True, type=Path,
                         help="sign-off run folder, with parasitics/CORNER.spef and timing/MODE/CORNER/sta.tsv")
-    parser.add_argument("--func-sdc", required=True, type=Path)
-    parser.add_argument("--shift-sdc", required=True, type=Path)
+    parser.add_argument("--func-sdc", required=True, type=Path, nargs="+", help="constraint files, read in order")
+    parser.add_argument("--shift-sdc", required=True, type=Path, nargs="+", help="constraint files, read in order")
     parser.add_argument("--count", type=int, default=5, help="endpoints per front and corner")
     parser.add_argument("--title", default="avocet_pims")
     parser.add_argument("--out", required=True, type=Path)
@@ -443,7 +443,7 @@ def build(arguments):
     require(arguments.count > 0, "--count must be positive")
     require(1 <= arguments.jobs <= 4, "--jobs must be 1 to 4")
     sessions = sessions_of(arguments)
-    inputs = {arguments.layout, arguments.func_sdc, arguments.shift_sdc}
+    inputs = {arguments.layout, *arguments.func_sdc, *arguments.shift_sdc}
     inputs |= {session.spef for session in sessions}
     tables = {}
     for mode in ("func", "shift"):

@@ -6,7 +6,7 @@ set layout $::env(CORRELATION_LAYOUT)
 set spef $::env(CORRELATION_SPEF)
 set sdc $::env(CORRELATION_SDC)
 set liberty $::env(CORRELATION_LIBERTY)
-foreach input [concat [list $layout $spef $sdc] $liberty] {
+foreach input [concat [list $layout $spef] $sdc $liberty] {
   if {![file isfile $input]} {
     error "missing input $input"
   }
@@ -29,7 +29,9 @@ if {[string match *.def $layout]} {
 read_spef $spef
 set ::clock_tree_built 1
 set_cmd_units -time ps -capacitance fF -resistance kohm
-read_sdc $sdc
+foreach file $sdc {
+  read_sdc $file
+}
 foreach clock [all_clocks] {
   if {[llength [get_property $clock sources]] > 0} {
     set_propagated_clock $clock

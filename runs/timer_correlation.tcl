@@ -15,7 +15,7 @@ set parasitics [dict create]
 foreach corner $corners {
   dict set parasitics $corner $signoff/parasitics/[string toupper $corner].spef
 }
-set inputs [concat [list $layout] [dict values $parasitics] [dict values $mode_sdc]]
+set inputs [concat [list $layout] [dict values $parasitics] {*}[dict values $mode_sdc]]
 foreach mode $modes {
   foreach corner $corners {
     lappend inputs $signoff/timing/$mode/[string toupper $corner]/sta.tsv $signoff/timing/$mode/[string toupper $corner]/sta.tcl
