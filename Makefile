@@ -265,14 +265,17 @@ picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PLACE_DEF) PICTURE=$(BUILD)/$(DESIGN).png \
 	  openroad -exit -no_splash flow/picture.tcl
 
-# the README's picture of the final layout
+# the README's pictures of the final layout: the releases' in doc/layout.png
+# and doc/floorplan.png, the grade's with its level in the name
+PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,)
+
 layout-picture: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=800 \
-	  openroad -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout$(PICTURE_SUFFIX).png \
+	  PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl
 
 # the floorplan picture of the final layout, routing and supply mesh hidden
 floorplan-picture: $(ECO_ODB)
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DEF) --out doc/floorplan.png \
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DEF) --out doc/floorplan$(PICTURE_SUFFIX).png \
 	  --lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS)))
 
