@@ -53,6 +53,99 @@ release 1.0's from run r10 unless they name another run; the release record of
 release 1.1 (``runs/r11-release-1.1.rst``) gives the ECO layout's figures, which
 match them wherever the ECO does not touch them.
 
+DDR5-8000 grade
+===============
+
+The DDR5-8000 grade, level ``avocet_pims_8000``, is a block of its own for
+DDR5-8000 modules, built by the flow from synthesis on release 1.1's
+floorplan. Its outline, pins, pin order, supply pins and macro places are
+those of releases 1.0 and 1.1, so it drops into the same floorplan. It runs
+ck_core at 1,000 ps and ck_host at 2,000 ps, still 2:1 and edge aligned;
+ck_ring and ck_scan stay at 10 ns. Its function is that of release 1.1,
+CTRL.enable at 0 after a ck_core reset included. ``make handoff`` writes its
+views into ``build/avocet_pims_8000/handoff``.
+
+The grade's timing registers reset to its own values, so the post-reset
+sequence and refresh meet the DRAM's figures in ns with no ring write. The
+boot order is release 1.1's: write the timing registers that differ from
+the reset values, then CTRL.enable = 1.
+
+.. list-table:: Timing register reset values
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Register
+     - DRAM figure
+     - Releases 1.0, 1.1 (1,111 ps)
+     - DDR5-8000 grade (1,000 ps)
+   * - T_RCD
+     - 16.7 ns
+     - 15
+     - 17
+   * - T_RAS
+     - 32.2 ns
+     - 29
+     - 33
+   * - T_RP
+     - 16.7 ns
+     - 15
+     - 17
+   * - T_CCD
+     - 4.4 ns
+     - 4
+     - 5
+   * - T_RTP
+     - 7.8 ns
+     - 7
+     - 8
+   * - T_WR
+     - 33.3 ns
+     - 30
+     - 34
+   * - T_WTR
+     - 26.7 ns
+     - 24
+     - 27
+   * - T_RFC
+     - 295.5 ns
+     - 266
+     - 296
+   * - T_REFI
+     - 3,900 ns
+     - 3,510
+     - 3,900
+   * - T_AAW
+     - 568.9 ns
+     - 512
+     - 569
+   * - N_AAW
+     - 
+     - 4
+     - 4
+   * - T_RDEN
+     - 13.3 ns
+     - 12
+     - 14
+
+The grade must not be clocked at 1,111 ps without a write of T_REFI, whose
+reset value is then 4.33 us. At the pins the grades differ in these points
+only:
+
+- MACab commands of the two subchannels never appear in the same cycle but
+  have no fixed parity, and RDRES commands have no fixed phase (interface
+  specification, section DDR5-8000 grade). A PHY or monitor that relied on
+  release 1.1's slots must not be used with the grade.
+- A PHY update's acknowledge can take about 1,670 cycles on subchannel 0
+  and 1,920 on subchannel 1 for the longest tile, against about 1,400 in
+  release 1.1.
+- A job's output words can leave one ck_host cycle later, because the
+  collector's adder has four stages.
+- The port budgets are unchanged in picoseconds (host 1,100 ps, DFI 445 ps,
+  ring 5 ns), so the time left to the chip after the budget is 833 ps on the
+  host outputs and 522 ps on the DFI outputs. The reset pins and the ck_ring
+  handshake are bounded by 1,000 ps.
+
+
 Placement
 =========
 

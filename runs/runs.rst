@@ -130,6 +130,26 @@ area. Records of the runs that decided something stand beside this table.
      - 6,633
      - SIGNOFF PASS on both levels, and PASS with ``--release``, record 18
        of 18 (``runs/r11-release-1.1.rst``)
+   * - g01 grade throughput
+     - cd4ad96, 7ef29b1
+     - RTL simulation at 1,000 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94.36 with the fixed slots, 95.80 with the new rule
+   * - g02 grade bench, reset values only
+     - cd4ad96
+     - lock, design, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 checks pass, figure 94.36 under the goal
    * - g03 grade, first placement
      - cd4ad96
      - placement at 1,000 ps
@@ -180,3 +200,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,774
      - pre-repair front removed, sign-off unchanged
+   * - g08 grade, first whole sign-off
+     - 671319c
+     - GDS, hand-off, whole sign-off, own checks
+     - +63.8
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 6,720
+     - FAIL on the scan chain's crossing entry and the record; entry renamed
