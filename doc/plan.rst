@@ -1322,3 +1322,26 @@ The longest tile (S 255, B 63) takes 1,649 cycles on subchannel 0 and up to
 than one refresh. A PHY update's acknowledge can therefore take about 1,670
 cycles on subchannel 0 and 1,920 on subchannel 1, plus tRFC for each further
 refresh owed (interface specification, section DDR5-8000 grade).
+
+Constraints and layout of the grade
+-----------------------------------
+
+The grade reads the constraint files of the releases, with its periods set
+ahead of them by ``constraints/avocet_pims_8000.sdc`` (ck_core 1,000 ps,
+ck_host twice that). The shared files fall back to 1,111 ps where no such
+file is read first, so the releases' constraints are unchanged. The
+ck_ring handshake's and the reset pins' set_max_delay are one ck_core
+period in both modes. Synthesis, the flow, sign-off and the project's own
+checks read each mode's files in the same order in one session.
+
+The grade is laid out by the flow from synthesis on the 900 MHz floorplan:
+the outline, pin sides and order, macro places and power grid are those of
+release 1.0. The first placement at 1,000 ps, with release 1.1's three-stage
+adder, was at +50.7 ps at SS with ideal clocks, and its front was the
+adder's last stage (run g03). With the fourth stage the front moved to the
+sequencer's tile row, the partial-sum read data into the first adder stage
+and a scheduler's window-open flag, all logic depth of 12 to 22 cells with
+little wire, and no placement or RTL change was needed to close (runs g04 to
+g06). The layout tool's sessions of the grade time the inputs of a gate
+that carry one net one by one, as sign-off's timer does, so the flow's slack
+agrees with sign-off's at the worst endpoint of each front.
