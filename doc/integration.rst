@@ -145,6 +145,14 @@ only:
   host outputs and 522 ps on the DFI outputs. The reset pins and the ck_ring
   handshake are bounded by 1,000 ps.
 
+Power at TT with the grade's workload activity at 1,000 ps is 140.3 mW, of
+which 126.6 mW is the macros' at the specification's access power times
+10/9, and the worst static IR drop is 1.53% (10.7 mV) on VDD, both from run
+r12 and both estimates, because they rest on the macros' typical-only views.
+Release 1.1 read 126.3 mW and 1.38%. The grade's hand-off Liberty, like the
+releases', needs the edited SEQ files named in section `Views`_ for flat
+timing in shift mode.
+
 
 Placement
 =========
