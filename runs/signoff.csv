@@ -15,6 +15,22 @@ avocet_pims,setup_slack_ns,0.073171
 avocet_pims,synth_cells,35247
 avocet_pims,timed_endpoints,43547
 avocet_pims,wire_length_um,371597
+avocet_pims_8000,bench_act_window_gross_pct,93.66
+avocet_pims_8000,bench_act_window_pct,95.8
+avocet_pims_8000,bench_cycles,44551
+avocet_pims_8000,cell_area_um2,6719.86
+avocet_pims_8000,core_area_um2,29379.1
+avocet_pims_8000,die_area_um2,30144.7
+avocet_pims_8000,excepted_endpoints,2518
+avocet_pims_8000,exceptions,16
+avocet_pims_8000,hold_slack_ns,0.010615
+avocet_pims_8000,max_delays_ns,1
+avocet_pims_8000,period_ns,1
+avocet_pims_8000,power_mw,140.313
+avocet_pims_8000,setup_slack_ns,0.063828
+avocet_pims_8000,synth_cells,35819
+avocet_pims_8000,timed_endpoints,44855
+avocet_pims_8000,wire_length_um,370308
 avocet_pims_eco1,bench_act_window_gross_pct,93.66
 avocet_pims_eco1,bench_act_window_pct,95.44
 avocet_pims_eco1,bench_cycles,40091
