@@ -210,3 +210,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,720
      - FAIL on the scan chain's crossing entry and the record; entry renamed
+   * - r12 release 2.0
+     - 79e9366 (1e6fda3 with the csv rows)
+     - GDS of all three levels, whole sign-off, own checks, --release
+     - +63.8
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 6,720
+     - SIGNOFF PASS on all three levels, PASS with --release on the grade
