@@ -38,9 +38,12 @@ constraints as well as after.
 Fix
 ---
 
-The layout tool's sessions of every level after release 1.0 take the timer
-setting in ``tools/``, which times the inputs of a gate one by one. Release
-1.0 is frozen and keeps the defaults it was built with. The session reads the
+The layout tool's sessions of the DDR5-8000 grade take the timer setting in
+``tools/``, which times the inputs of a gate one by one. Releases 1.0 and 1.1
+are frozen and keep the defaults they were built with: a later rebuild of
+release 1.1 with the setting routed two of the ECO's nets otherwise, and its
+GDS changed from 20414080 to 9ea35f12, while with the default it is run r11's
+again. The session reads the
 parasitics before the constraints as well as after, where they are given, and
 sets SIGNOFF_MODE and each mode's variables from the level's sign-off
 configuration before its constraints, so that constraints with period
@@ -52,7 +55,7 @@ Result
 
 ``make LEVEL=eco1 timer-correlation`` on run r11's ECO layout and sign-off
 parasitics, with ``TIMER_SETTINGS=`` for the timer's defaults (before) and
-as set (after). The flow's worst endpoint is sign-off's on every front.
+``TIMER_SETTINGS=tools/timer.tcl`` (after). The flow's worst endpoint is sign-off's on every front.
 
 .. list-table:: Worst endpoint of each front (ps)
    :header-rows: 1
