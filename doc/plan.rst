@@ -14,6 +14,8 @@ byte-serial register ring.
 The block, ``avocet_pims``, is built flat in ASAP7 at 900 MHz, with about 50,000
 placed cells and 22 SRAM macros. A flat layout of this size runs in minutes, so
 the block is not partitioned and carries no budgets between levels.
+The DDR5-8000 grade runs the same block at 1,000 MHz (section `DDR5-8000
+grade`_).
 
 Everything that the ports and registers show, with every cycle count and field
 that verification needs, is given in the interface specification. This document
