@@ -4,11 +4,13 @@ DESIGN := avocet_pims
 # router's and the placer's results depend on it.
 override THREADS := 8
 
-# Three levels share these rules: release 1.0 (LEVEL base), built by the flow;
+# Four levels share these rules: release 1.0 (LEVEL base), built by the flow;
 # release 1.1 (LEVEL eco1), a functional ECO on release 1.0's layout whose RTL
-# and testbench are release 1.0's with the patch in eco/ applied; and the
+# and testbench are release 1.0's with the patch in eco/ applied; the
 # DDR5-8000 grade (LEVEL 8000), built by the flow from release 1.1's sources
-# with the changed files and the testbench patch in grade/.
+# with the changed files and the testbench patch in grade/; and the grade
+# with spare cells (LEVEL spare), which takes the grade's sources, netlist
+# and first global placement and adds the spare modules from there.
 LEVEL ?= base
 BASE_BUILD := build/$(DESIGN)
 ECO_LEVEL := $(DESIGN)_eco1
@@ -17,6 +19,8 @@ ECO_SRC := build/$(ECO_LEVEL)/src
 GRADE_LEVEL := $(DESIGN)_8000
 GRADE_TB_PATCH := grade/$(GRADE_LEVEL)_tb.patch
 GRADE_SRC := build/$(GRADE_LEVEL)/src
+GRADE_BUILD := build/$(GRADE_LEVEL)
+SPARE_LEVEL := $(GRADE_LEVEL)_spare
 ifeq ($(LEVEL),eco1)
 LEVEL_NAME := $(ECO_LEVEL)
 DESIGN_JSON := eco/design.json
@@ -30,13 +34,21 @@ DESIGN_JSON := grade/design.json
 GDS_DATE := 2026-12-25T15:22:17
 SOURCE_READY := $(GRADE_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
+else ifeq ($(LEVEL),spare)
+LEVEL_NAME := $(SPARE_LEVEL)
+DESIGN_JSON := grade/design.json
+GDS_DATE := 2026-12-25T21:00:00
+SOURCE_READY := $(GRADE_SRC)/patched
+CHECK_BUILD = $(BUILD)/checks
+CHECK_FLOORPLAN_RECORD = $(GRADE_BUILD)/results/floorplan_area.txt
+CHECK_SPARES = 1
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json
 GDS_DATE := 2026-12-25T12:36:04
 SOURCE_READY :=
 else
-$(error LEVEL is base, eco1 or 8000)
+$(error LEVEL is base, eco1, 8000 or spare)
 endif
 
 BUILD := build/$(LEVEL_NAME)
@@ -45,7 +57,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
 # Each mode's constraints are a list of files, read in order in one session.
 # The grade's own file sets its periods ahead of the shared constraints, and
 # the releases, which have none, keep the periods written in them.
-ifeq ($(LEVEL),8000)
+ifneq ($(filter 8000 spare,$(LEVEL)),)
 LEVEL_SDC := constraints/$(GRADE_LEVEL).sdc
 else
 LEVEL_SDC :=
@@ -59,7 +71,8 @@ MODE_VARS := $(shell python3 -c 'import tomllib; modes = tomllib.load(open("$(SI
   for mode in modes))')
 SDC_HELPER := /opt/signoff/sdc.tcl
 
-SYNTH_DIR := $(BUILD)/synth
+# the level with spare cells has the grade's netlist
+SYNTH_DIR := $(if $(filter spare,$(LEVEL)),$(GRADE_BUILD),$(BUILD))/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 RESULTS_DIR := $(BUILD)/results
 REPORTS_DIR := $(BUILD)/reports
@@ -73,10 +86,13 @@ EQUIVALENCE_DIR := $(BUILD)/equivalence
 CTS_ODB := $(RESULTS_DIR)/4_cts.odb
 ROUTE_ODB := $(RESULTS_DIR)/5_route.odb
 FINISH_ODB := $(RESULTS_DIR)/6_final.odb
+CLOSURE_ODB := $(RESULTS_DIR)/7_eco.odb
 ifeq ($(LEVEL),eco1)
 ECO_ODB := $(RESULTS_DIR)/eco_final.odb
+else ifeq ($(LEVEL),spare)
+ECO_ODB := $(RESULTS_DIR)/8_margin.odb
 else
-ECO_ODB := $(RESULTS_DIR)/7_eco.odb
+ECO_ODB := $(CLOSURE_ODB)
 endif
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
@@ -147,12 +163,14 @@ gds: $(FINAL_GDS)
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 # the views of one level in its own folder, and those of every release:
 # build/avocet_pims/handoff (1.0), build/avocet_pims_eco1/handoff (1.1) and
-# build/avocet_pims_8000/handoff (the DDR5-8000 grade)
+# build/avocet_pims_8000/handoff (the DDR5-8000 grade) and
+# build/avocet_pims_8000_spare/handoff (the grade with spare cells)
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 handoff:
 	$(MAKE) --no-print-directory LEVEL=base handoff-level
 	$(MAKE) --no-print-directory LEVEL=eco1 handoff-level
 	$(MAKE) --no-print-directory LEVEL=8000 handoff-level
+	$(MAKE) --no-print-directory LEVEL=spare handoff-level
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 BENCH_JOBS ?= $(THREADS)
@@ -255,6 +273,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=base signoff-level
 	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000 signoff-level
+	$(MAKE) --no-print-directory LEVEL=spare signoff-level
 
 signoff-level: handoff-level $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
@@ -267,7 +286,7 @@ picture: $(PLACE_DEF)
 
 # the README's pictures of the final layout: the releases' in doc/layout.png
 # and doc/floorplan.png, the grade's with its level in the name
-PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,)
+PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,))
 
 layout-picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout$(PICTURE_SUFFIX).png \

@@ -19,8 +19,10 @@ UNITS = [
     ("collector", 0x17BECF, ["u_collector"]),
     ("egress", 0xE377C2, ["u_egress"]),
     ("ring", 0xBCBD22, ["u_ring_node", "u_regs"]),
+    ("spare cells", 0x000000, []),
     ("clock tree, scan and other", 0xA0A0A0, []),
 ]
+SPARE = len(UNITS) - 2
 OTHER = len(UNITS) - 1
 UNIT_OF_BLOCK = {block: index for index, (_, _, blocks) in enumerate(UNITS) for block in blocks}
 
@@ -143,7 +145,10 @@ def main():
     fixed = [False] * len(names)
     for index, name in enumerate(names):
         block = re.match(r"(u_\w+?)[.\\]", name)
-        if block:
+        if name.startswith("spare_"):
+            unit[index] = SPARE
+            fixed[index] = True
+        elif block:
             unit[index] = UNIT_OF_BLOCK.get(block.group(1), OTHER)
             fixed[index] = True
     named = sum(fixed)
@@ -330,7 +335,8 @@ def main():
 
     heading("standard cells by unit")
     for index, (name, _, _) in enumerate(UNITS):
-        entry(name, counts[index], [cell_layers[index]])
+        if index != SPARE or counts[index]:
+            entry(name, counts[index], [cell_layers[index]])
     y -= row / 2
     heading("macros")
     for master, (name, _, _) in MACRO_GROUPS.items():

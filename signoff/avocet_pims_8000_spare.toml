@@ -1,0 +1,13 @@
+include = "signoff/avocet_pims_8000.common.toml"
+
+[files]
+synth = "build/avocet_pims_8000/synth/avocet_pims.v"
+def = "build/avocet_pims_8000_spare/final/avocet_pims.def"
+gds = "build/avocet_pims_8000_spare/final/avocet_pims.gds"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.in_data[6]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the ck_ring chain ends at this flop and its scan_out, which is not observed in functional mode; the flop is the last of the chain in the stitch order of this netlist"
