@@ -30,7 +30,7 @@ CTS_ARGS ?= -max_skew 30
 # these settings the ECO stage of release 1.1 routes its nets otherwise and
 # its GDS is no longer run r11's. make LEVEL=eco1 timer-correlation
 # TIMER_SETTINGS=tools/timer.tcl times release 1.1 with them.
-ifeq ($(LEVEL),8000)
+ifneq ($(filter 8000 spare,$(LEVEL)),)
 TIMER_SETTINGS ?= tools/timer.tcl
 endif
 
@@ -53,17 +53,45 @@ $(RESULTS_DIR)/pdn.stamp: $(SWAP_ODB) FORCE
 $(PDN_ODB): $(RESULTS_DIR)/pdn.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
 
+ifneq ($(LEVEL),spare)
 $(RESULTS_DIR)/place.stamp: $(PDN_ODB) FORCE
-	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl flow/place.tcl flow/place_setup.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/4_place.log flow/place.tcl
+else
+# The level with spare cells starts from the grade's first global placement.
+GRADE_GLOBAL_PLACE := $(GRADE_BUILD)/results/4_1_global_place.odb
+SPARE_SCRIPTS := flow/platform.tcl flow/place_setup.tcl flow/place_spare.tcl flow/place_detail.tcl flow/spare_cells.tcl \
+  flow/spare_grid.tcl flow/spare_plan.py flow/scan_stitch.tcl flow/scan_trace.tcl
+
+grade-placement:
+	$(MAKE) --no-print-directory LEVEL=8000 place
+
+$(RESULTS_DIR)/place.stamp: grade-placement FORCE
+	$(call content_stamp,$(GRADE_GLOBAL_PLACE) $(FUNC_SDC) $(SDC_HELPER) $(SPARE_SCRIPTS) $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+
+$(PLACE_DEF): $(RESULTS_DIR)/place.stamp
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	cp $(GRADE_BUILD)/results/floorplan_area.txt $(RESULTS_DIR)/
+	GLOBAL_PLACE_ODB=$(GRADE_GLOBAL_PLACE) $(LAYPNR_RUN) -log $(LOG_DIR)/4_place.log flow/place_spare.tcl
+
+.PHONY: grade-placement
+endif
+
+# The spare flops' clock pins are joined to the trees once they are built.
+SPARE_CLOCK_SCRIPT := $(if $(filter spare,$(LEVEL)),flow/spare_clock.tcl)
 
 $(RESULTS_DIR)/cts.stamp: $(PLACE_DEF) FORCE
-	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS))
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS))
 
 $(CTS_ODB): $(RESULTS_DIR)/cts.stamp
+	rm -f $@
 	$(LAYPNR_RUN) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
+ifneq ($(SPARE_CLOCK_SCRIPT),)
+	mv $@ $(RESULTS_DIR)/4_2_cts_before_spares.odb
+	$(LAYPNR_RUN) -log $(LOG_DIR)/5_spare_clocks.log $(SPARE_CLOCK_SCRIPT)
+endif
 
 $(RESULTS_DIR)/route.stamp: $(CTS_ODB) FORCE
 	$(call content_stamp,$(CTS_ODB) flow/platform.tcl flow/session.tcl flow/route.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
@@ -82,8 +110,18 @@ $(RESULTS_DIR)/eco.stamp: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(FINISH_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/eco.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 # the ECO rewrites the final folder, so the views and the GDS follow it
-$(ECO_ODB): $(RESULTS_DIR)/eco.stamp
+$(CLOSURE_ODB): $(RESULTS_DIR)/eco.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
+
+# Control endpoints of the level with spare cells get their setup margin by
+# threshold swaps on the routed database, which rewrite the final folder.
+ifeq ($(LEVEL),spare)
+$(RESULTS_DIR)/margin.stamp: $(CLOSURE_ODB) FORCE
+	$(call content_stamp,$(CLOSURE_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/spare_grid.tcl flow/control_margin.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+
+$(ECO_ODB): $(RESULTS_DIR)/margin.stamp
+	$(LAYPNR_RUN) -log $(LOG_DIR)/9_control_margin.log flow/control_margin.tcl
+endif
 else
 # functional ECO on release 1.0's database: cell changes derived from the
 # resynthesized patched RTL, patched, routed and timed on sign-off's extraction
