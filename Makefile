@@ -42,6 +42,11 @@ SOURCE_READY := $(GRADE_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
 CHECK_FLOORPLAN_RECORD = $(GRADE_BUILD)/results/floorplan_area.txt
 CHECK_SPARES = 1
+# The closure stage brings the macro clusters back to their lead from a
+# drift of 5 ps, where the releases wait for 20: the spare flops' sinks and
+# the placement around the modules leave ck_scan's skew over every sink too
+# close to its limit otherwise.
+ECO_MACRO_DRIFT := 5
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json

@@ -58,6 +58,13 @@ global_route -start_incremental
 set macro_lead 45.0
 set drift 20.0
 
+# A level may hold its macro clusters closer to their lead, since that moves
+# only the macros' own hold and not the buses between ck_host and ck_core.
+set macro_drift $drift
+if {[info exists ::env(ECO_MACRO_DRIFT)] && $::env(ECO_MACRO_DRIFT) ne ""} {
+  set macro_drift $::env(ECO_MACRO_DRIFT)
+}
+
 proc mux {clock} {
   global root_muxes block
   return [$block findInst [dict get $root_muxes $clock]]
@@ -138,7 +145,7 @@ foreach root [$block getInsts] {
       continue
     }
     set target [expr {[mean_register_arrival $clock func_ss] - $macro_lead}]
-    set added [pad_loads [list $head] $target [list cluster_arrival $head $clock] eco_macro_delay $drift]
+    set added [pad_loads [list $head] $target [list cluster_arrival $head $clock] eco_macro_delay $macro_drift]
     puts [format "eco: macros behind %s on %s %.1f ps ahead of the registers, %d delay buffers added" \
       [[$head getInst] getName] $clock [expr {$target + $macro_lead - [cluster_arrival $head $clock]}] $added]
   }

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/spare_grid.tcl
+source [file dirname [info script]]/scan_trace.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,6 +23,30 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# register places by clock, for the flops of a second clock
+set registers_of [dict create]
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    set domain [clock_domain $inst]
+    if {$domain ne ""} {
+      dict lappend registers_of $domain [$inst getLocation]
+    }
+  }
+}
+
+proc near_register {clock x y reach} {
+  global registers_of
+  if {![dict exists $registers_of $clock]} {
+    return 0
+  }
+  foreach place [dict get $registers_of $clock] {
+    if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc row_covering {y x0 x1} {
@@ -136,13 +161,17 @@ proc place_row {prefix cells x y tie} {
 }
 
 # A module at a point: its cells on two rows or more, every input on the tie
-# net, the gates and the tie dont_touch.
+# net, the gates and the tie dont_touch. A flop of a second clock goes only
+# where a register of that clock lies within the reach, since its clock pin
+# would otherwise hang far off the nearest leaf of that tree.
 set modules {}
-proc add_module {region x y flops rows {exact 0}} {
+proc add_module {region x y flops rows reach {exact 0}} {
   global spare_cells spare_flop_master block modules dbu row_height
   set cells $spare_cells
   foreach clock [lrange $flops 1 end] {
-    lappend cells [list dff_$clock $spare_flop_master]
+    if {[near_register $clock $x $y $reach]} {
+      lappend cells [list dff_$clock $spare_flop_master]
+    }
   }
   lassign [pack_rows $cells $rows] packed width
   set site [module_site $x $y $width $rows [expr {$exact ? 0 : [spare_dbu 4.0]}]]
@@ -207,7 +236,7 @@ foreach channel $spare_channels {
   lappend channel_boxes [list $name $cx0 [expr {$cy0 - $mouth}] $cx1 [expr {$cy1 + $mouth}] $reach]
   foreach fraction $fractions {
     set module [add_module $name [expr {($cx0 + $cx1) / 2}] [expr {round($cy0 + $fraction * ($cy1 - $cy0))}] \
-      [dict get $spare_channel_flops $name] $rows]
+      [dict get $spare_channel_flops $name] $rows [spare_dbu $reach]]
     if {$module eq {}} {
       error "no spare module in the channel between $west and $east"
     }
@@ -254,13 +283,15 @@ close $fd
 puts [exec python3 [file dirname [info script]]/spare_plan.py $plan_dir/layout.txt $plan_dir/sites.txt]
 
 set flops_of [dict create]
+set reach_of [dict create]
 foreach region $spare_regions {
   dict set flops_of [lindex $region 0] [lindex $region 6]
+  dict set reach_of [lindex $region 0] [spare_dbu [lindex $region 5]]
 }
 set fd [open $plan_dir/sites.txt]
 foreach line [split [string trim [read $fd]] \n] {
   lassign $line name x y rows
-  if {[add_module $name [spare_dbu $x] [spare_dbu $y] [dict get $flops_of $name] $rows 1] eq {}} {
+  if {[add_module $name [spare_dbu $x] [spare_dbu $y] [dict get $flops_of $name] $rows [dict get $reach_of $name] 1] eq {}} {
     error "the planned site $line is not free"
   }
 }
