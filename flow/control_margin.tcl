@@ -78,9 +78,76 @@ proc faster {master_name} {
   return {}
 }
 
+# Both modes hold scan_en constant, so repair never saw the slew of its
+# tree, while sign-off's slew check does. With the case analysis lifted,
+# drivers of pins within 5% of the kit's 320 ps at SS get a faster flavor.
+set slew_limit 304.0
+proc slew_violators {} {
+  global reports
+  set pins {}
+  foreach mode {func shift} {
+    set_mode $mode
+    report_check_types -max_slew -scene ${mode}_ss -violators > $reports/margin_slew_$mode.txt
+    set fd [open $reports/margin_slew_$mode.txt]
+    foreach line [split [read $fd] \n] {
+      if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+        lappend pins $pin
+      }
+    }
+    close $fd
+  }
+  set_mode func
+  return [lsort -unique $pins]
+}
+
+set scan_enable [get_ports scan_en]
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  unset_case_analysis $scan_enable
+  set_max_transition $slew_limit [current_design]
+}
+set fd [open $reports/control_margin.txt w]
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set iterm [[$block findInst $inst_name] findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+  }
+  puts [format "margin: slew round %d, %d drivers near their limit" $round [dict size $drivers]]
+  set changed 0
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set twin [faster [[$inst getMaster] getName]]
+    if {$twin eq {} || [$inst isDoNotTouch] || [hold_slack [sta_pin $driver]] < $hold_floor} {
+      continue
+    }
+    puts $fd "slew $name [[$inst getMaster] getName] $twin"
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr slew_swaps
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+# the kit's own limits rule again
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value $scan_enable
+  set_max_transition 1000 [current_design]
+}
+puts "margin: $slew_swaps drivers swapped for slew"
+
 set_mode func
 set pins [control_pins]
-set fd [open $reports/control_margin.txt w]
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
   set short {}

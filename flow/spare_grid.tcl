@@ -17,17 +17,17 @@ set spare_regions {
 # the ingress channels have a tap at the middle of each row, so their
 # modules take three rows beside it.
 set spare_channels {
-  {vector  u_bcast.u_vec_ram.g_macro\[0\].u_mem u_bcast.u_vec_ram.g_macro\[2\].u_mem {0.25 0.75} 2 25}
-  {vector  u_bcast.u_vec_ram.g_macro\[1\].u_mem u_bcast.u_vec_ram.g_macro\[3\].u_mem {0.25 0.75} 2 25}
+  {vector  u_bcast.u_vec_ram.g_macro\[0\].u_mem u_bcast.u_vec_ram.g_macro\[2\].u_mem {0.25 0.75} 2 28}
+  {vector  u_bcast.u_vec_ram.g_macro\[1\].u_mem u_bcast.u_vec_ram.g_macro\[3\].u_mem {0.25 0.75} 2 28}
   {uop     u_seq0.u_uop_ram.u_mem u_seq1.u_uop_ram.u_mem {0.5} 2 16}
-  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[0\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[0\].u_mem {0.5} 2 20}
-  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[1\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[1\].u_mem {0.5} 2 20}
-  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[2\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[2\].u_mem {0.5} 2 20}
-  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[3\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[3\].u_mem {0.5} 2 20}
-  {ingress u_ingress.u_fifo.g_macro\[0\].u_mem u_ingress.u_fifo.g_macro\[1\].u_mem {0.5} 3 18}
-  {ingress u_ingress.u_fifo.g_macro\[2\].u_mem u_ingress.u_fifo.g_macro\[3\].u_mem {0.5} 3 18}
-  {ingress u_ingress.u_fifo.g_macro\[4\].u_mem u_ingress.u_fifo.g_macro\[5\].u_mem {0.5} 3 18}
-  {ingress u_ingress.u_fifo.g_macro\[6\].u_mem u_ingress.u_fifo.g_macro\[7\].u_mem {0.5} 3 18}
+  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[0\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[0\].u_mem {0.5} 2 23}
+  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[1\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[1\].u_mem {0.5} 2 23}
+  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[2\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[2\].u_mem {0.5} 2 23}
+  {psum    u_collector.g_bank\[0\].u_psum.g_macro\[3\].u_mem u_collector.g_bank\[1\].u_psum.g_macro\[3\].u_mem {0.5} 2 23}
+  {ingress u_ingress.u_fifo.g_macro\[0\].u_mem u_ingress.u_fifo.g_macro\[1\].u_mem {0.5} 3 20}
+  {ingress u_ingress.u_fifo.g_macro\[2\].u_mem u_ingress.u_fifo.g_macro\[3\].u_mem {0.5} 3 20}
+  {ingress u_ingress.u_fifo.g_macro\[4\].u_mem u_ingress.u_fifo.g_macro\[5\].u_mem {0.5} 3 20}
+  {ingress u_ingress.u_fifo.g_macro\[6\].u_mem u_ingress.u_fifo.g_macro\[7\].u_mem {0.5} 3 20}
 }
 
 # A channel's reach holds up to the next macro row, this far past its ends,

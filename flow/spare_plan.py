@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Chooses the sites of the spare-cell modules.
-
-Reads the free rows, the regions and the modules already placed (the
-channels') from the spare step, and writes the fewest module sites, found
-greedily, that leave every sampled point of the rows within its region's
-reach of a module, by Manhattan distance to the module's outline.
-"""
 
 import argparse
 import heapq
@@ -17,6 +10,10 @@ SAMPLE_ROWS = 4
 CANDIDATE_STEP = 1.08
 CANDIDATE_ROWS = 2
 ROW_HEIGHT = 0.27
+
+# Samples are covered this much inside the reach, so that every point of the
+# rows between them is within it.
+SAMPLE_SLACK = (SAMPLE_STEP + SAMPLE_ROWS * ROW_HEIGHT) / 2
 
 
 def read_layout(path):
@@ -102,7 +99,7 @@ def main():
                 x = min(start + step * SAMPLE_STEP, end)
                 region = region_of(regions, x, y + ROW_HEIGHT / 2)
                 if region is not None:
-                    samples.append((x, y + ROW_HEIGHT / 2, region[5]))
+                    samples.append((x, y + ROW_HEIGHT / 2, region[5] - SAMPLE_SLACK))
     max_reach = max(region[5] for region in regions)
 
     # module outlines on two rows, or on one where two don't fit, on a coarse step
