@@ -26,7 +26,7 @@ CHECK_LIBERTY_TT = $(shell FLOW_HOME=$(FLOW_HOME) tclsh $(CHECK_SCRIPTS)/kit_lib
 
 CHECK_LAYOUT_ENV = CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_FUNC_SDC="$(CHECK_FUNC_SDC)" CHECK_SHIFT_SDC="$(CHECK_SHIFT_SDC)" \
   CHECK_SPEF=$(CHECK_SPEF) CHECK_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME)
-CHECK_REPORT_LINES = grep -E '^(ok|FAIL|layout|final|hold buffers|standard-cell|[A-Z ]+ (PASS|FAIL))'
+CHECK_REPORT_LINES = grep -E '^(ok|FAIL|layout|final|hold buffers|standard-cell|spare flops|[A-Z ]+ (PASS|FAIL))'
 
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -39,6 +39,13 @@ CHECK_TARGETS = check-scan-shift check-reset-xprop check-reset-xprop-netlist che
   check-handoff-sdc
 CHECK_FAULT_TARGETS = check-scan-shift-fault check-reset-xprop-fault check-hold-tt-fault check-targets-fault \
   check-handoff-sdc-fault
+
+# a level with spare cells (CHECK_SPARES=1) also checks them and gives the control endpoints' slack
+CHECK_SPARES ?=
+ifneq ($(CHECK_SPARES),)
+CHECK_TARGETS += check-spares check-control-slack
+CHECK_FAULT_TARGETS += check-spares-fault check-control-slack-fault
+endif
 
 own-checks:
 	@failed=""; \
@@ -214,7 +221,83 @@ check-targets-fault:
 	[ -n "$$late_pin" ] || { echo "no late write clock in $(CHECK_TARGETS_DIR)/fault/damage.log"; exit 1; }; \
 	grep '^FAIL  skew func ss ck_host: ' $(CHECK_TARGETS_DIR)/fault/check.log | grep -qF " to $$late_pin (limit" \
 	  || { echo "targets check missed the damage behind: late $$late_pin"; exit 1; }
+ifneq ($(CHECK_SPARES),)
+	@flops=$$(sed -n 's/^targets damage: spare flop \([^ ]*\) .*/\1/p' $(CHECK_TARGETS_DIR)/fault/damage.log); \
+	[ $$(echo $$flops | wc -w) = 2 ] || { echo "no spare flops damaged in $(CHECK_TARGETS_DIR)/fault/damage.log"; exit 1; }; \
+	grep '^FAIL  spare flops clocked' $(CHECK_TARGETS_DIR)/fault/check.log; \
+	for flop in $$flops; do \
+	  grep '^FAIL  spare flops clocked' $(CHECK_TARGETS_DIR)/fault/check.log | grep -qF "$$flop" \
+	    || { echo "targets check missed the damage behind: spare flop $$flop"; exit 1; }; \
+	done
+endif
 	@echo "targets check caught every damage"
+
+# spare cells: structure, chains against the level without spares, distance to the nearest module, area
+CHECK_SPARE_DB ?= $(if $(ECO_ODB),$(ECO_ODB),build/avocet_pims_8000_spare/results/7_eco.odb)
+CHECK_SPARE_REFERENCE ?= $(if $(GRADE_LEVEL),build/$(GRADE_LEVEL)/final/$(DESIGN).v,build/avocet_pims_8000/final/avocet_pims.v)
+CHECK_SPARES_DIR = $(CHECK_BUILD)/spares
+
+check-spares:
+	@mkdir -p $(CHECK_SPARES_DIR)
+	@CHECK_SPARE_DB=$(CHECK_SPARE_DB) CHECK_SPARE_REFERENCE=$(CHECK_SPARE_REFERENCE) CHECK_WORK=$(CHECK_SPARES_DIR) \
+	  CHECK_PYTHON="$(CHECK_PYTHON)" FLOW_HOME=$(FLOW_HOME) $(CHECK_PNR) $(CHECK_SCRIPTS)/spares.tcl \
+	  > $(CHECK_SPARES_DIR)/spares.log 2>&1; \
+	grep -E '^(ok|FAIL|      |spare area|SPARE)' $(CHECK_SPARES_DIR)/spares.log; \
+	grep -q '^SPARES PASS' $(CHECK_SPARES_DIR)/spares.log \
+	  || { grep -q '^SPARES FAIL' $(CHECK_SPARES_DIR)/spares.log || tail -n 5 $(CHECK_SPARES_DIR)/spares.log; exit 1; }
+
+# one module deleted, one input on another module's tie net, one output connected, one gate free of
+# dont_touch, one module short of a kind beside a cell named off the convention, one flop behind a
+# clock gate and one flop stitched into a chain
+check-spares-fault:
+	@mkdir -p $(CHECK_SPARES_DIR)/fault
+	@CHECK_SPARE_DB=$(CHECK_SPARE_DB) CHECK_DAMAGED_DB=$(CHECK_SPARES_DIR)/fault/damaged.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_PNR) $(CHECK_SCRIPTS)/spares_damage.tcl > $(CHECK_SPARES_DIR)/fault/damage.log 2>&1 \
+	  || { tail -n 5 $(CHECK_SPARES_DIR)/fault/damage.log; exit 1; }
+	@grep '^spares damage:' $(CHECK_SPARES_DIR)/fault/damage.log
+	@$(CHECK_MAKE) check-spares CHECK_BUILD=$(CHECK_SPARES_DIR)/fault \
+	  CHECK_SPARE_DB=$(CHECK_SPARES_DIR)/fault/damaged.odb > $(CHECK_SPARES_DIR)/fault/check.log 2>&1; \
+	grep -E '^FAIL|^SPARES' $(CHECK_SPARES_DIR)/fault/check.log | cut -c 1-200
+	@log=$(CHECK_SPARES_DIR)/fault/spares/spares.log; \
+	[ $$(grep -c '^spares damage:' $(CHECK_SPARES_DIR)/fault/damage.log) = 8 ] \
+	  || { echo "not every damage was made, see $(CHECK_SPARES_DIR)/fault/damage.log"; exit 1; }; \
+	while IFS= read -r line; do \
+	  item=$${line#spares damage: }; item=$${item%%: *}; entry=$${line#spares damage: $$item: }; \
+	  case $$item in \
+	    distance) found=$$(grep -E "^FAIL  distance [a-z]+: .* worst $${entry%% um*} um" $$log) ;; \
+	    chain) net=$${entry#at net }; found=$$(grep -E "^FAIL  chain [0-9]+: .* at net $${net%%,*} " $$log) ;; \
+	    *) found=$$(grep -F "  $$item: $$entry" $$log) ;; \
+	  esac; \
+	  [ -n "$$found" ] && grep -q "^FAIL  $$item" $$log \
+	    || { echo "spares check missed the damage: $$item: $$entry"; exit 1; }; \
+	done < <(grep '^spares damage:' $(CHECK_SPARES_DIR)/fault/damage.log); \
+	grep -q '^SPARES FAIL' $$log || { echo "spares check passed a damaged database"; exit 1; }
+	@echo "spares check caught every damage, each at the damaged cell"
+
+# setup slack at SS of the control endpoints by unit, a report that fails only on a missing or unreadable table
+CHECK_SLACK_TABLE ?= $(CHECK_SIGNOFF_DIR)/timing/func/SS/sta.tsv
+CHECK_SLACK_DIR = $(CHECK_BUILD)/control_slack
+
+check-control-slack:
+	@mkdir -p $(CHECK_SLACK_DIR)
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/control_slack.py $(CHECK_SLACK_TABLE) > $(CHECK_SLACK_DIR)/control_slack.log 2>&1; \
+	status=$$?; cat $(CHECK_SLACK_DIR)/control_slack.log; exit $$status
+
+# a table with one setup row cut short, and no table
+check-control-slack-fault:
+	@test -f $(CHECK_SLACK_TABLE) || { echo "FAIL  missing input: $(CHECK_SLACK_TABLE)"; exit 1; }
+	@mkdir -p $(CHECK_SLACK_DIR)/fault
+	@awk -F '\t' -v OFS='\t' '!cut && $$1 == "slack" && $$2 == "max" && $$3 == "setup" { NF = 5; cut = 1 } { print }' \
+	  $(CHECK_SLACK_TABLE) > $(CHECK_SLACK_DIR)/fault/sta.tsv
+	@for table in $(CHECK_SLACK_DIR)/fault/sta.tsv $(CHECK_SLACK_DIR)/fault/missing.tsv; do \
+	  $(CHECK_MAKE) check-control-slack CHECK_BUILD=$(CHECK_SLACK_DIR)/fault CHECK_SLACK_TABLE=$$table \
+	    > $(CHECK_SLACK_DIR)/fault/check.log 2>&1; \
+	  grep -E '^FAIL' $(CHECK_SLACK_DIR)/fault/check.log; \
+	  grep -qE '^FAIL  (missing input|.*setup rows not read)' $(CHECK_SLACK_DIR)/fault/check.log \
+	    && grep -q '^CONTROL SLACK FAIL' $(CHECK_SLACK_DIR)/fault/check.log \
+	    || { echo "control slack report passed $$table"; exit 1; }; \
+	done
+	@echo "control slack report failed on the cut table and on the missing one"
 
 # hand-off SDC: plain SDC that times as the constraints do, at SS and FF, and every endpoint that sign-off times
 CHECK_HANDOFF_DIR ?= $(if $(HANDOFF_DIR),$(HANDOFF_DIR),build/avocet_pims/handoff)
@@ -288,4 +371,5 @@ check-handoff-sdc-fault:
 .PHONY: own-checks own-checks-faults check-scan-netlist check-scan-shift check-scan-shift-fault \
   check-scan-shift-damaged check-reset-xprop check-reset-xprop-netlist check-reset-xprop-fault \
   check-reset-xprop-damaged check-hold-tt check-hold-tt-fault check-targets check-targets-fault \
-  check-handoff-sdc check-handoff-sdc-fault
+  check-handoff-sdc check-handoff-sdc-fault check-spares check-spares-fault check-control-slack \
+  check-control-slack-fault

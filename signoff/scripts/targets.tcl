@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load_layout.tcl
+source [file dirname [info script]]/spare_common.tcl
 
 set target_utilization_pct 56.0
 set utilization_tolerance_pct 0.5
@@ -13,7 +14,10 @@ set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
+set spares 0
+set spare_flops {}
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,6 +28,14 @@ foreach inst [$block getInsts] {
   } elseif {![is_physical $master]} {
     set cell_area [expr {$cell_area + [area_um2 $master]}]
     incr cells
+    set fields [spare_fields [$inst getName]]
+    if {$fields ne {}} {
+      set spare_area [expr {$spare_area + [area_um2 $master]}]
+      incr spares
+      if {[dict exists $spare_flop_clocks [lindex $fields 3]]} {
+        lappend spare_flops $inst
+      }
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt_cells
     }
@@ -53,6 +65,11 @@ if {![file exists $record]} {
 }
 puts [format "final utilization %.1f %% (cells %.0f um2, taps %.0f um2 and macros %.0f um2 over %.0f um2)" \
   $final_pct $cell_area $tap_area $macro_area $core_area]
+if {$spares > 0} {
+  puts [format "final utilization without spares %.1f %% (cells %.0f um2, the %d spare cells' %.0f um2 left out)" \
+    [expr {100.0 * ($cell_area - $spare_area + $tap_area + $macro_area) / $core_area}] \
+    [expr {$cell_area - $spare_area}] $spares $spare_area]
+}
 
 # threshold mix
 set slvt_pct [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 0.0}]
@@ -90,6 +107,38 @@ proc arrival_range {times} {
   return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# A spare flop's clock pin goes onto a leaf net after the tree step. It must
+# carry a functional clock and never hang behind a clock gate.
+if {$spare_flops ne {}} {
+  set misclocked {}
+  set domains [dict create]
+  foreach inst $spare_flops {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      lappend misclocked "[$inst getName] unclocked"
+      continue
+    }
+    lassign [clock_source $net] ports gated
+    set clocks {}
+    foreach port $ports {
+      if {$port in [dict values $spare_flop_clocks]} {
+        lappend clocks $port
+      }
+    }
+    if {$clocks eq {}} {
+      lappend misclocked "[$inst getName] unclocked on [$net getName]"
+    } elseif {$gated} {
+      lappend misclocked "[$inst getName] behind a clock gate on [$net getName]"
+    } else {
+      dict incr domains [join $clocks +]
+    }
+  }
+  verdict [expr {$misclocked eq {}}] [format "spare flops clocked: %d of %d on ungated clock nets (%s)%s" \
+    [expr {[llength $spare_flops] - [llength $misclocked]}] [llength $spare_flops] \
+    [join [lmap {clock count} $domains {format "%s %d" $clock $count}] ", "] \
+    [expr {$misclocked eq {} ? "" : ", not [join [lrange $misclocked 0 2] {, }]"}]]
+}
+
 foreach corner {ss tt ff} {
   if {$corner ni $corners} {
     verdict 0 "clock trees at $corner: corner not timed (corners $corners)"
@@ -117,7 +166,7 @@ foreach mode {func shift} {
         incr gates
         continue
       }
-      lappend sinks [list $pin $kind]
+      lappend sinks [list $pin $kind [expr {[spare_fields [get_full_name [get_cells -of_objects $pin]]] ne {}}]]
       dict incr kinds $kind
     }
     set counts [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}]
@@ -132,14 +181,21 @@ foreach mode {func shift} {
       set late {}
       set unreached {}
       set times [dict create]
+      set spare_times {}
+      set function_times {}
       foreach sink $sinks {
-        lassign $sink pin kind
+        lassign $sink pin kind spare
         set arrival [late_arrival $pin ${mode}_$corner $name]
         if {$arrival eq {}} {
           lappend unreached [get_full_name $pin]
           continue
         }
         dict lappend times $kind $arrival
+        if {$spare} {
+          lappend spare_times $arrival
+        } else {
+          lappend function_times $arrival
+        }
         if {$early eq {} || $arrival < [lindex $early 0]} {
           set early [list $arrival [get_full_name $pin]]
         }
@@ -164,6 +220,12 @@ foreach mode {func shift} {
           $mode $corner $name $skew [llength $sinks] [lindex $early 1] [lindex $late 1] $skew_limit_ps $before]
       foreach kind [lsort [dict keys $times]] {
         puts [format "      %-10s %5d  %s" $kind [llength [dict get $times $kind]] [arrival_range [dict get $times $kind]]]
+      }
+      if {$spare_times ne {}} {
+        set function_skew [expr {$function_times eq {} ? 0.0 : \
+          [tcl::mathfunc::max {*}$function_times] - [tcl::mathfunc::min {*}$function_times]}]
+        puts [format "spare flops %s %s %s: %d at %s, skew %.1f ps with them and %.1f ps without" \
+          $mode $corner $name [llength $spare_times] [arrival_range $spare_times] $skew $function_skew]
       }
     }
   }

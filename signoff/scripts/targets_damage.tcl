@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../../flow/platform.tcl
+source [file dirname [info script]]/spare_common.tcl
 
 set layout $::env(CHECK_LAYOUT)
 if {[string match *.odb $layout]} {
@@ -47,7 +48,8 @@ puts "targets damage: $slvt of [llength $cells] cells are SLVT"
 set port_net [[$block findBTerm ck_core] getNet]
 foreach inst $cells {
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"} {
+  if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"
+    || [spare_fields [$inst getName]] ne {}} {
     continue
   }
   if {[[$clock getNet] getName] ne [$port_net getName]} {
@@ -61,6 +63,38 @@ foreach inst $cells {
     puts "targets damage: [$inst getName] clocked from the ck_core port"
     break
   }
+}
+
+# Spare flops, where the level has them: one loses its clock pin's net and
+# another takes the output of a clock gate.
+set spare_flops {}
+foreach inst $cells {
+  set fields [spare_fields [$inst getName]]
+  if {$fields ne {} && [dict exists $spare_flop_clocks [lindex $fields 3]]} {
+    lappend spare_flops $inst
+  }
+}
+if {[llength $spare_flops] >= 2} {
+  set gated_net NULL
+  foreach inst $cells {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      set gated_net [[$inst findITerm GCLK] getNet]
+      break
+    }
+  }
+  lassign $spare_flops unclocked gated
+  foreach flop [list $unclocked $gated] {
+    set net [[$flop findITerm CLK] getNet]
+    foreach touched [list $net $gated_net] {
+      if {$touched ne "NULL" && [$touched getWire] ne "NULL"} {
+        odb::dbWire_destroy [$touched getWire]
+      }
+    }
+    [$flop findITerm CLK] disconnect
+  }
+  [$gated findITerm CLK] connect $gated_net
+  puts "targets damage: spare flop [$unclocked getName] unclocked"
+  puts "targets damage: spare flop [$gated getName] behind a clock gate on [$gated_net getName]"
 }
 
 # Skew: the write clock of one host ingress register file comes through a
