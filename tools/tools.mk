@@ -175,6 +175,13 @@ $(RESULTS_DIR)/clock_insertion_%.txt: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef
     $(SDC_HELPER) flow/platform.tcl flow/session.tcl flow/clock_insertion.tcl
 	CORNER=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_clock_insertion_$*.log flow/clock_insertion.tcl
 
+# the spare cells of the level that has them, with place, region and clock
+ifeq ($(LEVEL),spare)
+$(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) flow/platform.tcl flow/spare_grid.tcl flow/scan_trace.tcl flow/spare_list.tcl
+	mkdir -p $(@D) $(LOG_DIR)
+	SPARE_LIST=$@ $(HANDOFF_RUN) -log $(LOG_DIR)/9_spare_list.log flow/spare_list.tcl
+endif
+
 # The placed netlist for equivalence is written from the database, which only laypnr reads.
 $(PLACE_NETLIST): $(PLACE_DEF)
 	printf 'read_db %s\nwrite_verilog %s\n' $(PLACE_ODB) $@ > $(RESULTS_DIR)/write_netlist.tcl
