@@ -110,6 +110,10 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(
 HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).v \
   $(HANDOFF_DIR)/$(DESIGN)_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/clock_insertion.txt
+# the level with spare cells hands off their list too
+ifeq ($(LEVEL),spare)
+HANDOFF_VIEWS += $(HANDOFF_DIR)/spare_cells.txt
+endif
 RUN_NAME ?= local
 
 # release 1.0's database, the start of the ECO

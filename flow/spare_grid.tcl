@@ -59,14 +59,13 @@ set spare_cells {
 }
 set spare_flop_master DFFHQNx1_ASAP7_75t_R
 
-# Control registers, by name: the schedulers, sequencers, decoder and job
-# queue, the register block, and the collector's control, which is all of
-# it but the lanes' adders, the return buffers and the addend store.
+# Control registers, by name: the schedulers, sequencers, decoder with its
+# job queue, the register block, and the collector's control, which is all
+# of it but the lanes' adders, the return buffers and the addend store.
 set control_units {
   {^u_sched[0-9]\.}
   {^u_seq[0-9]\.}
   {^u_decoder\.}
-  {^u_jobq\.}
   {^u_regs\.}
   {^u_abort\.}
   {^u_host_phase\.}

@@ -280,7 +280,7 @@ CHECK_SLACK_DIR = $(CHECK_BUILD)/control_slack
 
 check-control-slack:
 	@mkdir -p $(CHECK_SLACK_DIR)
-	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/control_slack.py $(CHECK_SLACK_TABLE) > $(CHECK_SLACK_DIR)/control_slack.log 2>&1; \
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/control_slack.py $(CHECK_SLACK_TABLE) --units flow/spare_grid.tcl > $(CHECK_SLACK_DIR)/control_slack.log 2>&1; \
 	status=$$?; cat $(CHECK_SLACK_DIR)/control_slack.log; exit $$status
 
 # a table with one setup row cut short, and no table

@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-# the first unit whose pattern matches an endpoint's instance takes it
+# The control registers are those of control_units in the spare plan's
+# parameter file; the first unit whose prefix matches one takes it.
 UNITS = [
     ("scheduler 0", r"u_sched0\."),
     ("scheduler 1", r"u_sched1\."),
@@ -14,17 +15,34 @@ UNITS = [
     ("job queue", r"u_decoder\.u_jobq\."),
     ("decoder", r"u_decoder\."),
     ("registers", r"u_regs\."),
-    ("adder datapath", r"u_collector\.g_lane\[\d+\]\.u_add\."),
+    ("abort, host phase", r"u_(abort|host_phase)\."),
     ("collector control", r"u_collector\."),
 ]
-NOT_CONTROL = {"adder datapath"}
 MARGIN_PS = 100.0
+
+
+def control_patterns(path):
+    text = open(path).read()
+    block = re.search(r"^set control_units \{\n(.*?)^\}", text, re.M | re.S)
+    if not block:
+        raise ValueError(f"no control_units in {path}")
+    patterns = [re.compile(line.strip()[1:-1]) for line in block.group(1).splitlines() if line.strip()]
+    if not patterns:
+        raise ValueError(f"control_units in {path} is empty")
+    return patterns
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("timing", help="sta.tsv of the func mode at SS")
+    parser.add_argument("--units", required=True, help="the Tcl file that sets control_units")
     arguments = parser.parse_args()
+    try:
+        control = control_patterns(arguments.units)
+    except (OSError, ValueError, re.error) as error:
+        print(f"FAIL  control units not read: {error}")
+        print("CONTROL SLACK FAIL")
+        sys.exit(1)
 
     try:
         handle = open(arguments.timing)
@@ -61,7 +79,9 @@ def main():
     patterns = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
     slacks = {unit: [] for unit, _ in UNITS}
     for endpoint, slack in worst.items():
-        instance = endpoint.rsplit("/", 1)[0]
+        instance, _, pin = endpoint.rpartition("/")
+        if pin == "SI" or not any(pattern.match(instance) for pattern in control):
+            continue
         for unit, pattern in patterns:
             if pattern.match(instance):
                 slacks[unit].append((slack, endpoint))
@@ -71,12 +91,10 @@ def main():
     control = 0
     under = 0
     for unit, pattern in UNITS:
-        if unit in NOT_CONTROL:
-            continue
         values = slacks[unit]
         prefix = pattern.replace("\\", "")
         if unit == "collector control":
-            prefix += " except g_lane[*].u_add."
+            prefix += " but data"
         if not values:
             problems.append(unit)
             print(f"FAIL  {unit}: no endpoint matches {prefix}")
