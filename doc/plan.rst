@@ -15,7 +15,8 @@ The block, ``avocet_pims``, is built flat in ASAP7 at 900 MHz, with about 50,000
 placed cells and 22 SRAM macros. A flat layout of this size runs in minutes, so
 the block is not partitioned and carries no budgets between levels.
 The DDR5-8000 grade runs the same block at 1,000 MHz (section `DDR5-8000
-grade`_).
+grade`_), and release 2.1 is the grade's layout with spare cells (section
+`Spare cells (release 2.1)`_).
 
 Everything that the ports and registers show, with every cycle count and field
 that verification needs, is given in the interface specification. This document
@@ -1347,3 +1348,317 @@ little wire, and no placement or RTL change was needed to close (runs g04 to
 g06). The layout tool's sessions of the grade time the inputs of a gate
 that carry one net one by one, as sign-off's timer does, so the flow's slack
 agrees with sign-off's at the worst endpoint of each front.
+
+
+Spare cells (release 2.1)
+=========================
+
+Release 2.0 has no spare cells, so a logic fix after tape-out would need new
+base layers. Release 2.1, level ``avocet_pims_8000_spare`` (``make
+LEVEL=spare``), is the DDR5-8000 grade's tape-out database with spare cells,
+ready for a metal-only ECO. Its RTL, testbench, constraints, limits, outline,
+pins and macro places are release 2.0's. It shares the grade's synthesis,
+floorplan, power grid and first global placement, which make builds once,
+and adds the spare modules before the scan chains are stitched and the logic
+is placed again around them. Release 2.0 stays as it is and rebuilds to its
+own GDS.
+
+Module
+------
+
+A module is a group of cells on two adjacent rows (three in the ingress
+channels, whose rows have a tap at the middle). The cells are those that the
+likely fixes need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``inv_0``, ``inv_1``
+     - INVx1, LVT
+     - a bit inverted, a polarity restored after a gate or a flop
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1, LVT
+     - a condition gated (with an inverter, an AND)
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1, LVT
+     - a condition gated by an active-high block bit
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1, LVT
+     - a term added to or taken from a condition in one stage
+   * - ``aoi22``
+     - AOI22x1, LVT
+     - a bit muxed (with an inverter)
+   * - ``xor2``
+     - XOR2x2, LVT
+     - a bit inverted under control, a parity
+   * - ``buf``
+     - BUFx4f, LVT
+     - a long or heavily loaded net rebuffered
+   * - ``dff_ck_core``, ``dff_ck_host``, ``dff_ck_ring``
+     - DFFHQNx1, RVT
+     - a register bit added, a signal retimed
+   * - ``tie_low``
+     - TIELOx1, LVT
+     - the tie of every spare input
+
+The gates are LVT, because a metal-only change cannot swap a threshold
+afterwards, and the cells are the drive strengths that the design's own
+logic uses. The flops are the design's RVT flop without scan. Each module
+is 5.29 um of row (1.43 um2), 6.37 um with a second flop.
+
+Cost of a fix
+-------------
+
+The cost of one added gate was measured on release 2.0's routed layout, at
+SS with extracted wires, on four control paths (a scheduler, the register
+block, the collector's job table and a sequencer), with the gate placed d um
+from the cut pin so that its wire goes out and back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Gate
+     - Fixed (ps)
+     - Per um of distance (ps)
+     - At 20 um (ps)
+   * - NAND2 LVT
+     - 19.6
+     - 2.60
+     - 72 (62 to 88)
+   * - NAND2 RVT
+     - 23.8
+     - 3.06
+     - 85 (75 to 105)
+   * - INVx1 LVT
+     - 15.3
+     - 2.05
+     - 56 (47 to 66)
+
+The placement estimate of the flow reads 35 to 40% more per um than
+extraction, so the flow's figures for an ECO are on the safe side. An RVT
+gate 20 um away costs more than a control endpoint at 100 ps can spare,
+which is the other reason for LVT spares.
+
+Regions and reach
+-----------------
+
+Every point of a region's rows lies within the region's reach of a module,
+by Manhattan distance to the module's outline, so the reach bounds the
+distance from any standard cell, wherever the placer puts it. A region's
+reach follows from the setup slack of its logic in release 2.0: a one-gate
+fix at the reach costs 19.6 + 2.6 x reach ps with an LVT NAND2, and must
+leave its endpoint positive with room for the fix's own logic. Dense control
+gets the shortest reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 31 8 16 16 16
+
+   * - Region
+     - Place (um)
+     - Reach (um)
+     - Worst slack of release 2.0, all / control (ps)
+     - Fix at the reach (ps)
+     - Flops
+   * - control
+     - centre, x 98 to 168, y 17 to 101
+     - 12
+     - 73.3 / 86.5
+     - 51
+     - ck_core
+   * - collector
+     - below the partial sums, x 168 to 218, y 17 to 35
+     - 10
+     - 63.8 / none
+     - 46
+     - ck_core
+   * - north
+     - north band, y 101 to 137
+     - 14
+     - 82.3 / 82.3
+     - 56
+     - ck_core, ck_host
+   * - south
+     - DFI band, y 1 to 17
+     - 20
+     - 130.0 / 170.0
+     - 72
+     - ck_core
+   * - west
+     - west strip, x 1 to 15
+     - 20
+     - 97.5 / 97.5
+     - 72
+     - ck_core, ck_ring
+   * - vector
+     - the two vector-memory channels, 84 um long
+     - 28
+     - 152.3 / 152.3
+     - 92
+     - ck_core
+   * - psum
+     - the four partial-sum channels, 34 um long
+     - 23
+     - 150.3 / none (read address 159.4)
+     - 79
+     - ck_core
+   * - uop
+     - the micro-op channel, 42 um long
+     - 16
+     - 114.4 / 245.1
+     - 61
+     - ck_core
+   * - ingress
+     - the four ingress channels, 28 um long
+     - 20
+     - 254.4 / 254.4
+     - 72
+     - ck_core, ck_host
+
+The worst slacks are sign-off's at SS in run r12, by the place of each
+endpoint (``runs/spare_regions.py``). The control and north regions keep 49
+and 44 ps after a fix at the reach once their control endpoints have their
+100 ps (section `Control margin`_). The collector region is the adders'
+datapath, where a fix is not expected, and its reach of 10 um leaves 18 ps
+at the worst adder endpoint. The channels hold the broadcast read stage, the
+read-port buffers of the partial sums and the port registers, whose paths
+have 114 ps or more. A channel's reach holds up to the next macro row, 2.4 um
+past its ends.
+
+The channels take their modules first, at fixed fractions of their length:
+one at mid-height of each partial-sum, micro-op and ingress channel, and two
+at a quarter and three quarters of each vector channel, which is 84 um long.
+Their cells are fixed before the channel's registers are placed again, and a
+soft blockage 1 um round each keeps the global placement off the pins that a
+later change must reach. The other modules are chosen by
+``flow/spare_plan.py``: among candidate sites every 1.08 um on every other
+row pair, it takes the fewest, greedily, that bring every sample of the rows
+(every 1 um on every fourth row) within its region's reach less the
+sampling's own 1.04 um, and then drops any module whose samples all lie
+within reach of another. A module stands on free sites clear of taps and
+fixed cells, so the legalizer never moves it, and its cells stay FIRM
+through every later stage.
+
+Count and area
+--------------
+
+Run s3 placed 88 modules: 28 control, 21 north, 10 south, 8 west, 8
+collector, 4 in each of the vector, partial-sum and ingress channels and 1
+in the micro-op channel. They hold 1,165 cells (109 flops) in 131.9 um2,
+1.9% of the standard-cell area, within the 1% to 2% of the plan's first
+figure. The distance from every standard cell to its nearest module is
+reported by region in the level's release record.
+
+Clocks of the spare flops
+-------------------------
+
+Every module has a ck_core flop. North-band modules and the ingress
+channels' modules also carry a ck_host flop, and west-strip modules a ck_ring
+flop, but only where a register of that clock lies within the module's
+reach: a flop far from its tree would hang its clock pin on a long stub from
+the nearest leaf (a 62 um stub in run s1 made that flop ck_host's latest
+sink at SS). The north band's drain and ingress read ports are ck_core, so
+each north module has both clocks where the egress or the ingress capture
+register is near.
+
+A spare flop's clock pin is left open through the tree step, so the trees
+are built as for release 2.0. After the tree step each is connected to the
+nearest leaf net of its domain, a net of the tree below the root mux, not
+behind a clock gate, that clocks flops directly. The farthest was 37 um
+from a pin of its leaf in run s3. Skew and insertion count the spare flops
+and report them as a group. Their data pins are tied low, they have no scan
+or set and reset pins, and they stay out of the chains, so the grade's
+chains are unchanged. A spare flop that an ECO takes into use is then a
+non-scan flop, and that ECO's record lists it.
+
+Ties, names and the metal-only ECO
+----------------------------------
+
+Every spare input, the flops' D pins too, is on its module's tie net,
+driven by the module's TIELOx1. No spare output is connected. The gates,
+the tie cell and the tie net are dont_touch, so repair neither buffers nor
+removes them. The flops are not dont_touch, because a dont_touch flop stops
+the tree builder.
+
+An instance is named ``spare_<region>_x<X>_y<Y>_<kind>``, where X and Y are
+the module's lower left corner in whole um, and the tie net
+``spare_<region>_x<X>_y<Y>_low``. The hand-off's spare-cell list gives each
+instance with its cell, place, region and clock domain. A metal-only ECO
+finds its spares by query (cells named ``spare_*`` of the kind it needs,
+nearest to the logic that it changes), takes each used input off the tie
+net and onto the logic, connects the output, and routes the touched nets
+incrementally. Nothing is placed, sized or swapped, so the ECO keeps ports,
+pins, pin_order, outline, placement and base_layers in its [frozen] table
+with no exception. An exception for the spares would hide an upsized or
+moved spare. An ECO that must move a spare flop's clock pin to another tree
+drops clock_tree from keep with a written reason.
+
+Control margin
+--------------
+
+The control endpoints (schedulers, sequencers, decoder and job queue,
+register block, abort and host phase, and the collector's control, which is
+all of it but the lanes' adders, the return buffers and the addend store)
+should close with about 100 ps of setup slack at SS, so that a fix there has
+room for a gate and a detour. A closing stage on the routed database swaps
+the cells of the worst path of each control endpoint under 100 ps to a
+faster threshold, RVT to LVT first and LVT to SLVT in a later round. The
+kit's flavors share one footprint and pin layout, so the routed wires stand
+as they are. A cell whose every hold path has under 20 ps keeps its flavor.
+The same stage lifts the case analysis of scan_en, which both modes hold
+constant, so that the flow's repair never saw the slew of its buffer tree
+while sign-off's slew check does, and gives every driver within 5% of the
+kit's 320 ps at SS a faster flavor. The release record gives the count of
+control endpoints under 100 ps by unit.
+
+Four fixes worked through
+-------------------------
+
+Each fix was measured on release 2.0's layout with a cell placed at 5 to
+20 um, routed and extracted (SS, func; sign-off's figure plus the measured
+change):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 38
+
+   * - Fix
+     - Spares
+     - Distance
+     - Slack before and after
+   * - A register bit on ck_core that gates a scheduler's issue condition
+       (ccd_ok into the issue logic)
+     - a control module's ck_core flop and NOR2 with INV, or one NAND2
+     - 12 um or less
+     - 196.9 ps before, 147 ps at 10 um and 134 ps at 20 um with NOR2 and
+       INV; the new bit's own path keeps 202 ps or more
+   * - An inverted DFI control output by the south edge (dfi0_cs_n[0],
+       dfi0_phyupd_ack)
+     - a south module's inverter
+     - 20 um or less
+     - 372.1 and 325.1 ps before, 300 and 257 ps at 20 um
+   * - A collector lane's control in a partial-sum channel (bank 0's read
+       address, into the four macros)
+     - the channel's module: NOR2 with INV ahead of the channel's read-port
+       buffer
+     - 23 um or less
+     - 159.4 ps before, 96 to 124 ps; the gate must go ahead of the buffer,
+       because an INVx1 driving the four macro pins misses by 50 ps
+   * - A retimed drain output valid in the north band
+     - a north module's ck_core flop and inverter
+     - 14 um or less
+     - 522.0 ps before, 795 ps on the drain side and 510 ps on the egress
+       side at 20 um, hold positive on both
+
+The first fix also needs the bit's write decode and its read-back on the
+ring, in the register block's logic in the west strip, from a west module.
+The fourth is easy in time but not in function: the egress samples the
+valid on ck_host, and the drain sets it only on the core edge ahead of a
+host edge, so the new flop needs its enable from host_phase and ``out_data``
+must be retimed with it. The measurements cover timing only, and none of the
+four was simulated.
