@@ -640,6 +640,134 @@ the grade's work without a change to release 1.1's layout.
      - ``make LEVEL=eco1 sim-random-start`` and ``make LEVEL=8000
        sim-random-start``
 
+Spare cells
+-----------
+
+The plan's section on spare cells was reviewed by working four fixes through
+it (a register bit gating a scheduler condition, an inverted DFI output, a
+collector lane's control, flops in the north band) and by checking its
+figures against release 2.0's layout. Five faults were found, each fixed in
+the plan, with no requirement eased. The area and count, the inverted DFI
+output and a ck_host flop in the north band were found consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - ck_core and ck_scan skew read 75.5 of 80 ps in release 2.0, and an
+       earlier grade layout 80.1 ps. Spare flops as free sinks, with the
+       logic legalized again and the trees rebuilt, can take the last
+       4.5 ps.
+     - serious
+     - Spare flops' clock pins stay open through the tree step and are then
+       joined to the nearest leaf net of their domain. A second clock's
+       flop goes only where a register of that clock is within the module's
+       reach, and the closing stage brings the macro clusters back to their
+       lead from a drift of 5 ps. Skew is reported with the spares as a
+       group.
+     - the own skew check over every sink, spares included, both modes,
+       every corner (runs s1 to s3: ck_scan at SS 85.1 ps in s1, 65.7 ps
+       in s3)
+   * - X2
+     - A new register bit that gates an issue condition lands on a path
+       closed at 1,000 ps without change. One gate and a 2 x 20 um detour
+       cost 60 to 75 ps at SS, so a reach derived from the period does not
+       cover the first kind of fix.
+     - serious
+     - Reach and mix follow release 2.0's slack by region and a measured
+       cost of 19.6 + 2.6 ps per um for an LVT NAND2 (an RVT one costs 75
+       to 105 ps at 20 um, so the gates are LVT). A closing stage brings
+       every control endpoint to 100 ps at SS by threshold swaps where hold
+       allows.
+     - the control endpoints' slack by unit in the level's release record
+       (``make LEVEL=spare check-control-slack``)
+   * - X3
+     - Collector lane control at mid-height of a partial-sum channel is at
+       least 33.6 um from any module when the channels get none, and the
+       vector channels are 84 um long.
+     - serious
+     - A module at mid-height of each partial-sum, micro-op and ingress
+       channel and two along each vector channel, fixed before the
+       channel's registers are placed again, each with a soft blockage
+       round it. Each channel has its own reach.
+     - the distance to the nearest module from every standard cell, by
+       region (``make LEVEL=spare check-spares``)
+   * - X4
+     - A fix that retimes the drain's output valid needs a ck_core flop in
+       the north band, where the spares near it would be ck_host, and the
+       ring node's ck_ring flops have no spare of their domain.
+     - serious
+     - Every module has a ck_core flop, north-band and ingress modules a
+       ck_host flop and west-strip modules a ck_ring flop, where a register
+       of that clock is near.
+     - the spare-cell list by region and clock domain in the hand-off
+   * - X5
+     - An ``except = ["spare*"]`` in the metal-only ECO's [frozen] table
+       applies to base_layers and placement too, so an upsized or moved
+       spare would pass.
+     - serious
+     - The spares are named, tied and marked dont_touch as the ECO will
+       find them, so that an ECO needs no exception: it keeps ports, pins,
+       pin_order, outline, placement and base_layers with none, and drops
+       clock_tree with a reason only to move a spare flop's clock.
+     - the next job's [frozen] table; the spare check's structure items on
+       this level
+
+Release 2.0 was reviewed after it landed. Each finding has a row here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A generated file was committed:
+       ``runs/__pycache__/correlation.cpython-311.pyc``.
+     - minor
+     - The file is removed, and ``.gitignore`` keeps byte-code folders and
+       files out of the repository.
+     - ``git ls-files`` lists no byte-code file
+   * - Y2
+     - The grade's slot redesign left two cases unsimulated (W1 and W4):
+       RDRES on both subchannels in one cycle with subchannel 1's one-cycle
+       wait timed, and the longest tile during a PHY update.
+     - moderate
+     - The grade's testbench times every MACab from the first cycle that
+       its own rules allow, and holds a MACab of subchannel 1 to exactly
+       one cycle later where subchannel 0 issued one in that cycle. rdlat
+       runs a program of its own on each subchannel at equal read
+       latencies, which puts RDRES on both subchannels in 21 cycles.
+       phyupd ends with the longest tiles during an update, acknowledged
+       1,653 cycles after its request on subchannel 0 and 1,500 on
+       subchannel 1, against 1,670 and 1,920. Every run passes on the
+       grade's RTL, so release 2.0 has no fault here.
+     - rdlat, phyupd and the MACab timing check in every run; faults
+       ``mac_wait_two_cycles``, ``mac_yield_removed``,
+       ``rdres_kept_apart`` and ``update_waits_for_trfc``
+   * - Y3
+     - The skew budget is nearly spent (75.5 of 80 ps on ck_core and
+       ck_scan at SS), and spare flops add sinks to these trees.
+     - serious
+     - As X1.
+     - the own skew check, with the margin in the level's release record
+   * - Y4
+     - The next job's metal-only ECO will keep placement and base_layers
+       with no exception.
+     - serious
+     - As X5: the spare step needs no exception in its names, dont_touch
+       marks or tie nets.
+     - the spare check's structure items
+
 Surviving mutants
 -----------------
 
