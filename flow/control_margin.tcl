@@ -12,7 +12,7 @@ set corners {ss tt ff}
 read_libraries_by_scene
 read_db $results/7_eco.odb
 set ::clock_tree_built 1
-read_constraints [at_every_corner $final/avocet_pims.spef]
+read_constraints [at_every_corner $results/7_eco.spef]
 set_wire_values
 set block [ord::get_db_block]
 

@@ -21,9 +21,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # parasitics
-# Sign-off's extraction where a run left one (ECO_SPEF), else the last
-# extraction of the final stage.
-set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$final/avocet_pims.spef"}]
+# Sign-off's extraction where a run left one (ECO_SPEF), else the final
+# stage's own, kept beside its database: the one in the final folder is
+# this stage's output and would make a second run differ from the first.
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$results/6_final.spef"}]
 if {![file exists $spef]} {
   error "no parasitics at $spef"
 }

@@ -42,6 +42,7 @@ write_verilog -remove_cells $physical $final/avocet_pims.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final/avocet_pims.spef
 read_spef $final/avocet_pims.spef
+file copy -force $final/avocet_pims.spef $results/[file rootname $stage_odb].spef
 
 set fd [open $reports/${stage}_summary.txt w]
 report_slacks $fd
