@@ -42,6 +42,8 @@ SOURCE_READY := $(GRADE_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
 CHECK_FLOORPLAN_RECORD = $(GRADE_BUILD)/results/floorplan_area.txt
 CHECK_SPARES = 1
+# the four-state reset check runs on the final netlist, spares and scan in it
+CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
 # The closure stage brings the macro clusters back to their lead from a
 # drift of 5 ps, where the releases wait for 20: the spare flops' sinks and
 # the placement around the modules leave ck_scan's skew over every sink too
@@ -191,17 +193,22 @@ bench: $(SOURCE_READY)
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
 
-# The benches of every level run beside the layout steps of the two levels
-# that the flow places, four jobs each.
+# The benches of every level run beside the layout steps of the levels that
+# the flow places, four jobs each. The level with spare cells has the
+# grade's bench, and its spare step starts from the grade's first global
+# placement, so it follows the grade's layout job.
 ci:
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
-	  ci-layout-base ci-layout-8000
+	  ci-layout-base ci-layout-8000-spare
 
 ci-bench-%:
 	$(MAKE) --no-print-directory LEVEL=$* bench BENCH_JOBS=4
 
 ci-layout-%:
 	$(MAKE) --no-print-directory LEVEL=$* place equivalence early floorplan-check
+
+ci-layout-8000-spare: ci-layout-8000
+	$(MAKE) --no-print-directory LEVEL=spare place equivalence early floorplan-check check-spares-placed
 
 # the patched copy of the RTL and testbench of release 1.1
 $(ECO_SRC)/inputs.stamp: FORCE

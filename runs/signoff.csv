@@ -31,6 +31,22 @@ avocet_pims_8000,setup_slack_ns,0.063828
 avocet_pims_8000,synth_cells,35819
 avocet_pims_8000,timed_endpoints,44855
 avocet_pims_8000,wire_length_um,370308
+avocet_pims_8000_spare,bench_act_window_gross_pct,93.66
+avocet_pims_8000_spare,bench_act_window_pct,95.8
+avocet_pims_8000_spare,bench_cycles,44551
+avocet_pims_8000_spare,cell_area_um2,6945.56
+avocet_pims_8000_spare,core_area_um2,29379.1
+avocet_pims_8000_spare,die_area_um2,30144.7
+avocet_pims_8000_spare,excepted_endpoints,2518
+avocet_pims_8000_spare,exceptions,16
+avocet_pims_8000_spare,hold_slack_ns,0.009574
+avocet_pims_8000_spare,max_delays_ns,1
+avocet_pims_8000_spare,period_ns,1
+avocet_pims_8000_spare,power_mw,140.633
+avocet_pims_8000_spare,setup_slack_ns,0.082314
+avocet_pims_8000_spare,synth_cells,35819
+avocet_pims_8000_spare,timed_endpoints,44855
+avocet_pims_8000_spare,wire_length_um,371889
 avocet_pims_eco1,bench_act_window_gross_pct,93.66
 avocet_pims_eco1,bench_act_window_pct,95.44
 avocet_pims_eco1,bench_cycles,40091

@@ -237,9 +237,15 @@ CHECK_SPARE_DB ?= $(if $(ECO_ODB),$(ECO_ODB),build/avocet_pims_8000_spare/result
 CHECK_SPARE_REFERENCE ?= $(if $(GRADE_LEVEL),build/$(GRADE_LEVEL)/final/$(DESIGN).v,build/avocet_pims_8000/final/avocet_pims.v)
 CHECK_SPARES_DIR = $(CHECK_BUILD)/spares
 
+# the placed database against the grade's placed netlist, before the tree step
+check-spares-placed:
+	@$(CHECK_MAKE) check-spares CHECK_BUILD=$(CHECK_BUILD)/placed CHECK_SPARE_PLACED=1 \
+	  CHECK_SPARE_DB=$(PLACE_ODB) CHECK_SPARE_REFERENCE=$(GRADE_BUILD)/results/4_place.v
+
 check-spares:
 	@mkdir -p $(CHECK_SPARES_DIR)
 	@CHECK_SPARE_DB=$(CHECK_SPARE_DB) CHECK_SPARE_REFERENCE=$(CHECK_SPARE_REFERENCE) CHECK_WORK=$(CHECK_SPARES_DIR) \
+	  CHECK_SPARE_PLACED=$(CHECK_SPARE_PLACED) \
 	  CHECK_PYTHON="$(CHECK_PYTHON)" FLOW_HOME=$(FLOW_HOME) $(CHECK_PNR) $(CHECK_SCRIPTS)/spares.tcl \
 	  > $(CHECK_SPARES_DIR)/spares.log 2>&1; \
 	grep -E '^(ok|FAIL|      |spare area|SPARE)' $(CHECK_SPARES_DIR)/spares.log; \
@@ -371,5 +377,5 @@ check-handoff-sdc-fault:
 .PHONY: own-checks own-checks-faults check-scan-netlist check-scan-shift check-scan-shift-fault \
   check-scan-shift-damaged check-reset-xprop check-reset-xprop-netlist check-reset-xprop-fault \
   check-reset-xprop-damaged check-hold-tt check-hold-tt-fault check-targets check-targets-fault \
-  check-handoff-sdc check-handoff-sdc-fault check-spares check-spares-fault check-control-slack \
+  check-handoff-sdc check-handoff-sdc-fault check-spares check-spares-placed check-spares-fault check-control-slack \
   check-control-slack-fault

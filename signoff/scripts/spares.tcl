@@ -262,7 +262,9 @@ verdict [expr {$loose eq {}}] [format "spare dont_touch: %d gates and tie cells 
   $held [expr {$loose eq {} ? "" : ", [llength $loose] not: [first_of $loose]"}] $free_flops]
 detail "spare dont_touch" $loose
 
-# flop clocks: a leaf net of the kind's clock, which also clocks function registers
+# Flop clocks: a leaf net of the kind's clock, which also clocks function
+# registers. On a placed database, before the tree step, every one is open.
+set placed [expr {[info exists ::env(CHECK_SPARE_PLACED)] && $::env(CHECK_SPARE_PLACED) ne ""}]
 set flops 0
 set misclocked {}
 set domains [dict create]
@@ -275,6 +277,12 @@ foreach {module members} $modules {
     incr flops
     set clock [dict get $spare_flop_clocks $kind]
     set net [[$inst findITerm CLK] getNet]
+    if {$placed} {
+      if {$net ne "NULL"} {
+        lappend misclocked "[$inst getName] (on [$net getName] before the tree step)"
+      }
+      continue
+    }
     if {$net eq "NULL"} {
       lappend misclocked "[$inst getName] (unclocked)"
       continue
@@ -300,9 +308,14 @@ foreach {module members} $modules {
   }
 }
 set clocked [lmap {clock count} $domains {format "%s %d" $clock $count}]
-verdict [expr {$misclocked eq {}}] [format "spare flops: %d of %d on an ungated leaf net of their clock (%s)%s" \
-  [expr {$flops - [llength $misclocked]}] $flops [join $clocked {, }] \
-  [expr {$misclocked eq {} ? "" : ", not [first_of $misclocked]"}]]
+if {$placed} {
+  verdict [expr {$misclocked eq {}}] [format "spare flops: %d of %d with the clock pin open before the tree step%s" \
+    [expr {$flops - [llength $misclocked]}] $flops [expr {$misclocked eq {} ? "" : ", not [first_of $misclocked]"}]]
+} else {
+  verdict [expr {$misclocked eq {}}] [format "spare flops: %d of %d on an ungated leaf net of their clock (%s)%s" \
+    [expr {$flops - [llength $misclocked]}] $flops [join $clocked {, }] \
+    [expr {$misclocked eq {} ? "" : ", not [first_of $misclocked]"}]]
+}
 detail "spare flops" $misclocked
 
 # scan chains against the level without spares, on a netlist of the database
