@@ -190,8 +190,13 @@ bench: $(SOURCE_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench-$(LEVEL) \
 	  -j $(BENCH_JOBS)
 
-early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
+# The spare level's flops keep their clock pins open until the tree step, so
+# its early check reads the database after it.
+EARLY_DEF := $(if $(filter spare,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(PLACE_DEF))
+EARLY_DATABASE := $(if $(filter spare,$(LEVEL)),$(CTS_ODB),$(PLACE_DEF))
+
+early: $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
 
 # The benches of every level run beside the layout steps of the levels that
 # the flow places, four jobs each. The level with spare cells has the
@@ -208,7 +213,7 @@ ci-layout-%:
 	$(MAKE) --no-print-directory LEVEL=$* place equivalence early floorplan-check
 
 ci-layout-8000-spare: ci-layout-8000
-	$(MAKE) --no-print-directory LEVEL=spare place equivalence early floorplan-check check-spares-placed
+	$(MAKE) --no-print-directory LEVEL=spare place equivalence check-spares-placed cts early floorplan-check
 
 # the patched copy of the RTL and testbench of release 1.1
 $(ECO_SRC)/inputs.stamp: FORCE

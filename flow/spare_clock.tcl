@@ -111,3 +111,4 @@ puts [format "spare clocks: %d flops on leaf nets, the farthest %.1f um from a p
 
 estimate_parasitics -placement
 write_db $results/4_cts.odb
+write_def $results/4_cts.def
