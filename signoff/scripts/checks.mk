@@ -238,7 +238,7 @@ CHECK_SPARE_REFERENCE ?= $(if $(GRADE_LEVEL),build/$(GRADE_LEVEL)/final/$(DESIGN
 CHECK_SPARES_DIR = $(CHECK_BUILD)/spares
 
 # the placed database against the grade's placed netlist, before the tree step
-check-spares-placed:
+check-spares-placed: $(PLACE_DEF)
 	@$(CHECK_MAKE) check-spares CHECK_BUILD=$(CHECK_BUILD)/placed CHECK_SPARE_PLACED=1 \
 	  CHECK_SPARE_DB=$(PLACE_ODB) CHECK_SPARE_REFERENCE=$(GRADE_BUILD)/results/4_place.v
 
