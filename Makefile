@@ -202,7 +202,11 @@ early: $(EARLY_DATABASE)
 # the flow places, four jobs each. The level with spare cells has the
 # grade's bench, and its spare step starts from the grade's first global
 # placement, so it follows the grade's layout job.
+# The patched source copies come first, since the grade's copy serves its
+# bench and its layout, which run side by side.
 ci:
+	$(MAKE) --no-print-directory LEVEL=eco1 $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=8000 $(GRADE_SRC)/patched
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
 	  ci-layout-base ci-layout-8000-spare
 
