@@ -366,15 +366,19 @@ dict for {domain count} $expected_chains {
   check {[dict get $chains_of $domain] == $count} "[dict get $chains_of $domain] chains in $domain, $count planned"
 }
 
-# every flop scanned, SE and the clock gates on scan_en
+# Every flop scanned but the spare flops, which stay out of the chains; SE
+# and the clock gates on scan_en.
 set plain_flops 0
+set spare_flops 0
 set outside 0
 set enable_faults 0
 set gate_faults 0
 set latches 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF|^DHL} $master]} {
+  if {[regexp {^DFF|^DHL} $master] && [regexp {^spare_[a-z]+_x[0-9]+_y[0-9]+_dff_} [$inst getName]]} {
+    incr spare_flops
+  } elseif {[regexp {^DFF|^DHL} $master]} {
     incr plain_flops
   } elseif {[regexp {^DLL} $master]} {
     incr latches
@@ -393,7 +397,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check {$plain_flops == 0} "no flop without scan ($plain_flops)"
+check {$plain_flops == 0} "no flop without scan ($plain_flops) but the spare flops ($spare_flops)"
 check {$outside == 0} "every scan flop lies on a chain ($outside do not)"
 check {$enable_faults == 0} "every SE pin is driven from scan_en ($enable_faults are not)"
 check {$gate_faults == 0} "every clock gate has its test enable on scan_en ($gate_faults have not)"
