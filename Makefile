@@ -142,10 +142,12 @@ MACRO_MODELS := $(wildcard models/*.v)
 
 # A stage runs again only when the content of its inputs or its settings change: the stamp is
 # rewritten, and so made newer than the stage's results, only when its hashes differ.
+# The work file has the shell's process number in its name, since make calls
+# that build one level's stages side by side all judge its stamps.
 define content_stamp
 @mkdir -p $(@D)
-@( sha256sum $(1) && echo '$(2)' ) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; ( sha256sum $(1) && echo '$(2)' ) > $$new && \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: all synth floorplan pdn place cts route finish eco gds views handoff handoff-level bench early equivalence ci signoff \
