@@ -220,3 +220,33 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,720
      - SIGNOFF PASS on all three levels, PASS with --release on the grade
+   * - s1 spare cells, first layout
+     - 73f3f88, a93dd18
+     - GDS, whole sign-off, own targets check
+     - +82.1
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 6,896
+     - sign-off passed all but its csv row; own skew check FAIL, ck_scan 85.1 ps at SS
+   * - s2 spare cells, second-clock flops near their registers, macro drift 5 ps
+     - 9d06a12, f1dc692
+     - GDS, sign-off (stopped), own targets check
+     - +100.6 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0
+     - not recorded
+     - skew within 80 ps; sign-off electrical FAIL, 24 pins of the scan_en tree over 320 ps
+   * - s3 spare cells, planner coverage and slew pass
+     - 9dd4b58
+     - GDS, hand-off, whole sign-off, own checks and their faults
+     - +82.3
+     - 0
+     - +9.6 (FF)
+     - 0 (5 before repair)
+     - 0
+     - 6,946
+     - SIGNOFF PASS; own checks pass; layout rebuilt unchanged up to cf1b179
