@@ -39,10 +39,13 @@ damaged input of the own checks' faults was caught.
      - 0
 
 Hold buffers grew from 1.61% to 2.62% of the standard-cell area, most of
-it on the paths between ck_core and ck_host (0.41% to 1.37%, budget 2.0%),
-where the macro lead that the closing stage now holds moves the crossing
-paths' hold too. The total is within the 10% limit and each cause within
-its budget.
+it on the paths between ck_core and ck_host (0.41% to 1.37%, budget 2.0%).
+At FF the ck_host registers' mean arrival came 2.6 ps after ck_core's, where
+release 2.0 had it 1.9 ps before, which tightens hold on the 523 crossing
+endpoints from ck_core to ck_host. The closing stage leaves such a drift
+alone below 20 ps, because moving a tree costs more buffers on these buses
+than it saves. The total is within the 10% limit and each cause within its
+budget.
 
 The layout was rebuilt at each later commit up to cf1b179 to the same GDS
 (sha256 2fe4e680...), including from the final stage after the closing
