@@ -1036,3 +1036,60 @@ constraints, from which they are written, take their port budgets from the
 helper of the sign-off installation (``/opt/signoff/sdc.tcl``), and name
 their reference pins only when the clock tree is marked as built (``set
 ::clock_tree_built 1`` before they are read).
+
+
+Release 2.1: spare cells
+========================
+
+Release 2.1, level ``avocet_pims_8000_spare``, is the DDR5-8000 grade's
+tape-out database with spare cells. Its function, pins, outline, supply
+pins, macro places, register values and boot order are release 2.0's, and
+it drops into the same floorplan. ``make handoff`` writes its views into
+``build/avocet_pims_8000_spare/handoff``, with the same files as the
+grade's and ``spare_cells.txt``.
+
+The spare cells stand in 88 modules of 13 cells, or 14 where a second clock
+has a flop: two INVx1, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1,
+XOR2x2 and BUFx4f in LVT, a DFFHQNx1 in RVT and a TIELOx1. Every module has
+a ck_core flop, 17 north-band and ingress-channel modules a ck_host flop,
+and 4 west-strip modules a ck_ring flop.
+
+.. list-table:: Spare modules by region
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Region
+     - Modules
+     - Place
+   * - control
+     - 28
+     - the centre, between the vector memories and the partial sums
+   * - north
+     - 21
+     - the north band, above the vector memories and the partial sums
+   * - south
+     - 10
+     - the DFI band along the south edge
+   * - west
+     - 8
+     - the west strip of the ring node, scan and reset logic
+   * - collector
+     - 8
+     - below the partial-sum memories
+   * - vector, psum, ingress, uop
+     - 4, 4, 4, 1
+     - in the macro channels
+
+Every standard cell lies within 10 to 28 um of a module, by region (plan,
+section Spare cells (release 2.1)). The spares take 131.9 um2, 1.9% of the
+standard-cell area. Their inputs are tied low, their outputs are open, and
+the spare flops are clocked from the nearest leaf of their domain, so they
+draw 0.114 mW of clock power at TT on the workload and under 1 uW of
+leakage, within the block's 140.6 mW. The spare-cell list gives each
+instance with its cell, place, orientation, region and clock.
+
+A metal-only ECO of the chip's own changes nothing in the block. An ECO of
+the block finds its spares by name (``spare_<region>_x<X>_y<Y>_<kind>``),
+takes the inputs it needs off the module's tie net and routes the changed
+nets; the block's views are then written again and its base layers are
+unchanged.
