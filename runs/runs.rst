@@ -250,3 +250,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,946
      - SIGNOFF PASS; own checks pass; layout rebuilt unchanged up to cf1b179
+   * - r13 release 2.1
+     - cf1b179
+     - GDS of all four levels, whole sign-off, own checks, --release
+     - +82.3
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 6,946
+     - SIGNOFF PASS on all four levels, PASS with --release on the spare level
