@@ -39,6 +39,10 @@ Four control endpoints were under 100 ps at SS in sign-off's table (the
 collector's expected counts at 95.7 ps and the decoder's tile segments at
 92.4 ps). The control-margin stage did not yet exist in this build.
 
+The build folder of this run was overwritten by run s2, so its global-route
+congestion report and its worst paths of each front were not kept; the
+figures above are those read during the run.
+
 Fixes, in run s2: a flop of a second clock only where a register of that
 clock lies within the module's reach, and the closing stage holding the
 macro clusters within 5 ps of their lead.

@@ -49,6 +49,9 @@ region's reach but for a margin of the planner's sampling: control
 20.25 um (20). The planner covered samples every 1 um on every fourth row,
 and a cell between samples could lie up to 1.04 um farther.
 
+The sign-off run was stopped, so its worst paths were not written; the
+flow's summary above and the failing slew report are what was read.
+
 Fixes, in run s3: the planner covers its samples within the reach less
 that 1.04 um, the channels' reaches follow their lengths (vector 28,
 partial-sum 23, ingress 20 um), and the control-margin stage lifts

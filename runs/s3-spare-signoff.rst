@@ -47,6 +47,11 @@ alone below 20 ps, because moving a tree costs more buffers on these buses
 than it saves. The total is within the 10% limit and each cause within its
 budget.
 
+Its worst paths of each front are those of run r13, which rebuilt the same
+layout (``runs/r13-worst-paths.rst``), and its pictures are
+``doc/floorplan_8000_spare.png``, spares in black, and
+``doc/layout_8000_spare.png``.
+
 The layout was rebuilt at each later commit up to cf1b179 to the same GDS
 (sha256 2fe4e680...), including from the final stage after the closing
 stages learned to read their input extraction from the results folder.
