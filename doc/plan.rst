@@ -1413,8 +1413,8 @@ is 5.29 um of row (1.43 um2), 6.37 um with a second flop.
 Cost of a fix
 -------------
 
-The cost of one added gate was measured on release 2.0's routed layout, at
-SS with extracted wires, on four control paths (a scheduler, the register
+The cost of one added gate was measured on release 2.0's routed layout (run
+c1), at SS with extracted wires, on four control paths (a scheduler, the register
 block, the collector's job table and a sequencer), with the gate placed d um
 from the cut pin so that its wire goes out and back:
 
@@ -1619,8 +1619,8 @@ control endpoints under 100 ps by unit.
 Four fixes worked through
 -------------------------
 
-Each fix was measured on release 2.0's layout with a cell placed at 5 to
-20 um, routed and extracted (SS, func; sign-off's figure plus the measured
+Each fix was measured on release 2.0's layout (run c1) with a cell placed at
+5 to 20 um, routed and extracted (SS, func; sign-off's figure plus the measured
 change):
 
 .. list-table::

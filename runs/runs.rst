@@ -260,3 +260,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,946
      - SIGNOFF PASS on all four levels, PASS with --release on the spare level
+   * - c1 cost of a spare-cell fix
+     - 3d90462, on run r12's layout
+     - routed probes on release 2.0, SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 per probe
+     - n/a
+     - 19.6 ps + 2.6 ps/um (LVT NAND2); reach and LVT spares follow
