@@ -1426,11 +1426,11 @@ from the cut pin so that its wire goes out and back:
      - Fixed (ps)
      - Per um of distance (ps)
      - At 20 um (ps)
-   * - NAND2 LVT
+   * - NAND2xp5 LVT
      - 19.6
      - 2.60
      - 72 (62 to 88)
-   * - NAND2 RVT
+   * - NAND2xp5 RVT
      - 23.8
      - 3.06
      - 85 (75 to 105)
@@ -1439,8 +1439,9 @@ from the cut pin so that its wire goes out and back:
      - 2.05
      - 56 (47 to 66)
 
-The placement estimate of the flow reads 35 to 40% more per um than
-extraction, so the flow's figures for an ECO are on the safe side. An RVT
+The spares' NAND2x1 is stronger than the gate measured, so the figures are
+on the safe side for them. The placement estimate of the flow reads 35 to
+40% more per um than extraction, so the flow's figures for an ECO are on the safe side. An RVT
 gate 20 um away costs more than a control endpoint at 100 ps can spare,
 which is the other reason for LVT spares.
 
