@@ -21,6 +21,10 @@ GRADE_TB_PATCH := grade/$(GRADE_LEVEL)_tb.patch
 GRADE_SRC := build/$(GRADE_LEVEL)/src
 GRADE_BUILD := build/$(GRADE_LEVEL)
 SPARE_LEVEL := $(GRADE_LEVEL)_spare
+SPARE_BUILD := build/$(SPARE_LEVEL)
+HOLD_LEVEL := $(GRADE_LEVEL)_eco1
+HOLD_PATCH := eco/$(HOLD_LEVEL).patch
+HOLD_SRC := build/$(HOLD_LEVEL)/src
 ifeq ($(LEVEL),eco1)
 LEVEL_NAME := $(ECO_LEVEL)
 DESIGN_JSON := eco/design.json
@@ -49,13 +53,22 @@ CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
 # the placement around the modules leave ck_scan's skew over every sink too
 # close to its limit otherwise.
 ECO_MACRO_DRIFT := 5
+else ifeq ($(LEVEL),8000eco1)
+LEVEL_NAME := $(HOLD_LEVEL)
+DESIGN_JSON := eco/$(HOLD_LEVEL).json
+GDS_DATE := 2026-12-26T12:00:00
+SOURCE_READY := $(HOLD_SRC)/patched
+CHECK_BUILD = $(BUILD)/checks
+CHECK_FLOORPLAN_RECORD = $(GRADE_BUILD)/results/floorplan_area.txt
+CHECK_SPARES = 1
+CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json
 GDS_DATE := 2026-12-25T12:36:04
 SOURCE_READY :=
 else
-$(error LEVEL is base, eco1, 8000 or spare)
+$(error LEVEL is base, eco1, 8000, spare or 8000eco1)
 endif
 
 BUILD := build/$(LEVEL_NAME)
@@ -64,7 +77,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
 # Each mode's constraints are a list of files, read in order in one session.
 # The grade's own file sets its periods ahead of the shared constraints, and
 # the releases, which have none, keep the periods written in them.
-ifneq ($(filter 8000 spare,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1,$(LEVEL)),)
 LEVEL_SDC := constraints/$(GRADE_LEVEL).sdc
 else
 LEVEL_SDC :=
@@ -242,6 +255,16 @@ $(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.stamp
 	patch -s -p1 -d $(GRADE_SRC) < $(ECO_PATCH)
 	cp grade/rtl/*.sv $(GRADE_SRC)/rtl/
 	patch -s -p1 -d $(GRADE_SRC) < $(GRADE_TB_PATCH)
+	touch $@
+
+# release 2.2's copy: the grade's sources with the hold bits' patch
+$(HOLD_SRC)/inputs.stamp: $(GRADE_SRC)/patched FORCE
+	$(call content_stamp,$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv $(GRADE_SRC)/tb/*.sv)) $(HOLD_PATCH),)
+
+$(HOLD_SRC)/patched: $(HOLD_SRC)/inputs.stamp
+	rm -rf $(HOLD_SRC)/rtl $(HOLD_SRC)/tb
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(HOLD_SRC)/
+	patch -s -p1 -d $(HOLD_SRC) < $(HOLD_PATCH)
 	touch $@
 
 # the kit's layers and cells; the macros have no layout of their own and stay empty

@@ -1,4 +1,5 @@
-include = "signoff/avocet_pims_8000.common.toml"
+include = ["signoff/avocet_pims_8000.common.toml", "signoff/avocet_pims_8000.faults.toml"]
+design = "grade/design.json"
 
 [files]
 synth = "build/avocet_pims_8000/synth/avocet_pims.v"
