@@ -1,0 +1,736 @@
+====================
+Avocet-PIMS releases
+====================
+
+Avocet-PIMS is released as one flat block, ``avocet_pims``, in ASAP7. Each
+release is a level of the Makefile and is named by its commit, since the
+repository carries no tags. Every release stays buildable from the current
+commit, and ``make signoff`` rebuilds and signs off all four levels.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 22 26 12 10 8 22
+
+   * - Release
+     - Level
+     - ``make LEVEL``
+     - Commit
+     - Run
+     - Verdicts
+   * - 2.1, DDR5-8000 with spare cells
+     - ``avocet_pims_8000_spare``
+     - ``spare``
+     - cf1b179
+     - r13
+     - SIGNOFF PASS on all four levels from one ``make signoff``, and PASS
+       with ``--release`` on the spare level
+   * - 2.0, DDR5-8000
+     - ``avocet_pims_8000``
+     - ``8000``
+     - 1e6fda3
+     - r12
+     - SIGNOFF PASS on all three levels from one ``make signoff``, and PASS
+       with ``--release`` on the grade
+   * - 1.1
+     - ``avocet_pims_eco1``
+     - ``eco1``
+     - b2ca54b
+     - r11
+     - SIGNOFF PASS on both levels from one ``make signoff``, and PASS with
+       ``--release`` on the ECO level
+   * - 1.0
+     - ``avocet_pims``
+     - ``base``
+     - e7db442
+     - r10
+     - SIGNOFF PASS, and PASS with ``--release``
+
+The GDS of each level carries a fixed date in its library and structure
+records (``GDS_DATE`` in the Makefile) in place of the time at which it was
+written, so a rebuild of a release gives the same file. Releases 1.0 and 1.1
+keep the dates of run r11's GDS, and release 2.0 that of run r12's. A GDS
+written by the merge before the fixed dates differs from its release only in
+the date fields of its 217 BGNLIB and BGNSTR records. The SPEF files of the
+hand-off carry the time of their extraction in their header, so their
+checksums differ between rebuilds.
+
+The outline was frozen with the RTL at commit a454be9. It is a core of
+216.76 x 135.54 um in a die of 218.92 x 137.70 um (30,145 um2), against the
+goal of at most 30,150 um2. The floorplan script builds it from fixed
+figures and sign-off measures it. Every release keeps it, with the same pins
+and macro places.
+
+Paths through the macros and the power and IR-drop figures rest on the
+macros' typical-only views, timed with a 10% derate, so those figures are
+estimates. The grade's macro access power is the specification's figures
+times 10/9.
+
+
+Release 2.1
+===========
+
+Release 2.1 is commit cf1b179, level ``avocet_pims_8000_spare`` (``make
+LEVEL=spare``), signed off in run r13. It is release 2.0 with 88 spare-cell
+modules for a metal-only ECO. Its RTL, testbench, constraints, limits,
+outline, pins and macro places are release 2.0's, and it shares the grade's
+synthesis, floorplan, power grid and first global placement.
+
+A spare step then places the modules. Each holds two inverters, two NAND2,
+two NOR2, an AOI21, an OAI21, an AOI22, an XOR2, a strong buffer and a flop
+of each clock that rules the region, with all inputs on a tie cell. The
+sites bring every point of the rows within a reach derived from release
+2.0's slack and a measured cost of a fix. The spare flops are joined to the
+nearest leaf of their clock after the tree step, and a closing stage brings
+every control endpoint to 100 ps at SS by threshold swaps. The plan gives
+the decisions and four fixes worked through in section Spare cells (release
+2.1), and the design review covers them in rows X1 to X5 and Y1 to Y4.
+
+Run r13 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r13`` from a
+clean checkout of cf1b179, with an empty build folder and an empty HOME,
+at the pinned eight threads. It rebuilt and signed off all four levels in 87 minutes
+(``SIGNOFF PASS`` with 29, 30, 29 and 29 checks passed), and the project's
+own checks passed on all four layouts. Its csv rows equal those committed at
+cf1b179. ``signoff run signoff/avocet_pims_8000_spare.toml --release`` on
+that build then gave ``SIGNOFF PASS avocet_pims_8000_spare: 30 passed`` in
+15 minutes. Every figure of this section is run r13's at commit cf1b179.
+
+.. list-table:: GDS of release 2.1
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-25T21:00:00
+     - run r13, equal to run s3's
+     - ``2fe4e68031e48799def515f10cb0cc9c2dd84a3d413caf45c7d1bdfd14c48c3f``
+
+The `floorplan picture <floorplan_8000_spare.png>`__ is drawn by ``make
+LEVEL=spare floorplan-picture`` from the final layout of run s3, which run
+r13 rebuilt unchanged, with routing and supply mesh hidden. The input-vector
+memories stand west, the ingress register files along the north-west edge,
+the micro-op memories in the centre and the partial-sum register files east.
+The cells are coloured by unit, and the 88 spare modules are the black
+dashes. The `layout picture <layout_8000_spare.png>`__, drawn by ``make
+LEVEL=spare layout-picture`` from the same layout, shows the routing without
+the supply mesh.
+
+.. list-table:: Targets and results of release 2.1 (run r13, commit cf1b179)
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Result
+   * - ck_core period, setup at SS, 5% OCV
+     - 1,000 ps
+     - +82.3 ps (func), +929.7 ps (shift)
+   * - hold at SS, TT and FF
+     - met
+     - +26.5, +15.2, +9.6 ps, both modes
+   * - hold buffers
+     - under 10% of cell area
+     - 2.62% (macros 0.35, crossings 1.37, scan 0.88, other 0.01)
+   * - skew per domain, SS, over every clock sink
+     - 80 ps
+     - 57.1 ps ck_core, 56.7 ps ck_host, 65.7 ps ck_scan, spare flops
+       included (14.4 ps among registers, sign-off's figure)
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 257 ps func, 303 ps shift
+   * - starting utilization
+     - 56%
+     - 56.5% at floorplan, 61.9% final, 61.5% final without spares
+   * - die, pin sides
+     - at most 30,150 um2, 1.6:1, host north, DFI south, ring and scan west
+     - release 2.0's outline and pins, 218.92 x 137.70 um (30,144.7 um2)
+   * - SLVT share of cells
+     - at most 28%
+     - 5.7%
+   * - signal routing
+     - M1 to M7
+     - M1 to M7, 0 router violations, DRC clean with the flow's deck
+   * - static IR drop per rail
+     - 3%
+     - 1.53% (10.7 mV), estimate
+   * - act_window_pct, workload
+     - at least 95
+     - 95.80, the grade's RTL
+   * - power at TT, workload activity
+     - (reported)
+     - 140.6 mW (macros 126.6, function's cells 13.88, spare flops' clock
+       0.114, spare gates 0.001), estimate
+   * - placed cells
+     - about 50,000 (estimate)
+     - 44,122 (42,957 of the function and 1,165 spares), with 22 macros
+   * - standard-cell area
+     - (reported)
+     - 6,945.6 um2 (6,813.7 of the function and 131.9 of spares, 1.9%)
+   * - spare cells, distance from any standard cell
+     - plan: about 20 um, by region
+     - within each region's reach (10 to 28 um), worst 11.7 um in the
+       control region and 13.9 um in the north band
+   * - control endpoints under 100 ps at SS
+     - plan: about 100 ps where sizing or Vt can buy it
+     - 0 (worst 110.7 ps, decoder)
+
+Closed at release 2.1
+---------------------
+
+Figures are run r13's unless another run is named.
+
+- Spare cells. There are 88 modules, 1,165 cells and 131.9 um2 (1.9% of the
+  standard-cell area), placed after the grade's first global placement on
+  sites chosen so that every point of the rows lies within its region's
+  reach. The reach is 10 to 28 um, from release 2.0's slack by region and a
+  measured cost of 19.6 ps plus 2.6 ps per um for an LVT NAND2 (run c1).
+  Modules stand at mid-height of every partial-sum, micro-op and ingress
+  channel, and two in each vector channel (X3).
+- Spare ties and names. Every spare input is on its module's tie net, no
+  output is connected, gates and ties are dont_touch, names say what and
+  where a spare is, and no spare is in a chain. A metal-only ECO therefore
+  needs no exception in its [frozen] table (X5, Y4). The project's spare
+  check verifies all of that and the distance by region on the final
+  layout, and fails on each of eight damages.
+- Spare flops. Every module has a ck_core flop, 17 north and ingress modules
+  a ck_host flop and 4 west modules a ck_ring flop, each where a register of
+  its clock is near (X4), joined to the nearest leaf net of its clock after
+  the tree step (X1). Skew over every sink, spares included, is 57.1, 56.7
+  and 65.7 ps on ck_core, ck_host and ck_scan at SS (margins of 22.9, 23.3
+  and 14.3 ps), and lower at TT and FF (Y3). The first layout (run s1) read
+  85.1 ps on ck_scan. Run s2 kept second-clock flops near their registers
+  and held the macro clusters at their lead.
+- Control margin (X2). No control endpoint is under 100 ps at SS, where
+  release 2.0 had five. A closing stage swaps thresholds on the routed
+  database.
+- Sign-off of the level in run r13 and the project's own checks on the final
+  layout: scan shift through all 16 chains, the four-state reset on RTL and
+  on the final netlist with spares, hold at TT with the hold buffers by
+  cause, utilization with and without spares, skew and insertion with the
+  spares as a group, SLVT share, hand-off SDC, spares and control slack.
+  Each is seen to fail on a damaged input. CI proves the placed netlist with
+  spares equivalent to the RTL, and the hand-off views include the
+  spare-cell list.
+- The grade's testbench times every MACab against its own rules and now
+  covers RDRES on both subchannels in one cycle and the longest tile during
+  a PHY update (W1, W4, Y2). All twelve runs pass on the grade's RTL, so
+  release 2.0 has no fault there. Four faults show the checks failing.
+- The closing stages read their input extraction from the results folder,
+  so a stage run again alone gives the whole flow's result. The grade's ECO
+  stage run alone had given another GDS. Releases 1.0, 1.1 and 2.0 rebuild
+  bit-exact in run r13.
+- Byte-code files are kept out of the repository (Y1).
+
+Open at release 2.1
+-------------------
+
+Nothing stands in ``signoff/pending``, at any level. These weaknesses are
+known and kept in view:
+
+- One mutant survives the bars' draw on every level: a sequencer that takes
+  its next micro-op one cycle after the last command of the current one. Its
+  only port effect is a credit returned one ck_host cycle later, for which
+  the interface specification gives no latency, so no run can require the
+  earlier cycle and no better test was written. Two further survivors change
+  no port under the interface rules and are proved equivalent (``make
+  formal-mutants``, also with ``LEVEL=8000``). Sign-off's own draw still
+  counts them as survivors.
+- The grade's testbench patch does not only add. It replaces release 1.1's
+  two checks of the fixed slots (MACab parity and RDRES phase per
+  subchannel) by checks of the grade's rule (no MACab on both subchannels in
+  one cycle, RDRES of a subchannel at least 4 cycles apart), because the
+  grade has no slots. Every other check of the locked testbench stands.
+- Release 2.1's figures rest on layouts of one placement. The four fixes of
+  the plan were measured on release 2.0's layout, in timing only, and none
+  was simulated. A retimed drain valid also needs its enable from
+  host_phase and ``out_data`` retimed with it.
+- Release 2.1's hold buffers grew to 2.62% (crossings 1.37% of a 2.0%
+  budget), because ck_host's registers came 2.6 ps after ck_core's at FF
+  (run s3). Hold at FF has 9.6 ps of margin.
+- The vector channels' reach is 28 um, above the plan's first figure of
+  about 20 um, which two modules in an 84 um channel cannot meet. Their
+  logic has 152 ps or more. A spare flop's clock stub to its leaf is up to
+  37 um.
+- The flow's repair never sees the slew of the scan_en tree, because both
+  modes hold scan_en constant. Release 2.1's closing stage checks it with
+  the case analysis lifted. The releases before it passed sign-off's slew
+  check without that.
+- The spare level's early check reads its database after the tree step,
+  since the spare flops' clock pins stay open by design until then. On the
+  placed database it fails on those 109 pins.
+- The own hold check's shares count the spares in the standard-cell area
+  (1.9% of it), which lowers each share by that fraction.
+- act_window_pct rests on the block's rule that no ACTab issues while a
+  refresh is owed. A capacity that used the DRAM's freedom to postpone up to
+  four refreshes would be NAAW per whole window (536 ACTab in the grade),
+  against which the workload's 502 are 93.66%.
+- Release 2.0's skew budget is nearly spent, at 75.5 ps of 80 ps on ck_core
+  and ck_scan with the deliberate advance of the macro clock pins included.
+  An earlier layout of the grade (run g06) read 80.1 ps on ck_scan at SS,
+  and hold at FF has 10.6 ps of margin. Release 2.1 holds the macro lead
+  closer and has 14.3 ps of skew margin.
+- The grade's issue model leaves out the core reset, and release 1.1's model
+  takes about 300 s on two threads, at the five-minute limit.
+- The 4-cycle bound on the read-return skew between the subchannels stays a
+  requirement on the PHY. The grade's return buffers no longer depend on it.
+- Releases 1.0 to 2.0 have no spare cells. The clock trunks get double
+  spacing only. DRC runs on a sample of the die's windows (62 of 308), and
+  LVS traces metal without extracting devices. Equivalence runs with the
+  control rule off.
+- The crossing entry of the ck_ring scan chain names its last flop, which
+  follows the stitch order. It is ``u_ring_node.in_data[7]`` in releases 1.0
+  and 1.1 and ``u_ring_node.in_data[6]`` in releases 2.0 and 2.1.
+- An OpenROAD or OpenSTA session that reads the kit's own SEQ Liberty times
+  only part of the scan endpoints in shift mode (5,663 of 9,884 in release
+  1.1). The hand-off views still need the edited files that the integration
+  notes name, and timers other than OpenSTA were not tried.
+- The flow's timer still reads port paths up to 35 ps pessimistic and setup
+  at FF up to 10 ps optimistic, where no front binds. Releases 1.0 and 1.1
+  keep the layout tool's default timer in their stages, because the grade's
+  setting moves two of release 1.1's rerouted nets and so its GDS.
+
+Records of release 2.1
+----------------------
+
+The release record is `Run r13, release 2.1 <../runs/r13-release-2.1.rst>`__,
+with the worst path of each front in `Run r13 worst paths
+<../runs/r13-worst-paths.rst>`__. The runs that led to it are `s1
+<../runs/s1-spare-first-layout.rst>`__, `s2 <../runs/s2-spare-clocks.rst>`__
+and `s3 <../runs/s3-spare-signoff.rst>`__, and the cost of a fix comes from
+`run c1 <../runs/c1-spare-fix-cost.rst>`__. The integration notes describe
+the spare modules in section Release 2.1: spare cells.
+
+
+Release 2.0
+===========
+
+Release 2.0 is the DDR5-8000 grade, commit 1e6fda3, level
+``avocet_pims_8000`` (``make LEVEL=8000``), signed off in run r12. It runs
+ck_core at 1,000 ps and ck_host at 2,000 ps, with release 1.1's function
+and every other target of the specification. Its RTL is release 1.1's with
+the changed files in ``grade/rtl``: the timing registers' reset values for
+1,000 ps, a fourth stage in the collector's FP32 adder, and a first-claim
+vector-memory port with per-subchannel result-read spacing in place of the
+fixed slots. Its testbench is release 1.1's with the patch in ``grade/``,
+which adds the grade's register set and judges every DRAM timing rule and
+the post-reset gaps in ns at the run's period. Every run of the grade is at
+``+period_ns=1.0``. The constraints are those of the releases, with the
+grade's periods from ``constraints/avocet_pims_8000.sdc`` read first. The
+grade is laid out by the flow from synthesis on release 1.1's floorplan. The
+plan and the interface specification each have a section DDR5-8000 grade,
+and the integration notes give both grades' register values and boot order.
+
+Run r12 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r12`` from a
+clean checkout of commit 79e9366, with an empty build folder and an empty
+HOME, at the pinned eight threads. It rebuilt and signed off all three
+levels in 64 minutes (``SIGNOFF PASS avocet_pims: 29 passed``,
+``avocet_pims_eco1: 30 passed``, ``avocet_pims_8000: 29 passed``), and the
+project's own checks passed on all three layouts. ``signoff run
+signoff/avocet_pims_8000.toml --release`` on that build then gave ``SIGNOFF
+PASS avocet_pims_8000: 30 passed``. Commit 1e6fda3 holds the grade's csv
+rows that run r12 wrote, and the commits between 79e9366 and 1e6fda3 change
+documents only. Every figure of this section is run r12's at commit
+1e6fda3, and run r13 rebuilt the same GDS.
+
+.. list-table:: GDS of release 2.0
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-25T15:22:17
+     - bit-exact in run r13, the same as run g08's
+     - ``fc87b5160e8cbf34abbe627a077d03938cf226ae53dbf9acb9bf48dd6721fa95``
+
+The `floorplan picture <floorplan_8000.png>`__ and the `layout picture
+<layout_8000.png>`__ of release 2.0 were drawn from run g08, whose final
+DEF is byte-equal to run r12's.
+
+.. list-table:: Targets and results of release 2.0 (run r12, commit 1e6fda3)
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Result
+   * - ck_core period, setup at SS, 5% OCV
+     - 1,000 ps
+     - +63.8 ps (func), +930.3 ps (shift)
+   * - hold at SS, TT and FF
+     - met
+     - +29.0, +17.0, +10.6 ps, both modes
+   * - hold buffers
+     - under 10% of cell area
+     - 1.61% (macros 0.45, crossings 0.41, scan 0.74, other 0.01)
+   * - skew per domain, SS, over every clock sink
+     - 80 ps
+     - 75.5 ps ck_core, 55.6 ps ck_host, 75.5 ps ck_scan (17.7 ps among
+       registers, sign-off's figure)
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 273 ps func, 300 ps shift
+   * - starting utilization
+     - 56%
+     - 56.5% at floorplan, 61.1% final
+   * - die, pin sides
+     - at most 30,150 um2, 1.6:1, host north, DFI south, ring and scan west
+     - 218.92 x 137.70 um (30,144.7 um2), held by the floorplan check
+   * - SLVT share of cells
+     - at most 28%
+     - 5.0%
+   * - signal routing
+     - M1 to M7
+     - M1 to M7, 0 router violations, DRC clean with the flow's deck
+   * - static IR drop per rail
+     - 3%
+     - 1.53% (10.7 mV) on the worst rail, estimate
+   * - act_window_pct, workload
+     - at least 95
+     - 95.80 (502 of 524 ACTab, gross 93.66) at 1,000 ps and the grade's
+       register values
+   * - power at TT, workload activity
+     - (reported)
+     - 140.3 mW, of which 126.6 mW macros, estimate
+   * - placed cells
+     - about 50,000 (estimate)
+     - 41,664, with 22 macros
+   * - standard-cell area
+     - (reported)
+     - 6,720 um2
+   * - control endpoints under 100 ps at SS
+     - plan: about 100 ps where sizing or Vt can buy it
+     - 5 (worst 82.3 ps)
+
+Closed at release 2.0
+---------------------
+
+Figures are run r12's unless another run is named.
+
+- Throughput first, on RTL. At the grade's register values and 1,000 ps,
+  release 1.1's fixed slots gave act_window_pct 94.36 (run g01). The slot
+  rules were redesigned as an architecture change with a review of its own
+  (design review, rows W1 to W5), and the workload reads 95.80. The grade's
+  issue model (``make model``, ``pims_issue_8000``) checks the new rule, one
+  vector read a cycle and the one-cycle wait of subchannel 1.
+- Safe from reset (V1). The grade resets to its own register values. The
+  grade's testbench fails all twelve runs on release 1.1's RTL at 1,000 ps,
+  the first error being ``post-reset tRP: REFab 15.000 ns after the PREab,
+  need 16.7 ns``. Sign-off's fault check plants release 1.1's T_RP and T_RFC
+  reset values in the grade and sees reset_core fail.
+- Function. All twelve runs pass at 1,000 ps with every DRAM timing rule in
+  ns. Coverage is 99.61% of lines and 99.26% of branches, and 28 of 30 drawn
+  mutants and 19 of 20 control mutants are caught, with the same three
+  survivors as release 1.1 (``make LEVEL=8000 formal-mutants`` proves two of
+  them on the grade's RTL).
+- The collector's adder has four stages, and the worst setup path at SS is
+  now in its align-and-add stage.
+- Timing in both modes at SS, TT and FF with extracted parasitics. The reset
+  pins' and the ck_ring handshake's max delays are one ck_core period in
+  both modes (V3). The flow's timer agrees with sign-off's at the worst
+  endpoint of each front (``make LEVEL=8000 timer-correlation``, in the
+  release record).
+- The project's own checks on the grade's layout: scan shift through all 16
+  chains, the four-state reset on RTL and netlist, hold at TT with the hold
+  buffers by cause, utilization, skew and insertion over every clock sink in
+  both modes at every corner, the SLVT share, and the hand-off SDC, which
+  now compares the endpoints timed in each mode with sign-off's. Each is
+  seen to fail on a damaged input (``make LEVEL=8000 own-checks-faults``).
+- Hand-off. ``make handoff`` builds the grade's views into
+  ``build/avocet_pims_8000/handoff`` beside the releases'.
+- The review findings of release 1.1 (rows Q1 to Q4). The timer gap is
+  traced and closed for the grade (`Timer correlation on release 1.1
+  <../runs/r11-timer-correlation.rst>`__). The kit's Liberty loses scan
+  endpoints in shift mode because of its clock gates' fall-arc condition,
+  and the integration notes name the edited files (`Scan endpoints with the
+  kit's Liberty <../runs/r11-handoff-endpoints.rst>`__). The router's
+  uncounted M5 marker is no error of any layout (release 1.1 below). Each
+  level's random-start runs have their own folder.
+
+Open at release 2.0
+-------------------
+
+- The skew budget is nearly spent, at 75.5 ps of 80 ps on ck_core and
+  ck_scan with the deliberate advance of the macro clock pins included. Run
+  g06 read 80.1 ps on ck_scan at SS on an earlier layout. Hold at FF has
+  10.6 ps of margin.
+- Five control endpoints are under 100 ps at SS (82.3 ps the worst), and
+  the layout holds no spare cells. Release 2.1 closes both.
+- The grade's testbench patch replaces release 1.1's two checks of the fixed
+  slots, as listed under release 2.1.
+- The grade's issue model leaves out the core reset.
+- DRC ran on 62 of the die's 308 windows, as sign-off draws them, and LVS
+  traced metal without device extraction. The issue model, the mutant
+  proofs and the random-start reset runs are outside ``make signoff`` and
+  passed in runs of their own on the grade's RTL.
+
+Records of release 2.0
+----------------------
+
+The release record is `Release 2.0, the DDR5-8000 grade
+<../runs/r12-release-2.0.rst>`__, with the worst path of each front in `Run
+r12 worst paths <../runs/r12-worst-paths.rst>`__ and the timer correlation in
+its section Timer correlation. The runs that led to it are g01 to g08 in the
+`runs table <../runs/runs.rst>`__, with `g08
+<../runs/g08-grade-signoff.rst>`__ the grade's first whole sign-off. The
+integration notes describe the grade in section DDR5-8000 grade.
+
+
+Release 1.1
+===========
+
+Release 1.1 is commit b2ca54b, level ``avocet_pims_eco1`` (``make
+LEVEL=eco1``), signed off in run r11. After a ck_core reset CTRL.enable is
+0, so no job runs until the ring master has written the timing registers and
+then CTRL.enable (integration notes, section Release 1.1). It was made as a
+functional ECO on release 1.0's routed layout. The patch in ``eco/`` changes
+a copy of release 1.0's RTL and testbench in the build folder, and a
+scripted stage on release 1.0's database adds one gate, removes five cells
+that drive nothing, routes 13 nets again and moves or resizes nothing.
+
+Run r11 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r11`` from a
+clean checkout, with an empty build folder and an empty HOME, at the pinned
+eight threads. It took 45 minutes and gave ``SIGNOFF PASS avocet_pims: 29
+passed`` and ``SIGNOFF PASS avocet_pims_eco1: 30 passed``, with the
+project's own checks passing on both layouts. ``signoff run
+signoff/avocet_pims_eco1.toml --release`` on that build gave ``SIGNOFF PASS
+avocet_pims_eco1: 31 passed``. Every figure of this section is run r11's at
+commit b2ca54b.
+
+.. list-table:: GDS of release 1.1
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-25T12:59:12
+     - bit-exact in runs r12 and r13
+     - ``20414080b2bf66acc9fcd521b2739d837c256eebd212f5f4cd86591e1933b4a4``
+
+``make LEVEL=eco1 eco-report`` times the layouts of releases 1.0 and 1.1
+side by side on sign-off's extraction. ``make LEVEL=eco1 timer-correlation
+TIMER_SETTINGS=tools/timer.tcl`` times release 1.1 with the grade's timer
+setting, which its own stages do not use.
+
+The `floorplan picture <floorplan.png>`__ and the `layout picture
+<layout.png>`__ of release 1.1 were drawn from run r11's ECO layout by
+``make LEVEL=eco1 floorplan-picture layout-picture``.
+
+.. list-table:: Targets and results of release 1.1 (run r11, commit b2ca54b)
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Result
+   * - ck_core period, setup at SS, 5% OCV
+     - 1,111 ps
+     - +73.2 ps (func), +1,046.1 ps (shift)
+   * - hold at SS, TT and FF
+     - met
+     - +23.7, +15.0, +8.5 ps, both modes
+   * - hold buffers
+     - under 10% of cell area
+     - 2.37% (macros 0.60, crossings 0.51, scan 1.14, other 0.11)
+   * - skew per domain, SS, over every clock sink
+     - 80 ps
+     - 75.2 ps ck_core, 67.0 ps ck_host (17.9 ps among registers)
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 274 ps func, 304 ps shift
+   * - starting utilization
+     - 56%
+     - 56.1% at floorplan, 60.8% final
+   * - die, pin sides
+     - at most 30,150 um2, 1.6:1, host north, DFI south, ring and scan west
+     - 218.92 x 137.70 um (30,144.7 um2), release 1.0's outline and pins
+   * - SLVT share of cells
+     - at most 28%
+     - 5.6%
+   * - signal routing
+     - M1 to M7
+     - M1 to M7, 0 router violations, DRC clean with the flow's deck
+   * - static IR drop per rail
+     - 3%
+     - 1.38% (9.67 mV), estimate
+   * - act_window_pct, workload
+     - at least 95
+     - 95.44 (502 of 526, gross 93.66)
+   * - power at TT, workload activity
+     - (reported)
+     - 126.3 mW, of which 114.2 mW macros, estimate
+   * - placed cells
+     - about 50,000 (estimate)
+     - 41,859, with 22 macros
+   * - standard-cell area
+     - (reported)
+     - 6,633.2 um2
+   * - control endpoints under 100 ps at SS
+     - (not a target before release 2.1)
+     - not counted
+
+Closed at release 1.1
+---------------------
+
+These cover releases 1.0 and 1.1, from run r11 and rebuilt in run r12.
+
+- Both rebuild from the current commit to run r11's GDS, bit for bit, and
+  sign off in the same ``make signoff``.
+- The one M5 spacing marker that the router reports and does not count lies
+  between the core grid's VDD stripe at x = 136.512 to 136.632 um and the
+  temporary obstruction over the west pin column of
+  ``u_seq1.u_uop_ram.u_mem`` (x = 136.668 to 136.716 um, y = 47.568 to
+  89.208 um). The two are 36 nm apart, where the kit asks for 72 nm beside
+  a shape at least 25 nm wide. The obstruction is taken out before the
+  layout is written. In the GDS of both releases no M5 shape lies within
+  108 nm east of the stripe beside the macro, and the kit's M5 rules find
+  nothing there, so the marker is no error of the layout. The grade's
+  layout, on the same floorplan, gives the router's check no marker, and the
+  same one with the obstructions put back (run g08).
+- The release record lists what else was closed for release 1.1: the ECO and
+  its frozen check, logic, timing, layout, hand-off, the project's own
+  checks and the post-release findings P1 to P6.
+
+Open at release 1.1
+-------------------
+
+- The ECO stage's own timing session read 10.4 ps less setup slack than
+  sign-off on the same parasitics, and the cause was not traced in run r11.
+  The grade closed it (row Q1).
+- An OpenSTA session with the kit's own Liberty timed only 5,663 of the
+  9,884 scan endpoints of the hand-off views in shift mode (row Q2).
+- The layout holds no spare cells, so a metal-only ECO is not possible. The
+  release record sets out what a later base would need.
+- The protocol models were not run for release 1.1, and the extraction
+  correlation was not run again on the ECO layout.
+
+Records of release 1.1
+----------------------
+
+The release record is `Release 1.1 <../runs/r11-release-1.1.rst>`__, with
+the worst path of each front in `Run r11 worst paths
+<../runs/r11-worst-paths.rst>`__.
+
+
+Release 1.0
+===========
+
+Release 1.0 is commit e7db442, level ``avocet_pims`` (``make LEVEL=base``,
+the default), signed off in run r10. Its RTL, testbench, constraints and
+flow scripts are frozen, and ``make`` still rebuilds its database.
+
+Run r10 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r10`` from a
+clean clone, with an empty build folder and a fresh HOME, at the pinned
+eight threads. It took 22 minutes and gave ``SIGNOFF PASS avocet_pims: 29
+passed``, with the project's own checks passing. ``signoff run
+signoff/avocet_pims.toml --release`` on that build gave ``SIGNOFF PASS
+avocet_pims: 30 passed`` in 13 minutes. Every figure of this section is run
+r10's at commit e7db442.
+
+.. list-table:: GDS of release 1.0
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-25T12:36:04
+     - bit-exact in runs r11, r12 and r13
+     - ``167d1609f0477cb3373e36bba8caf78953fce152af5aaca6313c4751df4fd457``
+
+.. list-table:: Targets and results of release 1.0 (run r10, commit e7db442)
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Result
+   * - ck_core period, setup at SS, 5% OCV
+     - 1,111 ps
+     - +73.2 ps (func), +1,046.1 ps (shift)
+   * - hold at SS, TT and FF
+     - met
+     - +23.7, +15.0, +8.5 ps
+   * - hold buffers
+     - under 10% of cell area
+     - 2.37%, 1,964 buffers in 157.0 um2 (macros 0.60, crossings 0.51, scan
+       1.14, other 0.11)
+   * - skew per domain, SS, over every clock sink
+     - 80 ps
+     - 75.2 ps ck_core, 67.0 ps ck_host, 1.7 ps ck_ring, 75.2 ps ck_scan
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 274.4 ps ck_core, 259.8 ps ck_host, 249.7 ps ck_ring, 303.7 ps
+       ck_scan (shift)
+   * - starting utilization
+     - 56%
+     - 56.1% at floorplan, 60.9% final
+   * - die, pin sides
+     - at most 30,150 um2, 1.6:1, host north, DFI south, ring and scan west
+     - 218.92 x 137.70 um (30,144.7 um2)
+   * - SLVT share of cells
+     - at most 28%
+     - 5.6% (2,329 of 41,863)
+   * - signal routing
+     - M1 to M7
+     - M1 to M7, 0 router violations, supply mesh up to M9
+   * - static IR drop per rail
+     - 3%
+     - 1.38% (9.67 mV), estimate
+   * - act_window_pct, workload
+     - at least 95
+     - 101.53 (gross 93.66), against the capacity that release 1.1
+       corrected (design review, row P2)
+   * - power at TT, workload activity
+     - (reported)
+     - 126.3 mW, of which 114.2 mW macros, estimate
+   * - placed cells
+     - about 50,000 (estimate)
+     - 41,863, with 22 macros
+   * - standard-cell area
+     - (reported)
+     - 6,634 um2
+
+The skew over every clock sink is from `Clock sinks of the skew check on the
+release layout <../runs/r10-clock-sinks.rst>`__, which widened the check to
+the register files' ``wclk`` pins on run r10's layout.
+
+Closed at release 1.0
+---------------------
+
+- Sign-off passed whole, and the project's own checks passed: scan shift
+  through 16 chains and 9,868 scan flops, the four-state reset on RTL and
+  final netlist, hold at TT, hold buffers by cause, utilization, SLVT,
+  insertion and skew, routing layers and the hand-off SDC. ``make
+  own-checks-faults`` saw each of them fail on its damaged input.
+- 28 of 30 drawn mutants and 19 of 20 control mutants are caught, and two
+  survivors are proved equivalent at the ports.
+
+Open at release 1.0
+-------------------
+
+- DRC ran on 62 of the die's 308 windows, and 42,554 markers in 13 rules
+  that stock blocks break too were not judged. LVS traced metal and vias to
+  the cells' pins without extracting devices.
+- Equivalence compared with ``scan_en`` at 0 and without the scan outputs,
+  and 21 of 33,808 compare points of the RTL check rest on 20,000 random
+  cycles.
+- The crossing check searched func mode only.
+- Power activity comes from a run without cell delays, so glitch power is
+  left out.
+- The hand-off LEF, Liberty, LVS netlist and clock report have no check of
+  their own.
+- The closure ECO stage timed on the flow's own extraction (row P5). The
+  extraction correlation on run r10's layout later found it within 2.6 ps
+  of sign-off's at the worst endpoint of each front, and release 1.1's ECO
+  stage times on sign-off's method.
+
+Records of release 1.0
+----------------------
+
+The release record is `Release 1.0 <../runs/r10-release-1.0.rst>`__, with the
+worst path of each front in `Run r10 worst paths
+<../runs/r10-worst-paths.rst>`__ and the extraction correlation in
+`Extraction correlation, run r10 <../runs/r10-correlation.rst>`__. The runs
+that led to it are r01 to r09 in the `runs table <../runs/runs.rst>`__.
