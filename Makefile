@@ -111,6 +111,8 @@ ifeq ($(LEVEL),eco1)
 ECO_ODB := $(RESULTS_DIR)/eco_final.odb
 else ifeq ($(LEVEL),spare)
 ECO_ODB := $(RESULTS_DIR)/8_margin.odb
+else ifeq ($(LEVEL),8000eco1)
+ECO_ODB := $(RESULTS_DIR)/9_eco.odb
 else
 ECO_ODB := $(CLOSURE_ODB)
 endif
@@ -125,8 +127,8 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(
 HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).v \
   $(HANDOFF_DIR)/$(DESIGN)_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/clock_insertion.txt
-# the level with spare cells hands off their list too
-ifeq ($(LEVEL),spare)
+# the levels with spare cells hand off their list too
+ifneq ($(filter spare 8000eco1,$(LEVEL)),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/spare_cells.txt
 endif
 RUN_NAME ?= local
@@ -197,6 +199,7 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=eco1 handoff-level
 	$(MAKE) --no-print-directory LEVEL=8000 handoff-level
 	$(MAKE) --no-print-directory LEVEL=spare handoff-level
+	$(MAKE) --no-print-directory LEVEL=8000eco1 handoff-level
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 BENCH_JOBS ?= $(THREADS)
@@ -324,6 +327,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000 signoff-level
 	$(MAKE) --no-print-directory LEVEL=spare signoff-level
+	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
 
 signoff-level: handoff-level $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
@@ -336,7 +340,7 @@ picture: $(PLACE_DEF)
 
 # the README's pictures of the final layout: the releases' in doc/layout.png
 # and doc/floorplan.png, the grade's with its level in the name
-PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,))
+PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,$(if $(filter 8000eco1,$(LEVEL)),_8000_eco1,)))
 
 layout-picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout$(PICTURE_SUFFIX).png \
