@@ -30,7 +30,7 @@ CTS_ARGS ?= -max_skew 30
 # these settings the ECO stage of release 1.1 routes its nets otherwise and
 # its GDS is no longer run r11's. make LEVEL=eco1 timer-correlation
 # TIMER_SETTINGS=tools/timer.tcl times release 1.1 with them.
-ifneq ($(filter 8000 spare,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1,$(LEVEL)),)
 TIMER_SETTINGS ?= tools/timer.tcl
 endif
 
@@ -155,6 +155,47 @@ eco-report: $(HANDOFF_DIR)/$(DESIGN)_ss.spef
 .PHONY: base-database eco-report
 endif
 
+# Release 2.2 is a metal-only change on release 2.1's final database: the
+# edit takes spare cells, the routing session routes the changed nets alone,
+# and their wiring goes into the edited DEF, from which the final session
+# writes the database, netlist and parasitics.
+ifeq ($(LEVEL),8000eco1)
+METAL_ECO_START := $(SPARE_BUILD)/results/8_margin.odb
+METAL_ECO_SCRIPTS := flow/platform.tcl flow/session.tcl flow/metal_eco.tcl flow/metal_eco_route.tcl \
+  flow/metal_eco_splice.py flow/metal_eco_final.tcl
+
+spare-database:
+	$(MAKE) --no-print-directory LEVEL=spare eco
+
+$(RESULTS_DIR)/metal_eco.stamp: spare-database FORCE
+	$(call content_stamp,$(METAL_ECO_START) $(METAL_ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+
+$(ECO_ODB): $(RESULTS_DIR)/metal_eco.stamp
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(FINAL_DIR)
+	START_ODB=$(METAL_ECO_START) $(LAYPNR_RUN) -log $(LOG_DIR)/1_metal_eco.log flow/metal_eco.tcl
+	$(LAYPNR_RUN) -log $(LOG_DIR)/2_metal_eco_route.log flow/metal_eco_route.tcl
+	python3 flow/metal_eco_splice.py --edit $(RESULTS_DIR)/9_1_eco_edit.def --routed $(RESULTS_DIR)/9_2_eco_route.def \
+	  --nets $(REPORTS_DIR)/metal_eco_nets.txt --out $(RESULTS_DIR)/9_3_eco.def
+	$(LAYPNR_RUN) -log $(LOG_DIR)/3_metal_eco_final.log flow/metal_eco_final.tcl
+
+# setup and hold of every endpoint behind the change, on release 2.1's layout
+# and on the ECO layout, each with its own extraction
+metal-eco-report: $(ECO_ODB) flow/metal_eco_report.tcl flow/metal_eco_compare.py
+	REPORT_ODB=$(METAL_ECO_START) REPORT_SPEF=$(SPARE_BUILD)/results/8_margin.spef \
+	  ENDPOINTS=$(REPORTS_DIR)/metal_eco_endpoints.txt REPORT_TABLE=$(REPORTS_DIR)/metal_eco_endpoints_before.tsv \
+	  CUTS=$(REPORTS_DIR)/metal_eco_cuts.txt REPORT_CUTS=$(REPORTS_DIR)/metal_eco_cuts_before.txt \
+	  $(LAYPNR_RUN) -log $(LOG_DIR)/4_metal_eco_report_before.log flow/metal_eco_report.tcl
+	REPORT_ODB=$(ECO_ODB) REPORT_SPEF=$(RESULTS_DIR)/9_eco.spef \
+	  ENDPOINTS=$(REPORTS_DIR)/metal_eco_endpoints.txt REPORT_TABLE=$(REPORTS_DIR)/metal_eco_endpoints_after.tsv \
+	  CUTS=$(REPORTS_DIR)/metal_eco_cuts.txt REPORT_CUTS=$(REPORTS_DIR)/metal_eco_cuts_after.txt \
+	  $(LAYPNR_RUN) -log $(LOG_DIR)/4_metal_eco_report_after.log flow/metal_eco_report.tcl
+	python3 flow/metal_eco_compare.py --before $(REPORTS_DIR)/metal_eco_endpoints_before.tsv \
+	  --after $(REPORTS_DIR)/metal_eco_endpoints_after.tsv --table $(REPORTS_DIR)/metal_eco_endpoints.tsv \
+	  --summary $(REPORTS_DIR)/metal_eco_endpoints_summary.txt
+
+.PHONY: spare-database metal-eco-report
+endif
+
 # hand-off views
 # Liberty and the clock report take a session for each corner, and the SDC of
 # a mode one with all three, so that its reference pins serve every corner.
@@ -175,8 +216,8 @@ $(RESULTS_DIR)/clock_insertion_%.txt: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef
     $(SDC_HELPER) flow/platform.tcl flow/session.tcl flow/clock_insertion.tcl
 	CORNER=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_clock_insertion_$*.log flow/clock_insertion.tcl
 
-# the spare cells of the level that has them, with place, region and clock
-ifeq ($(LEVEL),spare)
+# the spare cells of the levels that have them, with place, region and clock
+ifneq ($(filter spare 8000eco1,$(LEVEL)),)
 $(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) flow/platform.tcl flow/spare_grid.tcl flow/scan_trace.tcl flow/spare_list.tcl
 	mkdir -p $(@D) $(LOG_DIR)
 	SPARE_LIST=$@ $(HANDOFF_RUN) -log $(LOG_DIR)/9_spare_list.log flow/spare_list.tcl
