@@ -165,7 +165,7 @@ define content_stamp
   if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds views handoff handoff-level bench early equivalence ci signoff \
+.PHONY: gds-checksum all synth floorplan pdn place cts route finish eco gds views handoff handoff-level bench early equivalence ci signoff \
   signoff-level picture floorplan-picture clean FORCE
 FORCE:
 
@@ -287,6 +287,17 @@ $(FINAL_GDS): $(ECO_ODB) $(FINAL_DIR)/gds.stamp
 	  --gds $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --empty $(KIT_MACROS) > $(LOG_DIR)/gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/gds.log; exit 1; }
 
+# The GDS checksum that sign-off holds against the one committed for a
+# released level. gds-checksum writes it from whatever GDS stands, so that a
+# damaged GDS can be checked too.
+GDS_CHECKSUM := $(FINAL_GDS).sha256
+
+$(GDS_CHECKSUM): $(FINAL_GDS)
+	cd $(FINAL_DIR) && sha256sum $(notdir $(FINAL_GDS)) > $(notdir $@)
+
+gds-checksum:
+	cd $(FINAL_DIR) && sha256sum $(notdir $(FINAL_GDS)) > $(notdir $(GDS_CHECKSUM))
+
 # hand-off views, every one from the final database
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
   SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS)
@@ -329,7 +340,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=spare signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
 
-signoff-level: handoff-level $(SOURCE_READY)
+signoff-level: handoff-level $(GDS_CHECKSUM) $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
 	  | tee build/signoff-$(LEVEL_NAME).log
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(FINAL_DEF)

@@ -103,3 +103,8 @@ name = "lost_dram_reset"
 build = "sed -i '/dfi_reset_n <= dfi_reset_n/d' rtl/pims_sched.sv"
 command = "make check-reset-xprop"
 says = "dfi0_reset_n is x"
+
+# the released GDS: the one just built must have the committed checksum
+[[rebuilt]]
+committed = "signoff/releases/avocet_pims.gds.sha256"
+built = "build/avocet_pims/final/avocet_pims.gds.sha256"

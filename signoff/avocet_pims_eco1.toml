@@ -142,3 +142,8 @@ name = "act_capacity_not_a_bound"
 build = "sed -i 's/ideal_limit = limit;/ideal_limit = limit - 1;/' eco/avocet_pims_eco1.patch"
 command = "make LEVEL=eco1 sim SIM_MATCH=test=workload"
 says = "is above 100"
+
+# the released GDS: the one just built must have the committed checksum
+[[rebuilt]]
+committed = "signoff/releases/avocet_pims_eco1.gds.sha256"
+built = "build/avocet_pims_eco1/final/avocet_pims.gds.sha256"
