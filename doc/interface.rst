@@ -8,7 +8,8 @@ module through two DFI 5.1 interfaces at a 1:4 ratio, and returns the finished
 FP32 outputs to the host on a 512-bit port. Its registers are reached over a
 byte-serial ring. This document specifies everything that can be seen at
 those ports and registers in release 1.1. The DDR5-8000 grade differs from it
-only in the points given in section `DDR5-8000 grade`_.
+only in the points given in section `DDR5-8000 grade`_, and release 2.2 adds
+the hold bits of section `Hold bits`_ to the grade.
 
 Cycle counts are ck_core cycles (1,111 ps) unless another clock is named. A
 timing rule of n cycles from one DRAM command to another lets the second
@@ -877,7 +878,8 @@ Register map
      - 0x0
      - bit 0 enable. While it is 0, the sequencers stop before their next
        tile, and refresh continues. Written 1 last after a ck_core reset
-       (see `Boot order`_).
+       (see `Boot order`_). Bits 1 and 2 are HOLD0 and HOLD1 in release 2.2
+       (see `Hold bits`_).
    * - 0x02
      - STATUS
      - RO, W1C
@@ -1380,3 +1382,100 @@ release 1.1, with the same results. A job's output words can leave one
 ck_host cycle later than they would in release 1.1 when the job waited only
 for its last update, and JOBS_DONE counts the job with its last word. This
 document gives no latency from a burst to an output word, so no rule changes.
+
+
+Hold bits
+=========
+
+Release 2.2 (level ``avocet_pims_8000_eco1``) is the DDR5-8000 grade with two
+more bits in CTRL, one for each subchannel. Everything else in this document
+holds for it as for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - CTRL bit
+     - Name
+     - Reset
+     - Function
+   * - 0
+     - enable
+     - 0
+     - as in `Register map`_
+   * - 1
+     - HOLD0
+     - 0
+     - holds subchannel 0
+   * - 2
+     - HOLD1
+     - 0
+     - holds subchannel 1
+
+Bits 3 to 31 read 0 and are ignored in a write. A write of CTRL loads all
+three bits in one ck_core cycle, whole or not at all, so a ring master that
+changes one bit writes the other two with the values that it wants to keep.
+
+While HOLDn is 1, the scheduler of subchannel n issues no new ACTab, as while
+``dfiN_phyupd_req`` is high, but nothing is acknowledged. The tile in progress
+continues up to and including its PREab, refreshes issue when they fall due,
+and the next tile's ACTab waits at the head of the queue. The other subchannel
+runs on. A job with output groups on both subchannels completes only after the
+held subchannel has run its groups, so later jobs can wait for its halves and
+bank, and the host then sees credits held back (see `Job numbering and
+loading`_). Once the bit is cleared, the waiting ACTab issues under the rules
+of section `Issue rules`_, and the job's outputs are those of a run without
+the hold.
+
+Latency
+-------
+
+Let W be the ck_core cycle in which a write of CTRL is applied. The issue
+decision of cycle W uses the old bits and that of cycle W+1 the new ones, and
+a command appears at the DFI port in the cycle after its decision. Therefore:
+
+- After a write that sets HOLDn, an ACTab of subchannel n can appear at the
+  DFI port up to cycle W+1, and in no later cycle while the bit stays 1.
+- After a write that clears HOLDn, the waiting ACTab of subchannel n appears
+  in cycle W+2 at the earliest. It appears in exactly that cycle when the issue
+  rules allow it in the decision of cycle W+1.
+
+W can't be seen at the ports, but a write that clears a bit while that
+subchannel's ACTab waits with no other rule in its way shows it as two cycles
+before the released ACTab. A write that clears both bits in that state
+releases both ACTab in the same cycle.
+
+Where the hold bits meet other requests
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - a subchannel's commands
+     - HOLDn, PHY update
+     - Independent. ``dfiN_phyupd_ack`` rises and falls under the rules of
+       section `PHY update`_ whatever the bit is, so an update requested during
+       a hold is acknowledged once the subchannel is quiet, and a bit set or
+       cleared while the acknowledge is high leaves it as it is. An ACTab
+       waits for both the update and the bit.
+   * - a subchannel's commands
+     - HOLDn, refresh due
+     - REFab issue as without the hold, at T_REFI while the banks stay
+       closed.
+   * - CTRL
+     - ring write, CTRL.enable
+     - The hold bits and CTRL.enable act independently. A sequencer stopped
+       by CTRL.enable = 0 starts no tile, and a held subchannel issues no
+       ACTab.
+   * - HOLD0, HOLD1
+     - ck_core reset
+     - Both cleared with the other registers.
+   * - HOLD0, HOLD1
+     - ck_host reset, abort
+     - Both left as they are, as every register is. A subchannel held before
+       the abort stays held after it, and the first tile of a later job on it
+       waits.
