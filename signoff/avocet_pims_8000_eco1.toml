@@ -46,3 +46,52 @@ scheme = "qualified"
 from = ["u_ring_node.reg_wdata"]
 to = ["spare_control_x103_y24_dff_ck_core", "spare_control_x101_y30_dff_ck_core"]
 reason = "CTRL.HOLD0 and CTRL.HOLD1 are spare flops loaded by the CTRL write, with data held by the ring node while the request is high"
+
+# the hold must leave the update's acknowledge to its own rule: with the bit in
+# the acknowledge's condition, an update on an idle held subchannel never gets one
+[[fault]]
+name = "hold_gates_update_ack"
+build = '''sed -i 's/assign quiet = /assign quiet = !hold \&\& /' grade/rtl/pims_sched.sv'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=phyupd"
+says = "an update requested on both idle subchannels with HOLD0 set was not acknowledged on both within 2000 cycles"
+
+# the bit ORed into the registered request, which also feeds the acknowledge,
+# acknowledges an update that was never requested
+[[fault]]
+name = "hold_on_update_request"
+build = '''sed -i 's/phyupd_ack <= phyupd_req_pin \&\& (phyupd_ack || quiet);/phyupd_ack <= (phyupd_req_pin || hold) \&\& (phyupd_ack || quiet);/' grade/rtl/pims_sched.sv'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=phyupd"
+says = "dfi0: dfi_phyupd_ack with no request"
+
+[[fault]]
+name = "hold_survives_core_reset"
+build = '''sed -i 's/hold_n <= 2.b11;/hold_n <= hold_n;/' eco/avocet_pims_8000_eco1.patch'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=reset_core"
+says = "CTRL reads 00000006 after a core reset during a hold, expected 00000000"
+
+[[fault]]
+name = "hold_read_back_lost"
+build = '''sed -i "s/{29'd0, hold, run_enable}/{31'd0, run_enable}/" eco/avocet_pims_8000_eco1.patch'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=errors"
+says = "CTRL reads 00000001 after a write of 3, expected 00000003"
+
+# a hold that stops ACTab one decision late lets the paced ACTab of the aimed
+# write through in W + 2
+[[fault]]
+name = "hold_set_one_cycle_late"
+build = '''sed -i 's/^+  assign go_act = \(.*\) \&\& !hold;/+  logic hold_seen; always_ff @(posedge clk) hold_seen <= hold; assign go_act = \1 \&\& !(hold \&\& hold_seen);/' eco/avocet_pims_8000_eco1.patch'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=window"
+says = "ACTab of subchannel 0 in W + 2 after the aimed write that set HOLD0, the latest is W + 1"
+
+[[fault]]
+name = "hold_stops_refresh"
+build = '''sed -i 's/assign go_ref = refresh_owed \&\& /assign go_ref = refresh_owed \&\& !hold \&\& /' grade/rtl/pims_sched.sv'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=refresh"
+says = "no REFab on held subchannel 0 in two refresh intervals of 600 cycles"
+
+# release 2.1's RTL with the bench of release 2.2: the RTL hunks go, the bench's stay
+[[fault]]
+name = "release_2_1_rtl"
+build = '''sed -i '1,/^--- a\/tb\//{/^--- a\/tb\//!d}' eco/avocet_pims_8000_eco1.patch'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=ring_traffic"
+says = "dfi1: ACTab while HOLD1 is 1"
