@@ -357,9 +357,11 @@ layout-picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout$(PICTURE_SUFFIX).png \
 	  PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl
 
-# the floorplan picture of the final layout, routing and supply mesh hidden
+# the floorplan picture of the final layout, routing and supply mesh hidden;
+# that of release 2.2 marks the spare cells and nets that its ECO took
+PICTURE_MARKS := $(if $(filter 8000eco1,$(LEVEL)),--used $(REPORTS_DIR)/metal_eco_spares.txt --nets $(REPORTS_DIR)/metal_eco_nets.txt)
 floorplan-picture: $(ECO_ODB)
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DEF) --out doc/floorplan$(PICTURE_SUFFIX).png \
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DEF) --out doc/floorplan$(PICTURE_SUFFIX).png $(PICTURE_MARKS) \
 	  --lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS)))
 

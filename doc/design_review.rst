@@ -440,9 +440,10 @@ release 1.1 without a change to the frozen design of release 1.0.
        the release record of r10 named a tag, but only the commits of the
        main line are delivered.
      - minor
-     - Each release is named by its commit in a release table in the README
-       (release, commit, run, level), and the records name commits only.
-     - the README
+     - Each release is named by its commit in a release table in the release
+       history (release, commit, run, level), and the records name commits
+       only.
+     - the release history
    * - P5
      - Flow and sign-off parasitics differ. The closure ECO stage of release
        1.0 times on the flow's own extraction, while sign-off extracts the
@@ -629,7 +630,7 @@ the grade's work without a change to release 1.1's layout.
        obstruction over a macro's pin column, which is taken out before the
        layout is written. No M5 shape of the GDS is within the rule there,
        so it is no error of either release.
-     - the README (place and measurement), the router's check with the
+     - the release history (place and measurement), the router's check with the
        obstructions restored on the grade's layout
    * - Q4
      - The ECO level's random-start reset runs wrote into the base level's
@@ -767,6 +768,103 @@ Release 2.0 was reviewed after it landed. Each finding has a row here.
      - As X5: the spare step needs no exception in its names, dont_touch
        marks or tie nets.
      - the spare check's structure items
+
+Metal-only ECO
+--------------
+
+The plan's section on release 2.2, the CTRL hold bits made of release 2.1's
+spare cells, was reviewed for ordinary operation, limits, mode changes and
+budgets. Four faults were found, each fixed in the plan, with no
+requirement eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - A used spare flop hangs on a leaf behind another register's clock
+       gate. A write of CTRL = 0x3 in a cycle in which the gate is closed
+       leaves HOLD0 at 0, so the write is not whole, while the reset and
+       four-state checks pass because the gate opens in reset.
+     - serious
+     - The ECO stage takes only a spare flop whose clock path from the port
+       passes no clock gate, and writes each used flop's path.
+     - the ECO record's clock paths (run e2); the ``errors`` run reads every
+       CTRL value back in the next access, 0x3 and 0x5 among them, on the
+       RTL and, in sign-off's gate-level run, on the ECO netlist
+   * - Z2
+     - With the flops beside the register block, each bit's QN runs 40 to
+       60 um to its scheduler's issue gate, on the one-cycle issue decision,
+       beyond the 100 ps control margin sized for one gate and a 20 um
+       detour.
+     - moderate
+     - Each flop, its multiplexer and its clear come from the module nearest
+       its own scheduler's ACTab gate (11.4 and 13.3 um). The long wires
+       carry the load enable and the read-back, each through a spare buffer,
+       and the write data.
+     - the ECO record's timing of every endpoint behind the change at SS, TT
+       and FF, before and after; sign-off's timing of the level
+   * - Z3
+     - The spare flop stores the complement of the bit (1 in reset) while an
+       RTL register with a synchronous clear holds 0, so the
+       register-by-register equivalence finds a reset-value mismatch.
+     - serious
+     - The RTL patch keeps each bit as an active-low register with a
+       synchronous set (``u_regs.hold_n``), inverted where used; the ECO
+       record names each pairing.
+     - sign-off's equivalence of the ECO netlist against the resynthesized
+       patched RTL
+   * - Z4
+     - Read data bits 1 and 2 already have drivers, so an AND output joined
+       to them fights the existing driver, and the module's two inverters are
+       spent on the multiplexer and the clear.
+     - minor
+     - The read-back is an AOI21 with an inverter cut into the existing
+       inverted read-value net of each bit, from the west modules beside the
+       read multiplexer; the CTRL select is a NAND2 and an inverter of the
+       same modules. The cut nets count in nets_rerouted.
+     - the ``errors`` run's read-back of both bits; the frozen goals
+
+Release 2.1 was reviewed after it landed. Each finding has a row here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The README had grown to 28 KB with two pictures and the history of
+       every release.
+     - minor
+     - The README is short: the design, one layout picture, one table of
+       targets against results for the current release beside the one before
+       it, what is closed and open, how to build and test. The releases'
+       figures, each naming its run and commit, are in the release history.
+     - the README and the release history
+   * - T2
+     - The four fixes of the spare-cell plan were timed and never simulated.
+     - moderate
+     - Release 2.2 takes the first change through spares end to end: RTL
+       patch, testbench, ECO stage, equivalence and gate-level simulation.
+       Its record says which of the plan's expectations held.
+     - the release record of release 2.2
+   * - T3
+     - Crossing hold buffers rose to 1.37% against the plan's 2.0% share,
+       and hold at FF on the scan front has 9.6 ps; an ECO could add to
+       either.
+     - moderate
+     - The metal-only ECO adds no cell, so no hold buffer, and routes only
+       its own nets. The release record gives both figures after it.
+     - the own hold check and sign-off's hold at FF on the ECO layout
 
 Surviving mutants
 -----------------

@@ -20,9 +20,11 @@ UNITS = [
     ("egress", 0xE377C2, ["u_egress"]),
     ("ring", 0xBCBD22, ["u_ring_node", "u_regs"]),
     ("spare cells", 0x000000, []),
+    ("spare cells taken by the ECO", 0xFF00FF, []),
     ("clock tree, scan and other", 0xA0A0A0, []),
 ]
-SPARE = len(UNITS) - 2
+SPARE = len(UNITS) - 3
+USED = len(UNITS) - 2
 OTHER = len(UNITS) - 1
 UNIT_OF_BLOCK = {block: index for index, (_, _, blocks) in enumerate(UNITS) for block in blocks}
 
@@ -82,7 +84,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for the masters' sizes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900, help="in pixels")
+    parser.add_argument("--used", help="an ECO's list of the spare cells that it takes, the instance first on each line")
+    parser.add_argument("--nets", help="an ECO's list of the nets that it routes again, drawn with their wires")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in pathlib.Path(args.used).read_text().splitlines() if line.strip()}
 
     masters, sites = read_lef(args.lef)
     text = pathlib.Path(args.def_file).read_text()
@@ -146,7 +153,7 @@ def main():
     for index, name in enumerate(names):
         block = re.match(r"(u_\w+?)[.\\]", name)
         if name.startswith("spare_"):
-            unit[index] = SPARE
+            unit[index] = USED if name in used else SPARE
             fixed[index] = True
         elif block:
             unit[index] = UNIT_OF_BLOCK.get(block.group(1), OTHER)
@@ -174,6 +181,9 @@ def main():
             off_clock[index] = True
             cell_nets[index].append(len(members))
         members.append(voters)
+    missing = used - {names[index] for index in range(len(names)) if unit[index] == USED}
+    if missing:
+        sys.exit(f"floorplan_picture: used spare cells not in the layout: {sorted(missing)}")
     for index in range(len(names)):
         if not fixed[index] and not off_clock[index]:
             unit[index] = OTHER
@@ -184,7 +194,7 @@ def main():
         votes = [0] * len(UNITS)
         for net in cell_nets[index]:
             for neighbour in members[net]:
-                if neighbour != index and current[neighbour] >= 0:
+                if neighbour != index and current[neighbour] >= 0 and current[neighbour] not in (SPARE, USED):
                     votes[current[neighbour]] += 1
         return max(range(len(UNITS)), key=lambda candidate: (votes[candidate], candidate == unit[index])), votes
 
@@ -248,6 +258,7 @@ def main():
     core_frame = layer(0x808080, fill=False, style=2)
     die_frame = layer(0x000000, fill=False, width=2)
     pin_layers = [layer(color) for _, color, _ in PIN_GROUPS]
+    wire_layer = layer(0xFF00FF)
     # Texts take the view's text colour. Their layer is white, so that the
     # origin mark that the view draws at every text is not seen.
     text_layer = layer(0xFFFFFF, fill=False)
@@ -270,6 +281,29 @@ def main():
         number = ".".join(re.findall(r"\d+", names[index]))
         label(f"{MACRO_GROUPS[master][1]} {number}", box.center().x, box.center().y, 3.2,
               db.HAlign.HAlignCenter, db.VAlign.VAlignCenter, db.DTrans.R90)
+
+    # Used spares are drawn with a margin round them, and the rerouted nets as
+    # their wires' centre lines, so that both stand out at the picture's scale.
+    for index in range(len(names)):
+        if unit[index] == USED:
+            cell_layers[USED].insert(db.DBox(*boxes[index]).enlarged(1.2, 1.2))
+    rerouted = []
+    if args.nets:
+        rerouted = [name for name in pathlib.Path(args.nets).read_text().split() if name]
+        entries = {match.group(1): match.group(2) for match in
+                   section(text, "NETS", r"^\s*- (\S+)(.*?;)\s*$")}
+        for net in rerouted:
+            if net not in entries or "+ ROUTED" not in entries[net]:
+                sys.exit(f"floorplan_picture: net {net} has no wiring in the DEF")
+            routing = entries[net].split("+ ROUTED", 1)[1]
+            for segment in re.split(r"\bNEW\b", routing):
+                point = None
+                for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment.split("RECT")[0]):
+                    x = point[0] if x == "*" else int(x) / dbu
+                    y = point[1] if y == "*" else int(y) / dbu
+                    if point is not None and (x, y) != point:
+                        wire_layer.insert(db.DPath([db.DPoint(*point), db.DPoint(x, y)], 0.8))
+                    point = (x, y)
 
     core_frame.insert(db.DBox(*core))
     die_frame.insert(db.DBox(*die))
@@ -308,7 +342,10 @@ def main():
         label(f"{side} edge: {interfaces}", x, y, 3.4, db.HAlign.HAlignCenter, valign, rotation)
 
     left = die[0] - 14
-    label(f"{design}, final layout: floorplan with routing and supply mesh hidden", left, die[3] + 14, 4.4,
+    title = f"{design}, final layout: floorplan with routing and supply mesh hidden"
+    if rerouted:
+        title += ", the ECO's nets drawn"
+    label(title, left, die[3] + 14, 4.4,
           valign=db.VAlign.VAlignBottom)
 
     # legend
@@ -335,8 +372,10 @@ def main():
 
     heading("standard cells by unit")
     for index, (name, _, _) in enumerate(UNITS):
-        if index != SPARE or counts[index]:
+        if index not in (SPARE, USED) or counts[index]:
             entry(name, counts[index], [cell_layers[index]])
+    if rerouted:
+        entry("nets routed by the ECO", len(rerouted), [wire_layer])
     y -= row / 2
     heading("macros")
     for master, (name, _, _) in MACRO_GROUPS.items():

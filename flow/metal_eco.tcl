@@ -494,10 +494,20 @@ foreach entry $spare_log {
   }
 }
 close $fd
+# each spare with the distance to the farthest pin that it drives
 set fd [open $reports/metal_eco_spares.txt w]
 foreach entry $spare_log {
   lassign $entry name master purpose point
-  puts $fd [format "%s\t%s\t%s\t%.3f %.3f" $name $master $purpose {*}$point]
+  set farthest 0.0
+  set net [[driver_pin [$block findInst $name]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set far [distance $point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      set farthest [expr {max($farthest, $far)}]
+    }
+  }
+  puts $fd [format "%s\t%s\t%s\t%.3f %.3f\t%.1f" $name $master $purpose {*}$point $farthest]
 }
 close $fd
 puts "metal eco: [llength $spare_log] spare cells used, [dict size $changed] nets to route"

@@ -8,11 +8,12 @@ gds = "build/avocet_pims_8000_eco1/final/avocet_pims.gds"
 
 # release 2.1's routed layout, as make rebuilds it: cells, pins and clock
 # tree held, and every layer held but the signal layers M2 to M7 and their
-# vias V1 to V6
+# vias V1 to V6. M1 is not listed, because each new via to a cell pin brings
+# its M1 enclosure; the cells' own M1 stands under base_layers.
 [frozen]
 start = "build/avocet_pims_8000_spare/final/avocet_pims.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "M8", "M9", "Pad", "V7", "V8", "V9"]
+layers = ["M8", "M9", "Pad", "V7", "V8", "V9"]
 
 # The change takes spare cells and metal alone. The nets are those that the
 # ECO record derives: 22 new nets between the 22 spare cells and the cut
@@ -38,14 +39,22 @@ max = 0
 figure = "nets_rerouted"
 max = 37
 
-# The hold bits' spare flops take the ring's write data through the crossing
-# that CTRL.enable already has: the data are held while the request is high,
-# and the load enable follows from the synchronized request.
+# The hold bits' spare flops take the ring's write data, address and write
+# flag through the crossing that CTRL.enable already has: they are held while
+# the request is high, and the load enable follows from the synchronized
+# request.
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.reg_wdata"]
+from = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
 to = ["spare_control_x103_y24_dff_ck_core", "spare_control_x101_y30_dff_ck_core"]
-reason = "CTRL.HOLD0 and CTRL.HOLD1 are spare flops loaded by the CTRL write, with data held by the ring node while the request is high"
+reason = "CTRL.HOLD0 and CTRL.HOLD1 are spare flops loaded by the CTRL write, with address, flag and data held by the ring node while the request is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.in_data[6]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the ck_ring chain ends at this flop and its scan_out, which is not observed in functional mode; the flop is the last of the chain in the stitch order of this netlist, which is release 2.1's"
 
 # the hold must leave the update's acknowledge to its own rule: with the bit in
 # the acknowledge's condition, an update on an idle held subchannel never gets one
