@@ -60,5 +60,27 @@ foreach name $cuts {
   puts $out "arrival at $name: $arrival"
   puts $out $text
 }
+
+# the worst path from each used spare flop
+file delete -force $::env(REPORT_CUTS).path
+set fd [open $::env(SPARES)]
+foreach line [split [string trim [read $fd]] \n] {
+  set name [lindex [split $line \t] 0]
+  if {[string match *_dff_* $name]} {
+    set paths [find_timing_paths -from [get_pins $name/CLK] -scene func_ss -path_delay max]
+    if {$paths eq {}} {
+      puts $out "worst path from $name: none"
+    } else {
+      puts $out "worst path from $name: [format %.1f [get_property [lindex $paths 0] slack]]"
+      report_checks -from [get_pins $name/CLK] -scene func_ss -path_delay max -fields {input_pins cap slew} >> $::env(REPORT_CUTS).path
+    }
+  }
+}
+close $fd
+if {[file exists $::env(REPORT_CUTS).path]} {
+  set path_fd [open $::env(REPORT_CUTS).path]
+  puts $out [read $path_fd]
+  close $path_fd
+}
 close $out
-file delete $::env(REPORT_CUTS).path
+file delete -force $::env(REPORT_CUTS).path
