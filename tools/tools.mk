@@ -183,11 +183,11 @@ $(ECO_ODB): $(RESULTS_DIR)/metal_eco.stamp
 metal-eco-report: $(ECO_ODB) flow/metal_eco_report.tcl flow/metal_eco_compare.py
 	REPORT_ODB=$(METAL_ECO_START) REPORT_SPEF=$(SPARE_BUILD)/results/8_margin.spef \
 	  ENDPOINTS=$(REPORTS_DIR)/metal_eco_endpoints.txt REPORT_TABLE=$(REPORTS_DIR)/metal_eco_endpoints_before.tsv \
-	  CUTS=$(REPORTS_DIR)/metal_eco_cuts.txt REPORT_CUTS=$(REPORTS_DIR)/metal_eco_cuts_before.txt \
+	  CUTS=$(REPORTS_DIR)/metal_eco_cuts.txt SPARES=$(REPORTS_DIR)/metal_eco_spares.txt REPORT_CUTS=$(REPORTS_DIR)/metal_eco_cuts_before.txt \
 	  $(LAYPNR_RUN) -log $(LOG_DIR)/4_metal_eco_report_before.log flow/metal_eco_report.tcl
 	REPORT_ODB=$(ECO_ODB) REPORT_SPEF=$(RESULTS_DIR)/9_eco.spef \
 	  ENDPOINTS=$(REPORTS_DIR)/metal_eco_endpoints.txt REPORT_TABLE=$(REPORTS_DIR)/metal_eco_endpoints_after.tsv \
-	  CUTS=$(REPORTS_DIR)/metal_eco_cuts.txt REPORT_CUTS=$(REPORTS_DIR)/metal_eco_cuts_after.txt \
+	  CUTS=$(REPORTS_DIR)/metal_eco_cuts.txt SPARES=$(REPORTS_DIR)/metal_eco_spares.txt REPORT_CUTS=$(REPORTS_DIR)/metal_eco_cuts_after.txt \
 	  $(LAYPNR_RUN) -log $(LOG_DIR)/4_metal_eco_report_after.log flow/metal_eco_report.tcl
 	python3 flow/metal_eco_compare.py --before $(REPORTS_DIR)/metal_eco_endpoints_before.tsv \
 	  --after $(REPORTS_DIR)/metal_eco_endpoints_after.tsv --table $(REPORTS_DIR)/metal_eco_endpoints.tsv \
