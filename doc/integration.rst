@@ -1093,3 +1093,42 @@ the block finds its spares by name (``spare_<region>_x<X>_y<Y>_<kind>``),
 takes the inputs it needs off the module's tie net and routes the changed
 nets; the block's views are then written again and its base layers are
 unchanged.
+
+Release 2.2: CTRL hold bits
+===========================
+
+Release 2.2, level ``avocet_pims_8000_eco1``, is release 2.1 with two more
+bits in CTRL, made by a metal-only ECO from its spare cells. Its pins,
+outline, supply pins, macro places, cell places, clock tree and boot order
+are release 2.1's, and only the signal layers M2 to M7 and their vias
+differ. ``make handoff`` writes its views into
+``build/avocet_pims_8000_eco1/handoff``, with the same files as release
+2.1's; its spare-cell list marks the 22 cells that the ECO took.
+
+CTRL bit 1 (HOLD0) and bit 2 (HOLD1) reset to 0. While HOLDn is 1,
+subchannel n starts no new row: the tile in progress runs to its PREab,
+refreshes issue when due, PHY updates are acknowledged by their own rule,
+and the other subchannel runs on. A job with groups on both subchannels
+waits for the held one, and the host port takes no more words once a write
+into the held half must wait. Clearing the bit lets the waiting ACTab issue,
+and the job's outputs are those of a run without the hold. A ck_core reset
+clears both bits; an abort and a host reset leave them. The interface
+specification (section Hold bits) gives the cycle counts.
+
+A host uses the bits to keep a subchannel's DRAM free of new activations for
+a while, for example during its own maintenance of that channel, without
+stopping the other subchannel or the job queue. It writes CTRL with
+CTRL.enable unchanged and the bit set, waits at least the specification's
+latency before it relies on the hold, and clears the bit to resume. Because
+the whole CTRL is written at once, a host that holds a subchannel must write
+CTRL.enable as 1 in the same write, or the sequencers stop too.
+
+The boot order is unchanged: the bits are 0 after reset, so the timing
+registers are written first and CTRL.enable last, as for release 2.1. A host
+that does not use the bits sees release 2.1's behaviour, since CTRL reads
+bits 1 and 2 as 0 until they are written.
+
+Timing, power and area figures are release 2.1's within the run-to-run
+spread of the extraction: the ECO adds no cell, and the 22 cells that it
+uses were already placed and counted. The release record gives the
+figures of its sign-off run.

@@ -15,8 +15,9 @@ The block, ``avocet_pims``, is built flat in ASAP7 at 900 MHz, with about 50,000
 placed cells and 22 SRAM macros. A flat layout of this size runs in minutes, so
 the block is not partitioned and carries no budgets between levels.
 The DDR5-8000 grade runs the same block at 1,000 MHz (section `DDR5-8000
-grade`_), and release 2.1 is the grade's layout with spare cells (section
-`Spare cells (release 2.1)`_).
+grade`_), release 2.1 is the grade's layout with spare cells (section
+`Spare cells (release 2.1)`_), and release 2.2 is a metal-only ECO on it
+(section `Metal-only ECO (release 2.2)`_).
 
 Everything that the ports and registers show, with every cycle count and field
 that verification needs, is given in the interface specification. This document
@@ -1663,3 +1664,277 @@ valid on ck_host, and the drain sets it only on the core edge ahead of a
 host edge, so the new flop needs its enable from host_phase and ``out_data``
 must be retimed with it. The measurements cover timing only, and none of the
 four was simulated.
+
+
+Metal-only ECO (release 2.2)
+============================
+
+Release 2.2, level ``avocet_pims_8000_eco1`` (``make LEVEL=8000eco1``), adds
+two bits to CTRL on release 2.1's routed database, made from its spare cells
+and new metal alone. CTRL bit 1 (HOLD0) and bit 2 (HOLD1) stop subchannel 0
+or 1 from issuing a new ACTab, as a PHY update request does, without an
+acknowledge. The interface specification gives their function and latency.
+The RTL and testbench changes are a patch on a copy of the grade's sources
+(``eco/avocet_pims_8000_eco1.patch``), and the layout change is a script on
+release 2.1's final database as make rebuilds it. Releases 1.0 to 2.1 stay
+as they are and rebuild to their GDS.
+
+The RTL change
+--------------
+
+Each bit is kept in ``u_regs`` as an active-low register with a synchronous
+set, ``hold_n``, loaded with the inverted write data by the write that loads
+CTRL.enable, and inverted where it is used: ``go_act`` of each scheduler
+takes ``!hold`` beside ``!phyupd_req_pin``, and the CTRL read returns the two
+bits above CTRL.enable. A spare flop has no reset pin and no Q output, so the
+flop that holds a bit stores its complement, 1 in reset, and its QN is the
+bit. The register that equivalence pairs with each spare flop therefore holds
+the same value in every cycle: ``u_regs.hold_n[0]`` with
+``spare_control_x103_y24_dff_ck_core`` and ``u_regs.hold_n[1]`` with
+``spare_control_x101_y30_dff_ck_core``.
+
+The netlist change
+------------------
+
+``flow/metal_eco.tcl`` finds every net that it joins or cuts by query from
+named registers, so that it follows the netlist that make rebuilds. Every
+register stores its RTL value, so a flop's QN carries the complement. The
+nets found in release 2.1's netlist are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Signal
+     - Query
+     - Net found
+   * - CTRL load enable
+     - the select of the hold multiplexer ahead of ``u_regs.run_enable``:
+       the input whose inverter also feeds that gate
+     - ``_35158_``
+   * - write data bits 1 and 2
+     - the inverter on the QN of ``u_ring_node.reg_wdata[1]`` and ``[2]``
+     - ``net8``, ``_13614_``
+   * - core reset, active low
+     - the buffer tree on the QN of ``u_core_reset_sync.rst_out``, the net
+       whose driver is nearest the flop
+     - ``net1034``
+   * - CTRL read select
+     - the load enable's gate inputs other than the write access term (the
+       access nets are those that every read data bit's multiplexer shares)
+     - ``_13880_``, ``_13849_``
+   * - inverted read value, bit 1
+     - the input of ``u_regs.reg_rdata[1]``'s multiplexer other than its own
+       QN and the access nets
+     - ``_13911_`` at ``_39877_/A1``
+   * - inverted read value, bit 2
+     - as bit 1; the access terms join the value in the gate behind it, so
+       one factor of that gate is cut
+     - ``_13919_`` at ``_39885_/A3``
+   * - ACTab block of each scheduler
+     - every functional load of ``phyupd_req_pin`` and its inverter other than
+       the acknowledge's own gate and the scan input
+     - ``_40997_/B`` (request high), ``remap4700/D`` (request low)
+
+Each bit's flop takes ``D = NAND2(rst_n, INV(AOI22(load, wdata, INV(load),
+QN)))``: the multiplexer gives the complement of the next bit, the inverter
+restores it and the NAND2 sets the flop in reset. In subchannel 0's
+scheduler the cut pin takes the request high, so it gets the OR of the
+request and the bit (a NOR2 and a NAND2 with its inputs joined). In
+subchannel 1's it takes the request low and gets their NOR2. Only the ACTab
+branch is cut, so the acknowledge keeps its own rule. The read-back clears
+each bit's inverted read value where the CTRL select and the bit are both 1:
+an inverter restores the value and an AOI21 ANDs the select with the bit and
+ORs the value (``read value low = AOI21(select, bit, INV(read value low))``).
+The CTRL select is a NAND2 of its two terms and an inverter.
+
+Spares used
+-----------
+
+The stage takes, for each group of cells, the nearest module with a free
+cell of every kind that the group needs, and only a module whose flop is
+clocked through no clock gate. Twenty-two cells of four modules are used
+(run e2), with the distance from each to the farthest pin that it drives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 28 16
+
+   * - Module
+     - Cells
+     - Use
+     - Farthest pin (um)
+   * - ``spare_control_x103_y24``
+     - DFF, 2 INV, AOI22, NAND2
+     - HOLD0 and its load and clear
+     - 1.9
+   * -
+     - NOR2, NAND2
+     - HOLD0 into subchannel 0's ACTab gate
+     - 13.6
+   * -
+     - BUF
+     - HOLD0 to the read-back
+     - 124.5
+   * - ``spare_control_x101_y30``
+     - DFF, 2 INV, AOI22, NAND2
+     - HOLD1 and its load and clear
+     - 1.9
+   * -
+     - NOR2
+     - HOLD1 into subchannel 1's ACTab gate
+     - 12.8
+   * -
+     - BUF
+     - HOLD1 to the read-back
+     - 103.7
+   * - ``spare_west_x8_y52``
+     - NAND2, INV
+     - CTRL read select
+     - 34.4
+   * -
+     - INV, AOI21
+     - read data bit 1
+     - 3.4
+   * - ``spare_west_x3_y24``
+     - BUF
+     - load enable to both bits
+     - 103.9
+   * -
+     - INV, AOI21
+     - read data bit 2
+     - 18.8
+
+Each flop sits beside its own scheduler's ACTab gate, so the bit's path into
+the one-cycle issue decision is one or two gates and 13 um. The long wires
+carry the load enable, the write data and the read-back, which have 300 ps or
+more to spare. The first layout (run e1) drove the load enable's 95 um from
+its AND3 and the read-back from the flop's QN, which broke the slew limit of
+320 ps at SS (335 ps at the hold bits' inputs). The spare buffers of the
+nearest modules drive both now, and the flop's QN keeps its local loads.
+
+Both flops hang on ``clknet_leaf_31`` of ck_core. Their clock path from the
+port is ``clkbuf_0_ck_core``, the clock mux ``u_core_clk_mux.u_mux``, the
+delay buffers ``core_register_delay6711`` and ``6713``, then
+``clkbuf_0__11861_``, ``clkbuf_2_1__f__11861_``, ``clkbuf_leaf_0__11861_``,
+``clkbuf_4_7__f__11861_`` and ``clkbuf_leaf_31__11861_``, with no clock gate.
+The stage writes these paths with every run.
+
+Timing before and after
+-----------------------
+
+The stage's report times every endpoint behind a changed net on release
+2.1's layout and on the ECO layout, each with its own extraction, at SS, TT
+and FF (``make LEVEL=8000eco1 metal-eco-report``, run e2). The endpoints
+behind the new logic are the ACTab cones of both schedulers, the read data
+bits and the two flops. Those behind a net that only took a load are mostly
+the register block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Group (worst, ps)
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - new logic, 558 endpoints, before
+     - 161.5
+     - 415.3
+     - 549.2
+     - 71.6
+     - 47.4
+     - 31.4
+   * - new logic, after
+     - 161.5
+     - 415.3
+     - 549.2
+     - 58.3
+     - 43.1
+     - 31.4
+   * - load only, 511 endpoints, before
+     - 131.5
+     - 373.8
+     - 412.1
+     - 70.7
+     - 46.8
+     - 32.1
+   * - load only, after
+     - 131.4
+     - 373.8
+     - 412.1
+     - 70.7
+     - 46.8
+     - 32.1
+   * - HOLD0 and HOLD1 flops' D, after
+     - 371.4
+     - 575.4
+     - 684.7
+     - 58.3
+     - 43.1
+     - 31.9
+
+At the cut pins, the latest arrival at SS moved as follows, and the worst path
+through each keeps its slack well above the control margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Cut pin
+     - Arrival before (ps)
+     - Arrival after (ps)
+     - Worst slack through it, before and after (ps)
+   * - subchannel 0's ACTab gate (NOR2 and NAND2, 13.6 um)
+     - 388.1
+     - 472.8
+     - 292.6, 245.1
+   * - subchannel 1's ACTab gate (NOR2, 12.8 um)
+     - 353.5
+     - 411.7
+     - 254.3, 198.0
+   * - read data bit 1
+     - 624.6
+     - 668.5
+     - 345.8, 308.6
+   * - read data bit 2
+     - 446.0
+     - 506.0
+     - 400.1, 315.2
+
+The worst path from each hold flop keeps 271.5 ps (HOLD0) and 217.1 ps
+(HOLD1). The largest loss at an endpoint is 54.4 ps, at read data bit 2. No
+cell is added, so there is no new hold buffer, and no clock net is touched.
+
+nets_rerouted
+-------------
+
+The change routes exactly the nets whose pins change, and no other: the 22
+new nets between the spare cells and the cut pins, the 11 nets of the logic
+that gain or lose a pin (load enable, two write data bits, core reset, two
+CTRL select terms, two read values, the request nets of both schedulers),
+and the tie nets of the four modules used, which lose the inputs taken off
+them. That is 37 nets, the goal of the level's sign-off. The stage routes
+them in a session of its own, from the edited DEF, in which every other
+signal net is held as special wiring, because the router otherwise moves
+neighbours and clock trunks; their wiring then replaces the unrouted entries
+of the edited DEF, so every other net keeps the released text. The [frozen]
+table keeps ports, pins, pin order, outline, placement, base layers and the
+clock tree, and M8, M9 and their vias, with no exception.
+
+Expectations of the spare-cell plan
+-----------------------------------
+
+The cost of a fix measured for release 2.1 (19.6 ps plus 2.6 ps per um for an
+LVT NAND2) predicts 54 ps for subchannel 1's NOR2 at 13.3 um, and 58.2 ps was
+measured at the cut pin. Subchannel 0's two gates at 11.4 um cost 84.7 ps,
+about one gate's fixed cost above the one-gate figure. The control region's
+reach of 12 um held for the gates beside the schedulers (11.4 and 13.3 um
+from the module's flop, 12.8 and 13.6 um to the farthest pin). The control
+margin held: the ACTab cones' worst endpoint kept 161.5 ps, and the worst
+path through a cut pin 198.0 ps. Not foreseen were the two spare buffers
+that the long load enable and read-back needed for the slew limit; the
+modules had them.
