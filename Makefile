@@ -210,14 +210,20 @@ bench: $(SOURCE_READY)
 
 # The spare level's flops keep their clock pins open until the tree step, so
 # its early check reads the database after it.
-EARLY_DEF := $(if $(filter spare,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(PLACE_DEF))
-EARLY_DATABASE := $(if $(filter spare,$(LEVEL)),$(CTS_ODB),$(PLACE_DEF))
+# Release 2.2 places nothing of its own: its cells stand where release 2.1
+# placed them, so its early check reads release 2.1's database after the
+# tree step. On its synthesized netlist the scan ports' false paths match no
+# path, because the chains are not yet stitched.
+EARLY_DEF := $(if $(filter spare,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
+EARLY_DATABASE := $(if $(filter spare,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
 
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
 
 # The benches of every level run beside the layout steps of the levels that
-# the flow places, four jobs each. The level with spare cells has the
+# the flow places, four jobs each. Release 2.2's ECO stage needs release
+# 2.1's routed database, so only its bench runs here, and its layout is
+# built and signed off by make signoff. The level with spare cells has the
 # grade's bench, and its spare step starts from the grade's first global
 # placement, so it follows the grade's layout job.
 # The patched source copies come first, since the grade's copy serves its
@@ -225,17 +231,20 @@ early: $(EARLY_DATABASE)
 ci:
 	$(MAKE) --no-print-directory LEVEL=eco1 $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=8000 $(GRADE_SRC)/patched
-	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
-	  ci-layout-base ci-layout-8000-spare
+	$(MAKE) --no-print-directory LEVEL=8000eco1 $(HOLD_SRC)/patched
+	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
+	  ci-bench-8000eco1 ci-layout-base ci-layout-8000-spare
 
 ci-bench-%:
 	$(MAKE) --no-print-directory LEVEL=$* bench BENCH_JOBS=4
+
 
 ci-layout-%:
 	$(MAKE) --no-print-directory LEVEL=$* place equivalence early floorplan-check
 
 ci-layout-8000-spare: ci-layout-8000
 	$(MAKE) --no-print-directory LEVEL=spare place equivalence check-spares-placed cts early floorplan-check
+	$(MAKE) --no-print-directory LEVEL=8000eco1 early
 
 # the patched copy of the RTL and testbench of release 1.1
 $(ECO_SRC)/inputs.stamp: FORCE
