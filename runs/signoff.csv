@@ -31,6 +31,22 @@ avocet_pims_8000,setup_slack_ns,0.063828
 avocet_pims_8000,synth_cells,35819
 avocet_pims_8000,timed_endpoints,44855
 avocet_pims_8000,wire_length_um,370308
+avocet_pims_8000_eco1,bench_act_window_gross_pct,93.66
+avocet_pims_8000_eco1,bench_act_window_pct,95.8
+avocet_pims_8000_eco1,bench_cycles,44551
+avocet_pims_8000_eco1,cell_area_um2,6945.56
+avocet_pims_8000_eco1,core_area_um2,29379.1
+avocet_pims_8000_eco1,die_area_um2,30144.7
+avocet_pims_8000_eco1,excepted_endpoints,2522
+avocet_pims_8000_eco1,exceptions,16
+avocet_pims_8000_eco1,hold_slack_ns,0.009574
+avocet_pims_8000_eco1,max_delays_ns,1
+avocet_pims_8000_eco1,period_ns,1
+avocet_pims_8000_eco1,power_mw,140.634
+avocet_pims_8000_eco1,setup_slack_ns,0.082315
+avocet_pims_8000_eco1,synth_cells,35719
+avocet_pims_8000_eco1,timed_endpoints,44859
+avocet_pims_8000_eco1,wire_length_um,372577
 avocet_pims_8000_spare,bench_act_window_gross_pct,93.66
 avocet_pims_8000_spare,bench_act_window_pct,95.8
 avocet_pims_8000_spare,bench_cycles,44551
