@@ -260,6 +260,36 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,946
      - SIGNOFF PASS on all four levels, PASS with --release on the spare level
+   * - e1 hold bits, first ECO layout
+     - b141130 without its buffers
+     - ECO edit and routing, flow timing
+     - +78.3 (extraction without layer resistances)
+     - 0
+     - +9.3 (FF, same)
+     - n/a
+     - 0
+     - 6,946
+     - 10 slew violations (335 ps at most) on the load enable and read-back
+   * - e2 hold bits with spare buffers
+     - b141130
+     - ECO, GDS, hand-off, whole sign-off
+     - +82.3
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 6,946
+     - SIGNOFF FAIL: frozen (layer list), crossings (unlisted), record
+   * - e3 hold bits sign-off
+     - 6a80496
+     - whole sign-off on run e2's layout
+     - +82.3
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 6,946
+     - SIGNOFF PASS; own checks not run
    * - c1 cost of a spare-cell fix
      - 3d90462, on run r12's layout
      - routed probes on release 2.0, SS
