@@ -1,8 +1,8 @@
 Release 2.2 sign-off
 ====================
 
-Commit 6a80496 (the hold bits' testbench and the configuration fixes), on run e2's layout (the same
-GDS). ``signoff run
+Commit 6a80496 (the hold bits' testbench and the configuration fixes), on
+run e2's layout (the same GDS). ``signoff run
 signoff/avocet_pims_8000_eco1.toml -j 8 --record`` took 15 min 29 s::
 
     PASS  frozen       13 of 13 items passed
