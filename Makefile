@@ -56,7 +56,7 @@ ECO_MACRO_DRIFT := 5
 else ifeq ($(LEVEL),8000eco1)
 LEVEL_NAME := $(HOLD_LEVEL)
 DESIGN_JSON := eco/$(HOLD_LEVEL).json
-GDS_DATE := 2026-12-26T12:00:00
+GDS_DATE := 2026-12-26T01:41:36
 SOURCE_READY := $(HOLD_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
 CHECK_FLOORPLAN_RECORD = $(GRADE_BUILD)/results/floorplan_area.txt
@@ -285,7 +285,8 @@ KIT_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 
 # The GDS carries its level's fixed date in place of the build time, so that a
 # rebuild gives the release's checksum. Releases 1.0 and 1.1 keep the dates of
-# run r11's GDS, and the grade has the date of the commit that added it.
+# run r11's GDS, the grade has the date of the commit that added it, and
+# release 2.2 that of the commit that added its ECO stage.
 $(FINAL_DIR)/gds.stamp: FORCE
 	$(call content_stamp,flow/gds.py,$(GDS_DATE))
 

@@ -104,3 +104,8 @@ name = "release_2_1_rtl"
 build = '''sed -i '1,/^--- a\/tb\//{/^--- a\/tb\//!d}' eco/avocet_pims_8000_eco1.patch'''
 command = "make LEVEL=8000eco1 sim SIM_MATCH=test=ring_traffic"
 says = "dfi1: ACTab while HOLD1 is 1"
+
+# the released GDS: the one just built must have the committed checksum
+[[rebuilt]]
+committed = "signoff/releases/avocet_pims_8000_eco1.gds.sha256"
+built = "build/avocet_pims_8000_eco1/final/avocet_pims.gds.sha256"
