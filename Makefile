@@ -4,13 +4,15 @@ DESIGN := avocet_pims
 # router's and the placer's results depend on it.
 override THREADS := 8
 
-# Four levels share these rules: release 1.0 (LEVEL base), built by the flow;
+# Five levels share these rules: release 1.0 (LEVEL base), built by the flow;
 # release 1.1 (LEVEL eco1), a functional ECO on release 1.0's layout whose RTL
 # and testbench are release 1.0's with the patch in eco/ applied; the
 # DDR5-8000 grade (LEVEL 8000), built by the flow from release 1.1's sources
 # with the changed files and the testbench patch in grade/; and the grade
 # with spare cells (LEVEL spare), which takes the grade's sources, netlist
-# and first global placement and adds the spare modules from there.
+# and first global placement and adds the spare modules from there; and
+# release 2.2 (LEVEL 8000eco1), a metal-only ECO on the spare level's final
+# database, whose RTL and testbench are the grade's with the patch in eco/.
 LEVEL ?= base
 BASE_BUILD := build/$(DESIGN)
 ECO_LEVEL := $(DESIGN)_eco1
@@ -190,9 +192,10 @@ eco: $(ECO_ODB)
 gds: $(FINAL_GDS)
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 # the views of one level in its own folder, and those of every release:
-# build/avocet_pims/handoff (1.0), build/avocet_pims_eco1/handoff (1.1) and
-# build/avocet_pims_8000/handoff (the DDR5-8000 grade) and
-# build/avocet_pims_8000_spare/handoff (the grade with spare cells)
+# build/avocet_pims/handoff (1.0), build/avocet_pims_eco1/handoff (1.1),
+# build/avocet_pims_8000/handoff (the DDR5-8000 grade),
+# build/avocet_pims_8000_spare/handoff (the grade with spare cells) and
+# build/avocet_pims_8000_eco1/handoff (release 2.2)
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 handoff:
 	$(MAKE) --no-print-directory LEVEL=base handoff-level
