@@ -246,7 +246,13 @@ ci-layout-%:
 	$(MAKE) --no-print-directory LEVEL=$* place equivalence early floorplan-check
 
 ci-layout-8000-spare: ci-layout-8000
-	$(MAKE) --no-print-directory LEVEL=spare place equivalence check-spares-placed cts early floorplan-check
+	$(MAKE) --no-print-directory LEVEL=spare place equivalence check-spares-placed cts
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-early-spare ci-early-8000eco1
+
+ci-early-spare:
+	$(MAKE) --no-print-directory LEVEL=spare early floorplan-check
+
+ci-early-8000eco1:
 	$(MAKE) --no-print-directory LEVEL=8000eco1 early
 
 # the patched copy of the RTL and testbench of release 1.1
