@@ -460,7 +460,14 @@ foreach bit {0 1} data_bit {1 2} {
 
 foreach module [dict keys $modules] {
   dict for {kind inst} [dict get $modules $module] {
-    $inst setDoNotTouch 1
+    if {![string match dff* $kind]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
   }
 }
 

@@ -16,6 +16,19 @@ read_lefs
 read_def $results/9_3_eco.def
 set block [ord::get_db_block]
 set_wire_values
+
+# DEF keeps no dont_touch, so the spare gates, tie cells and tie nets get it
+# back as release 2.1 had it
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[a-z]+_x[0-9]+_y[0-9]+_([a-z0-9_]+)$} [$inst getName] -> kind] && ![string match dff_* $kind]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 write_db $results/9_eco.odb
 write_db $final/avocet_pims.odb
 file copy -force $results/9_3_eco.def $final/avocet_pims.def
