@@ -64,6 +64,7 @@ CHECK_BUILD = $(BUILD)/checks
 CHECK_FLOORPLAN_RECORD = $(GRADE_BUILD)/results/floorplan_area.txt
 CHECK_SPARES = 1
 CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
+SPARE_RECORD = $(REPORTS_DIR)/metal_eco_spares.txt
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json
