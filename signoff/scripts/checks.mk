@@ -17,6 +17,8 @@ CHECK_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x
 CHECK_MACRO_MODELS = $(addprefix models/,$(addsuffix .v,$(CHECK_MACROS)))
 # whatever makes the RTL files, such as a patched copy
 CHECK_RTL_READY ?= $(SOURCE_READY)
+# the ECO record of the spare cells in use, on a level that took spares into use
+CHECK_SPARE_USED ?= $(SPARE_RECORD)
 
 # kit views: the RTL instantiates the clock mux and gate cells, netlists get models from Liberty
 CHECK_KIT = $(FLOW_HOME)/platforms/asap7
@@ -73,7 +75,8 @@ define CHECK_SCAN_SHIFT
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/cell_models.py --liberty $(CHECK_LIBERTY_TT) --netlist $(1) \
 	  --skip $(CHECK_MACROS) -o $(2)/cells.v
 	@printf '%s\n' $(2)/cells.v $(CHECK_MACRO_MODELS) $(1) $(CHECK_SCRIPTS)/scan_shift_tb.sv > $(2)/files.f
-	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_chains.py $(1) -o $(2)/chains.txt > $(2)/trace.log 2>&1; \
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_chains.py $(1) $(if $(CHECK_SPARE_USED),--used $(CHECK_SPARE_USED)) \
+	  -o $(2)/chains.txt > $(2)/trace.log 2>&1; \
 	trace=$$?; grep -v '^ok    chain' $(2)/trace.log; \
 	$(call CHECK_SIM,$(2)/files.f,scan_shift_tb) +chains=$(2)/chains.txt > $(2)/sim.log 2>&1; \
 	grep -E '^(ok|FAIL) |^chain [0-9]+:' $(2)/sim.log; \
@@ -95,7 +98,8 @@ check-scan-netlist:
 check-scan-shift: check-scan-netlist
 	$(call CHECK_SCAN_SHIFT,$(CHECK_SCAN_NETLIST),$(CHECK_SCAN_DIR))
 
-# one chain cut (scan input tied low) and one flop that captures instead of shifting (scan enable tied low)
+# one chain cut (scan input tied low) and one flop that captures instead of shifting (scan enable tied
+# low); with spares in use, one of their flops left out of the ECO record
 check-scan-shift-fault: check-scan-netlist
 	@mkdir -p $(CHECK_SCAN_DIR)/cut $(CHECK_SCAN_DIR)/capture
 	@for damage in cut capture; do \
@@ -109,6 +113,21 @@ check-scan-shift-fault: check-scan-netlist
 	    || { echo "scan shift check missed the $$damage damage"; exit 1; }; \
 	done
 	@echo "scan shift check caught both damaged netlists"
+ifneq ($(CHECK_SPARE_USED),)
+	@test -f $(CHECK_SPARE_USED) || { echo "FAIL  missing input: $(CHECK_SPARE_USED)"; exit 1; }
+	@mkdir -p $(CHECK_SCAN_DIR)/record
+	@flop=$$(awk -F '\t' '$$2 ~ /^DFF/ { name = $$1 } END { print name }' $(CHECK_SPARE_USED)); \
+	[ -n "$$flop" ] || { echo "no flop in $(CHECK_SPARE_USED)"; exit 1; }; \
+	awk -F '\t' -v flop=$$flop '$$1 != flop' $(CHECK_SPARE_USED) > $(CHECK_SCAN_DIR)/record/spares.txt; \
+	cp $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_DIR)/record/avocet_pims.v; \
+	$(CHECK_MAKE) check-scan-shift-damaged CHECK_SCAN_DAMAGE=record \
+	  CHECK_SPARE_USED=$(CHECK_SCAN_DIR)/record/spares.txt > $(CHECK_SCAN_DIR)/record/check.log 2>&1; \
+	grep -E '^FAIL|SCAN SHIFT' $(CHECK_SCAN_DIR)/record/check.log; \
+	grep '^FAIL  non-scan flops' $(CHECK_SCAN_DIR)/record/check.log | grep -qF "$$flop is a spare in use" \
+	  && grep -q '^SCAN SHIFT FAIL' $(CHECK_SCAN_DIR)/record/check.log \
+	  || { echo "scan shift check missed $$flop taken off the ECO record"; exit 1; }
+	@echo "scan shift check caught a spare flop in use that the ECO record leaves out"
+endif
 
 check-scan-shift-damaged:
 	$(call CHECK_SCAN_SHIFT,$(CHECK_SCAN_DIR)/$(CHECK_SCAN_DAMAGE)/avocet_pims.v,$(CHECK_SCAN_DIR)/$(CHECK_SCAN_DAMAGE))
@@ -189,6 +208,7 @@ CHECK_TARGETS_DIR = $(CHECK_BUILD)/targets
 check-targets:
 	@mkdir -p $(CHECK_TARGETS_DIR)
 	@$(CHECK_LAYOUT_ENV) CHECK_WORK=$(CHECK_TARGETS_DIR) CHECK_FLOORPLAN_RECORD=$(CHECK_FLOORPLAN_RECORD) \
+	  CHECK_SPARE_USED=$(CHECK_SPARE_USED) \
 	  $(CHECK_PNR) $(CHECK_SCRIPTS)/targets.tcl > $(CHECK_TARGETS_DIR)/targets.log 2>&1; \
 	$(CHECK_REPORT_LINES) $(CHECK_TARGETS_DIR)/targets.log; \
 	grep -q '^TARGETS PASS' $(CHECK_TARGETS_DIR)/targets.log \
@@ -199,7 +219,8 @@ check-targets:
 check-targets-fault:
 	@mkdir -p $(CHECK_TARGETS_DIR)/fault
 	@CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_DAMAGED_LAYOUT=$(CHECK_TARGETS_DIR)/fault/avocet_pims.def \
-	  CHECK_DAMAGED_RECORD=$(CHECK_TARGETS_DIR)/fault/floorplan_area.txt FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_DAMAGED_RECORD=$(CHECK_TARGETS_DIR)/fault/floorplan_area.txt CHECK_SPARE_USED=$(CHECK_SPARE_USED) \
+	  FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_PNR) $(CHECK_SCRIPTS)/targets_damage.tcl > $(CHECK_TARGETS_DIR)/fault/damage.log 2>&1 \
 	  || { tail -n 5 $(CHECK_TARGETS_DIR)/fault/damage.log; exit 1; }
 	@for mode in func shift; do \
@@ -245,7 +266,7 @@ check-spares-placed: $(PLACE_DEF)
 check-spares:
 	@mkdir -p $(CHECK_SPARES_DIR)
 	@CHECK_SPARE_DB=$(CHECK_SPARE_DB) CHECK_SPARE_REFERENCE=$(CHECK_SPARE_REFERENCE) CHECK_WORK=$(CHECK_SPARES_DIR) \
-	  CHECK_SPARE_PLACED=$(CHECK_SPARE_PLACED) \
+	  CHECK_SPARE_PLACED=$(CHECK_SPARE_PLACED) CHECK_SPARE_USED=$(CHECK_SPARE_USED) \
 	  CHECK_PYTHON="$(CHECK_PYTHON)" FLOW_HOME=$(FLOW_HOME) $(CHECK_PNR) $(CHECK_SCRIPTS)/spares.tcl \
 	  > $(CHECK_SPARES_DIR)/spares.log 2>&1; \
 	grep -E '^(ok|FAIL|      |spare area|SPARE)' $(CHECK_SPARES_DIR)/spares.log; \
@@ -254,18 +275,22 @@ check-spares:
 
 # one module deleted, one input on another module's tie net, one output connected, one gate free of
 # dont_touch, one module short of a kind beside a cell named off the convention, one flop behind a
-# clock gate and one flop stitched into a chain
+# clock gate and one flop stitched into a chain, all in modules that no ECO uses; with spares in
+# use, the record short of one of them and listing one that is not in use
+CHECK_SPARE_DAMAGED_RECORD = $(if $(CHECK_SPARE_USED),$(CHECK_SPARES_DIR)/fault/spares_used.txt)
+
 check-spares-fault:
 	@mkdir -p $(CHECK_SPARES_DIR)/fault
 	@CHECK_SPARE_DB=$(CHECK_SPARE_DB) CHECK_DAMAGED_DB=$(CHECK_SPARES_DIR)/fault/damaged.odb FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_SPARE_USED=$(CHECK_SPARE_USED) CHECK_DAMAGED_RECORD=$(CHECK_SPARE_DAMAGED_RECORD) \
 	  $(CHECK_PNR) $(CHECK_SCRIPTS)/spares_damage.tcl > $(CHECK_SPARES_DIR)/fault/damage.log 2>&1 \
 	  || { tail -n 5 $(CHECK_SPARES_DIR)/fault/damage.log; exit 1; }
 	@grep '^spares damage:' $(CHECK_SPARES_DIR)/fault/damage.log
-	@$(CHECK_MAKE) check-spares CHECK_BUILD=$(CHECK_SPARES_DIR)/fault \
+	@$(CHECK_MAKE) check-spares CHECK_BUILD=$(CHECK_SPARES_DIR)/fault CHECK_SPARE_USED=$(CHECK_SPARE_DAMAGED_RECORD) \
 	  CHECK_SPARE_DB=$(CHECK_SPARES_DIR)/fault/damaged.odb > $(CHECK_SPARES_DIR)/fault/check.log 2>&1; \
 	grep -E '^FAIL|^SPARES' $(CHECK_SPARES_DIR)/fault/check.log | cut -c 1-200
 	@log=$(CHECK_SPARES_DIR)/fault/spares/spares.log; \
-	[ $$(grep -c '^spares damage:' $(CHECK_SPARES_DIR)/fault/damage.log) = 8 ] \
+	[ $$(grep -c '^spares damage:' $(CHECK_SPARES_DIR)/fault/damage.log) = $(if $(CHECK_SPARE_USED),10,8) ] \
 	  || { echo "not every damage was made, see $(CHECK_SPARES_DIR)/fault/damage.log"; exit 1; }; \
 	while IFS= read -r line; do \
 	  item=$${line#spares damage: }; item=$${item%%: *}; entry=$${line#spares damage: $$item: }; \
@@ -286,7 +311,8 @@ CHECK_SLACK_DIR = $(CHECK_BUILD)/control_slack
 
 check-control-slack:
 	@mkdir -p $(CHECK_SLACK_DIR)
-	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/control_slack.py $(CHECK_SLACK_TABLE) --units flow/spare_grid.tcl > $(CHECK_SLACK_DIR)/control_slack.log 2>&1; \
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/control_slack.py $(CHECK_SLACK_TABLE) --units flow/spare_grid.tcl \
+	  $(if $(CHECK_SPARE_USED),--used $(CHECK_SPARE_USED)) > $(CHECK_SLACK_DIR)/control_slack.log 2>&1; \
 	status=$$?; cat $(CHECK_SLACK_DIR)/control_slack.log; exit $$status
 
 # a table with one setup row cut short, and no table

@@ -32,13 +32,28 @@ def control_patterns(path):
     return patterns
 
 
+def record_flops(path):
+    """Flops of an ECO record: instance, cell, purpose and place, tab-separated."""
+    flops = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) >= 3 and fields[1].startswith("DFF"):
+                flops[fields[0]] = fields[2]
+    if not flops:
+        raise ValueError(f"no flop in {path}")
+    return flops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("timing", help="sta.tsv of the func mode at SS")
     parser.add_argument("--units", required=True, help="the Tcl file that sets control_units")
+    parser.add_argument("--used", help="ECO record of the spare cells in use, whose flops are control registers")
     arguments = parser.parse_args()
     try:
         control = control_patterns(arguments.units)
+        added = record_flops(arguments.used) if arguments.used else {}
     except (OSError, ValueError, re.error) as error:
         print(f"FAIL  control units not read: {error}")
         print("CONTROL SLACK FAIL")
@@ -76,11 +91,16 @@ def main():
         problems.append("no rows")
         print(f"FAIL  {arguments.timing}: no setup rows")
 
-    patterns = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
-    slacks = {unit: [] for unit, _ in UNITS}
+    # Spare flops that an ECO made into control registers form a unit of
+    # their own, named by their instances.
+    units = list(UNITS)
+    if added:
+        units.insert(0, ("CTRL hold bits", "|".join(re.escape(name) + "$" for name in sorted(added))))
+    patterns = [(unit, re.compile(pattern)) for unit, pattern in units]
+    slacks = {unit: [] for unit, _ in units}
     for endpoint, slack in worst.items():
         instance, _, pin = endpoint.rpartition("/")
-        if pin == "SI" or not any(pattern.match(instance) for pattern in control):
+        if pin == "SI" or not (instance in added or any(pattern.match(instance) for pattern in control)):
             continue
         for unit, pattern in patterns:
             if pattern.match(instance):
@@ -90,11 +110,13 @@ def main():
     print(f"      {'unit':<18} {'prefix':<38} {'endpoints':>9} {'worst ps':>9} {'under 100 ps':>12}  worst endpoint")
     control = 0
     under = 0
-    for unit, pattern in UNITS:
+    for unit, pattern in units:
         values = slacks[unit]
         prefix = pattern.replace("\\", "")
         if unit == "collector control":
             prefix += " but data"
+        if unit == "CTRL hold bits":
+            prefix = f"{len(added)} flops of the ECO record"
         if not values:
             problems.append(unit)
             print(f"FAIL  {unit}: no endpoint matches {prefix}")
@@ -105,6 +127,9 @@ def main():
         least, endpoint = min(values)
         print(f"      {unit:<18} {prefix:<38} {len(values):>9} {least:>9.1f} {short:>12}  {endpoint}")
     print(f"control endpoints {control} of {len(worst)} setup endpoints at SS, {under} under {MARGIN_PS:.0f} ps")
+    for name, purpose in sorted(added.items(), key=lambda item: item[1]):
+        for slack, endpoint in sorted(value for value in slacks["CTRL hold bits"] if value[1].startswith(name + "/")):
+            print(f"      {purpose:<18} {endpoint:<48} {slack:>9.1f} ps")
 
     print("CONTROL SLACK FAIL" if problems else "CONTROL SLACK PASS")
     sys.exit(1 if problems else 0)

@@ -9,6 +9,8 @@ from collections import defaultdict
 from netlist import port_bits, read_netlist
 
 SCAN_FLOP = re.compile(r"^SDF")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
+SPARE_FLOP = re.compile(r"^(spare_[a-z]+_x[0-9]+_y[0-9]+)_dff_")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L", "GCLK"}
@@ -107,10 +109,52 @@ def trace(nets, bit, flops_on_chain=None):
             return length, inversions, f"broken at {flop.name}, whose output is open"
 
 
+def read_record(path):
+    """Cells of an ECO record (instance, cell, purpose, place, tab-separated), by name."""
+    cells = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) >= 3 and fields[0]:
+                cells[fields[0]] = (fields[1], fields[2])
+    return cells
+
+
+def non_scan_flops(module, nets, record):
+    """Sort the flops without scan: spares in use by the record, unused spares, and the rest."""
+    in_use = []
+    unused = 0
+    problems = []
+    found = set()
+    for instance in module.instances:
+        if not SEQUENTIAL.match(instance.cell) or SCAN_FLOP.match(instance.cell):
+            continue
+        spare = SPARE_FLOP.match(instance.name)
+        data = instance.pins.get("D", [])
+        tied = spare is not None and len(data) == 1 and nets.find(data[0]) == nets.find(f"{spare.group(1)}_low")
+        if instance.name in record:
+            found.add(instance.name)
+            if tied:
+                problems.append(f"{instance.name} is in the ECO record but its data pin is on its tie net")
+            else:
+                in_use.append((instance.name, record[instance.name][1]))
+        elif tied:
+            unused += 1
+        elif spare:
+            problems.append(f"{instance.name} is a spare in use but not in the ECO record")
+        else:
+            problems.append(f"{instance.name} ({instance.cell}) must be scanned")
+    for name, (cell, _) in sorted(record.items()):
+        if SEQUENTIAL.match(cell) and name not in found:
+            problems.append(f"{name} is in the ECO record but no flop without scan of the netlist")
+    return in_use, unused, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--used", help="ECO record of the spare cells in use")
     parser.add_argument("-o", "--output", required=True, help="chain table for the shift simulation")
     arguments = parser.parse_args()
 
@@ -141,6 +185,28 @@ def main():
         print(f"FAIL  {chained} of {scan_flops} scan flops lie on the traced chains")
     else:
         print(f"ok    all {scan_flops} scan flops lie on the {arguments.chains} chains")
+
+    # Flops without scan are spares: unused ones on their tie nets, and those
+    # that an ECO took into use as functional registers, which its record lists.
+    try:
+        record = read_record(arguments.used) if arguments.used else {}
+    except OSError as error:
+        problems += 1
+        record = {}
+        print(f"FAIL  missing input: {arguments.used} ({error.strerror})")
+    in_use, unused, strays = non_scan_flops(module, nets, record)
+    counted = f"{unused} unused spare flop{'' if unused == 1 else 's'}"
+    if record:
+        counted += f", {len(in_use)} spare flop{'' if len(in_use) == 1 else 's'} in use as functional registers"
+    if strays:
+        problems += 1
+        print(f"FAIL  non-scan flops: {counted}, and {len(strays)} other: {strays[0]}")
+        for stray in strays:
+            print(f"      {stray}")
+    else:
+        print(f"ok    non-scan flops: {counted}, none that must be scanned")
+    for name, purpose in sorted(in_use, key=lambda entry: entry[1]):
+        print(f"      functional, outside the chains: {name} ({purpose})")
     sys.exit(1 if problems else 0)
 
 

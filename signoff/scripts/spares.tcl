@@ -26,9 +26,10 @@ proc finish {} {
 # nor the FIRM status.
 set layout $::env(CHECK_SPARE_DB)
 set reference $::env(CHECK_SPARE_REFERENCE)
+set record [expr {[info exists ::env(CHECK_SPARE_USED)] ? $::env(CHECK_SPARE_USED) : ""}]
 set work $::env(CHECK_WORK)
 file mkdir $work
-foreach input [list $layout $reference] {
+foreach input [concat [list $layout $reference] [expr {$record eq "" ? {} : [list $record]}]] {
   if {![file exists $input]} {
     verdict 0 "missing input: $input"
   }
@@ -42,6 +43,21 @@ if {$failures} {
 read_db $layout
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# The ECO record lists each spare in use, one a line: instance, cell,
+# purpose and place (um), tab-separated.
+set listed [dict create]
+if {$record ne ""} {
+  set fd [open $record]
+  foreach line [split [read $fd] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] name cell purpose place
+    dict set listed $name [list $cell $purpose $place]
+  }
+  close $fd
+}
 
 proc is_physical {master} {
   return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
@@ -178,6 +194,111 @@ verdict [expr {$misplaced eq {}}] [format "spare modules placed: %d of %d FIRM o
   [expr {$misplaced eq {} ? "" : ", not [first_of $misplaced]"}]]
 detail "spare modules placed" $misplaced
 
+# A spare is in use when an input other than a flop's clock has left its
+# module's tie net, or an output drives a net.
+proc in_use {module kind inst} {
+  if {$kind eq "tie_low"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL" || [$net getName] ne "${module}_low"} {
+        return 1
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# farthest pin that a cell's outputs drive, Manhattan from the cell's centre
+proc reach_of {inst} {
+  global dbu
+  set cell [$inst getBBox]
+  set cx [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set cy [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  set far 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set far [expr {max($far, abs($x - $cx) + abs($y - $cy))}]
+    }
+  }
+  return [expr {$far / $dbu}]
+}
+
+# Spares in use must be exactly those of the ECO record, each on its cell and
+# at its place. The rules on ties, outputs and dont_touch then apply to the others.
+set used [dict create]
+if {$record ne ""} {
+  set unlisted {}
+  set idle {}
+  set changed {}
+  set members_by_name [dict create]
+  set used_modules [dict create]
+  foreach {module members} $modules {
+    foreach member $members {
+      lassign $member kind inst
+      dict set members_by_name [$inst getName] [list $module $kind $inst]
+      if {[in_use $module $kind $inst]} {
+        dict set used_modules $module 1
+        if {![dict exists $listed [$inst getName]]} {
+          lappend unlisted "[$inst getName] in use but not in the ECO record"
+        }
+      }
+    }
+  }
+  dict for {name entry} $listed {
+    lassign $entry cell purpose place
+    if {![dict exists $members_by_name $name]} {
+      lappend idle "$name in the ECO record but not a spare of the layout"
+      continue
+    }
+    lassign [dict get $members_by_name $name] module kind inst
+    if {![in_use $module $kind $inst]} {
+      lappend idle "$name in the ECO record but not in use"
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    if {[[$inst getMaster] getName] ne $cell} {
+      lappend changed "$name on [[$inst getMaster] getName], the ECO record gives $cell"
+    } elseif {[llength $place] != 2 || abs($x - [lindex $place 0]) > 0.001 || abs($y - [lindex $place 1]) > 0.001} {
+      lappend changed [format "%s at %.3f %.3f, the ECO record gives %s" $name $x $y $place]
+    }
+    dict set used $name [list $kind $purpose [reach_of $inst]]
+  }
+  set wrong [concat $unlisted $idle $changed]
+  verdict [expr {$wrong eq {}}] [format "spare use: %d cells in use in %d modules, %d in the ECO record%s" \
+    [expr {[dict size $used] + [llength $unlisted]}] [dict size $used_modules] \
+    [dict size $listed] [expr {$wrong eq {} ? ", the same cells, each on its recorded cell and place" : ", but [first_of $wrong]"}]]
+  detail "spare use" $wrong
+  puts [format "      %-36s %-12s %11s  %s" "in use" kind "distance um" purpose]
+  foreach name [dict keys $listed] {
+    if {![dict exists $used $name]} {
+      continue
+    }
+    lassign [dict get $used $name] kind purpose far
+    puts [format "      %-36s %-12s %11.2f  %s" $name $kind $far $purpose]
+  }
+}
+
 # tie nets, inputs and outputs
 set off_tie {}
 set tied 0
@@ -205,7 +326,7 @@ foreach {module members} $modules {
   }
   foreach member $members {
     lassign $member kind inst
-    if {$kind eq "tie_low"} {
+    if {$kind eq "tie_low" || [dict exists $used [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -247,6 +368,9 @@ set free_flops 0
 foreach {module members} $modules {
   foreach member $members {
     lassign $member kind inst
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
     if {[string match dff_* $kind]} {
       if {![$inst isDoNotTouch]} {
         incr free_flops

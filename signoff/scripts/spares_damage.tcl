@@ -5,12 +5,25 @@ read_db $::env(CHECK_SPARE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Modules with a cell in use are neither deleted nor damaged.
+set record [expr {[info exists ::env(CHECK_SPARE_USED)] ? $::env(CHECK_SPARE_USED) : ""}]
+set listed {}
+if {$record ne ""} {
+  set fd [open $record]
+  set lines [lsearch -all -inline -not [split [string trim [read $fd]] \n] {}]
+  close $fd
+  set listed [lmap line $lines {lindex [split $line \t] 0}]
+}
 set modules [dict create]
+set used_modules {}
 foreach inst [$block getInsts] {
   set fields [spare_fields [$inst getName]]
   if {$fields ne {}} {
     lassign $fields region x y kind
     dict set modules spare_${region}_x${x}_y${y} $kind $inst
+    if {[$inst getName] in $listed} {
+      lappend used_modules spare_${region}_x${x}_y${y}
+    }
   }
 }
 if {[dict size $modules] < 8} {
@@ -86,7 +99,7 @@ foreach inst [$block getInsts] {
 set deleted {}
 set farthest 0
 dict for {module distance} $stranded {
-  if {$distance > $farthest} {
+  if {$distance > $farthest && $module ni $used_modules} {
     set deleted $module
     set farthest $distance
   }
@@ -102,7 +115,13 @@ dict unset modules $deleted
 puts [format "spares damage: distance: %.2f um, module %s deleted" \
   [expr {$farthest / double([$block getDbUnitsPerMicron])}] $deleted]
 
-lassign [lsort [dict keys $modules]] first second third fourth fifth sixth seventh
+set free_modules {}
+foreach module [lsort [dict keys $modules]] {
+  if {$module ni $used_modules} {
+    lappend free_modules $module
+  }
+}
+lassign $free_modules first second third fourth fifth sixth seventh
 
 # one input on another module's tie net
 reconnect [member $first nand2_0] A [$block findNet ${second}_low]
@@ -160,5 +179,18 @@ set net [odb::dbNet_create $block spare_damage_chain]
 reconnect $flop QN $net
 reconnect $scan_flop SI $net
 puts "spares damage: chain: at net [$chain_net getName], ${sixth}_dff_ck_core before [$scan_flop getName]/SI"
+
+# On a level with spares in use, the record loses its last cell and lists a
+# spare that is not in use.
+if {$record ne ""} {
+  set dropped [lindex [split [lindex $lines end] \t] 0]
+  set idle [[member $seventh xor2] getName]
+  set fd [open $::env(CHECK_DAMAGED_RECORD) w]
+  puts $fd [join [lrange $lines 0 end-1] \n]
+  puts $fd [join [list $idle [[[member $seventh xor2] getMaster] getName] "damage" "0.000 0.000"] \t]
+  close $fd
+  puts "spares damage: spare use: $dropped in use but not in the ECO record"
+  puts "spares damage: spare use: $idle in the ECO record but not in use"
+}
 
 write_db $::env(CHECK_DAMAGED_DB)

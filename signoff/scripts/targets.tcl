@@ -7,6 +7,23 @@ set skew_limit_ps 80.0
 set insertion_limit_ps 350.0
 set slvt_limit_pct 28.0
 
+# Spare flops that an ECO took into use are functional registers and are
+# timed with them. Its record lists them.
+set spare_record [expr {[info exists ::env(CHECK_SPARE_USED)] ? $::env(CHECK_SPARE_USED) : ""}]
+set used_flops {}
+if {$spare_record ne "" && ![file exists $spare_record]} {
+  lappend missing "ECO record $spare_record"
+} elseif {$spare_record ne ""} {
+  set fd [open $spare_record]
+  foreach line [split [read $fd] \n] {
+    lassign [split $line \t] name cell
+    if {[string match DFF* $cell]} {
+      lappend used_flops $name
+    }
+  }
+  close $fd
+}
+
 # utilization at the floorplan and now
 set record $::env(CHECK_FLOORPLAN_RECORD)
 set core [$block getCoreArea]
@@ -145,6 +162,10 @@ foreach corner {ss tt ff} {
   }
 }
 
+if {$used_flops ne {}} {
+  puts "spare flops in use as registers, with the functional sinks: [join $used_flops {, }]"
+}
+
 set clock_pins [get_pins -hierarchical * -filter "is_clock==1"]
 foreach mode {func shift} {
   set_mode $mode
@@ -166,7 +187,8 @@ foreach mode {func shift} {
         incr gates
         continue
       }
-      lappend sinks [list $pin $kind [expr {[spare_fields [get_full_name [get_cells -of_objects $pin]]] ne {}}]]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      lappend sinks [list $pin $kind [expr {[spare_fields $cell] ne {} && $cell ni $used_flops}] [expr {$cell in $used_flops}]]
       dict incr kinds $kind
     }
     set counts [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}]
@@ -183,8 +205,9 @@ foreach mode {func shift} {
       set times [dict create]
       set spare_times {}
       set function_times {}
+      set used_times {}
       foreach sink $sinks {
-        lassign $sink pin kind spare
+        lassign $sink pin kind spare used
         set arrival [late_arrival $pin ${mode}_$corner $name]
         if {$arrival eq {}} {
           lappend unreached [get_full_name $pin]
@@ -195,6 +218,9 @@ foreach mode {func shift} {
           lappend spare_times $arrival
         } else {
           lappend function_times $arrival
+        }
+        if {$used} {
+          lappend used_times $arrival
         }
         if {$early eq {} || $arrival < [lindex $early 0]} {
           set early [list $arrival [get_full_name $pin]]
@@ -226,6 +252,10 @@ foreach mode {func shift} {
           [tcl::mathfunc::max {*}$function_times] - [tcl::mathfunc::min {*}$function_times]}]
         puts [format "spare flops %s %s %s: %d at %s, skew %.1f ps with them and %.1f ps without" \
           $mode $corner $name [llength $spare_times] [arrival_range $spare_times] $skew $function_skew]
+      }
+      if {$used_times ne {}} {
+        puts [format "spare flops in use %s %s %s: %d at %s, of the functional sinks' %s" \
+          $mode $corner $name [llength $used_times] [arrival_range $used_times] [arrival_range $function_times]]
       }
     }
   }

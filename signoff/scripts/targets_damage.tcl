@@ -74,6 +74,21 @@ foreach inst $cells {
     lappend spare_flops $inst
   }
 }
+# With spares in use, the flop behind the gate is the first of the ECO
+# record, because an ECO register must never hang behind a clock gate.
+if {[info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne ""} {
+  set fd [open $::env(CHECK_SPARE_USED)]
+  foreach line [split [read $fd] \n] {
+    lassign [split $line \t] name cell
+    set index [lsearch -exact [lmap inst $spare_flops {$inst getName}] $name]
+    if {[string match DFF* $cell] && $index >= 0} {
+      set used [lindex $spare_flops $index]
+      set spare_flops [linsert [lreplace $spare_flops $index $index] 1 $used]
+      break
+    }
+  }
+  close $fd
+}
 if {[llength $spare_flops] >= 2} {
   set gated_net NULL
   foreach inst $cells {
