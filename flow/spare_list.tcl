@@ -46,6 +46,24 @@ if {$spares eq {}} {
   error "no spare cells in $final/avocet_pims.odb"
 }
 
+# An ECO level marks the spares that it took into use with their purpose,
+# from its record.
+set record [expr {[info exists ::env(SPARE_RECORD)] ? $::env(SPARE_RECORD) : ""}]
+set purposes [dict create]
+if {$record ne ""} {
+  set fd [open $record]
+  foreach line [split [string trim [read $fd]] \n] {
+    lassign [split $line \t] name cell purpose
+    dict set purposes $name $purpose
+  }
+  close $fd
+  foreach name [dict keys $purposes] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "$name of $record is not in $final/avocet_pims.odb"
+    }
+  }
+}
+
 set lines {}
 foreach spare $spares {
   lassign $spare inst region module domain
@@ -59,12 +77,21 @@ foreach spare $spares {
     }
   }
   lassign [$inst getLocation] x y
-  lappend lines [format "%s %s %.3f %.3f %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+  set line [format "%s %s %.3f %.3f %s %s %s" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient] $region [join $domain ,]]
+  if {$record ne ""} {
+    set use [expr {[dict exists $purposes [$inst getName]] ? [dict get $purposes [$inst getName]] : "-"}]
+    append line " $use"
+  }
+  lappend lines $line
 }
 
 set out [open $::env(SPARE_LIST) w]
-puts $out "# instance cell x_um y_um orientation region clock"
+if {$record ne ""} {
+  puts $out "# instance cell x_um y_um orientation region clock use"
+} else {
+  puts $out "# instance cell x_um y_um orientation region clock"
+}
 puts $out [join [lsort $lines] \n]
 close $out
-puts "spare list: [llength $lines] cells written to $::env(SPARE_LIST)"
+puts "spare list: [llength $lines] cells written to $::env(SPARE_LIST)[expr {$record eq "" ? "" : ", [dict size $purposes] in use"}]"
