@@ -218,9 +218,10 @@ $(RESULTS_DIR)/clock_insertion_%.txt: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef
 
 # the spare cells of the levels that have them, with place, region and clock
 ifneq ($(filter spare 8000eco1,$(LEVEL)),)
-$(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) flow/platform.tcl flow/spare_grid.tcl flow/scan_trace.tcl flow/spare_list.tcl
+$(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) $(SPARE_RECORD) flow/platform.tcl flow/spare_grid.tcl flow/scan_trace.tcl \
+    flow/spare_list.tcl
 	mkdir -p $(@D) $(LOG_DIR)
-	SPARE_LIST=$@ $(HANDOFF_RUN) -log $(LOG_DIR)/9_spare_list.log flow/spare_list.tcl
+	SPARE_LIST=$@ SPARE_RECORD=$(SPARE_RECORD) $(HANDOFF_RUN) -log $(LOG_DIR)/9_spare_list.log flow/spare_list.tcl
 endif
 
 # The placed netlist for equivalence is written from the database, which only laypnr reads.
