@@ -1938,3 +1938,17 @@ margin held: the ACTab cones' worst endpoint kept 161.5 ps, and the worst
 path through a cut pin 198.0 ps. Not foreseen were the two spare buffers
 that the long load enable and read-back needed for the slew limit; the
 modules had them.
+
+Own checks
+----------
+
+The project's own checks of the level read the ECO record. The spares in use
+on the layout must be exactly the record's 22, each on its recorded cell and
+place, and the rules on ties, open outputs and dont_touch hold for every
+other spare. The scan check counts the two hold flops as functional flops
+outside the chains, apart from the unused spare flops, and fails on any
+other flop without scan. Skew and insertion time the hold flops with the
+functional registers and keep the unused spare flops as their own group,
+and the control slack by unit gives the hold flops a unit of their own (CTRL
+hold bits). The level's spare-cell list ends each line with the purpose of a
+spare in use, or ``-`` for a free one.
