@@ -253,11 +253,12 @@ equivalence-synth: $(SYNTH_NETLIST)
 SIM_DIR = $(BUILD)/sim
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-# SIM_MATCH picks runs by their plusargs, for example SIM_MATCH=test=workload
+# SIM_MATCH picks runs by their plusargs, for example SIM_MATCH=test=workload;
+# a pattern that matches no run fails
 SIM_MATCH ?= .
 sim: $(SOURCE_READY)
 	mkdir -p $(SIM_DIR)
-	$(DESIGN_FIELD) bench plusargs | nl -w1 -s' ' | grep -e '$(SIM_MATCH)' | while read -r run plusargs; do \
+	set -o pipefail; $(DESIGN_FIELD) bench plusargs | nl -w1 -s' ' | grep -e '$(SIM_MATCH)' | while read -r run plusargs; do \
 	  echo "run $$run: $$plusargs"; \
 	  $(POPPY) sim --top $(BENCH_TOP) $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) \
 	    $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
