@@ -360,7 +360,9 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=spare signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
 
-signoff-level: handoff-level $(GDS_CHECKSUM) $(SOURCE_READY)
+# Sign-off reads the level's synthesized netlist too, which release 2.2's
+# ECO stage does not need and so does not build.
+signoff-level: handoff-level $(GDS_CHECKSUM) $(SYNTH_NETLIST) $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
 	  | tee build/signoff-$(LEVEL_NAME).log
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(FINAL_DEF)
