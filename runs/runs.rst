@@ -290,6 +290,18 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,946
      - SIGNOFF PASS; own checks not run
+   * - r14 release run at 44cd1a0
+     - 44cd1a0
+     - GDS of all five levels, whole sign-off of each
+     - +82.3
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 6,946
+     - SIGNOFF PASS on releases 1.0 to 2.1, bit-exact; release 2.2 FAIL
+       (no synthesized netlist for size, equiv and gatesim); PASS with 31
+       checks once it was built in the same folder
    * - c1 cost of a spare-cell fix
      - 3d90462, on run r12's layout
      - routed probes on release 2.0, SS
