@@ -5,7 +5,7 @@ Avocet-PIMS releases
 Avocet-PIMS is released as one flat block, ``avocet_pims``, in ASAP7. Each
 release is a level of the Makefile and is named by its commit, since the
 repository carries no tags. Every release stays buildable from the current
-commit, and ``make signoff`` rebuilds and signs off all four levels.
+commit, and ``make signoff`` rebuilds and signs off all five levels.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -17,6 +17,13 @@ commit, and ``make signoff`` rebuilds and signs off all four levels.
      - Commit
      - Run
      - Verdicts
+   * - 2.2, DDR5-8000 with CTRL hold bits
+     - ``avocet_pims_8000_eco1``
+     - ``8000eco1``
+     - 257a2a3
+     - r15
+     - SIGNOFF PASS on all five levels from one ``make signoff``, and PASS
+       with ``--release`` on the ECO level
    * - 2.1, DDR5-8000 with spare cells
      - ``avocet_pims_8000_spare``
      - ``spare``
@@ -48,7 +55,10 @@ commit, and ``make signoff`` rebuilds and signs off all four levels.
 The GDS of each level carries a fixed date in its library and structure
 records (``GDS_DATE`` in the Makefile) in place of the time at which it was
 written, so a rebuild of a release gives the same file. Releases 1.0 and 1.1
-keep the dates of run r11's GDS, and release 2.0 that of run r12's. A GDS
+keep the dates of run r11's GDS, release 2.0 that of run r12's, and release
+2.2 the date of the commit that added its ECO stage. Sign-off's rebuilt check
+holds each released level's GDS to the checksum committed in
+``signoff/releases``. A GDS
 written by the merge before the fixed dates differs from its release only in
 the date fields of its 217 BGNLIB and BGNSTR records. The SPEF files of the
 hand-off carry the time of their extraction in their header, so their
@@ -64,6 +74,153 @@ Paths through the macros and the power and IR-drop figures rest on the
 macros' typical-only views, timed with a 10% derate, so those figures are
 estimates. The grade's macro access power is the specification's figures
 times 10/9.
+
+
+Release 2.2
+===========
+
+Release 2.2 is commit 257a2a3, level ``avocet_pims_8000_eco1`` (``make
+LEVEL=8000eco1``), signed off in run r15. It is release 2.1 with CTRL bits 1
+and 2 (HOLD0 and HOLD1), which hold each subchannel's ACTab, made by a
+metal-only ECO from release 2.1's spare cells. Its RTL and testbench are the
+grade's with the patch ``eco/avocet_pims_8000_eco1.patch``. Its layout is a
+script on release 2.1's final database: 22 spare cells of four modules take
+the logic, 37 nets are routed again with every other net held, and nothing is
+placed, sized, buffered or swapped. The plan gives the change, the nets found
+by query, the spares with their distances and clock paths, the timing of
+every endpoint behind the change before and after, and the derivation of the
+37 nets in section Metal-only ECO (release 2.2). The design review covers it
+in rows Z1 to Z4, and release 2.1's review in rows T1 to T3.
+
+Run r15 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r15`` from a
+clean checkout of 257a2a3, with an empty build folder and an empty HOME, at
+the pinned eight threads. It rebuilt and signed off all five levels in
+@R15TIME@ (``SIGNOFF PASS`` with @R15COUNTS@ checks passed), and the
+project's own checks passed on all five layouts. ``signoff run
+signoff/avocet_pims_8000_eco1.toml --release`` on that build then gave
+@RELEASE@. Run r14, at commit 44cd1a0, had stopped at release 2.2's
+sign-off, which found no synthesized netlist of the patched RTL to compare
+with; the four releases before it passed there, bit-exact. Every figure of
+this section is run r15's at commit 257a2a3.
+
+.. list-table:: GDS of release 2.2
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-26T01:41:36
+     - runs r14 and r15, equal to the committed checksum
+     - ``28a658d3d11da771733ea24444a61e7756a5c87aa2a0d5381382270429f7c1f9``
+
+The `floorplan picture <floorplan_8000_eco1.png>`__ is drawn by ``make
+LEVEL=8000eco1 floorplan-picture`` from run r15's final layout, with the 22
+spare cells and the 37 nets of the ECO in magenta, and the `layout picture
+<layout_8000_eco1.png>`__ by ``make LEVEL=8000eco1 layout-picture``.
+
+.. list-table:: Targets and results of release 2.2 (run r15, commit 257a2a3)
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Result
+   * - ck_core period, setup at SS, 5% OCV
+     - 1,000 ps
+     - +82.3 ps (func), +929.7 ps (shift), as release 2.1
+   * - hold at SS, TT and FF
+     - met
+     - +26.5, +15.2, +9.6 ps, both modes, as release 2.1
+   * - hold buffers
+     - under 10% of cell area
+     - 2.62% (macros 0.35, crossings 1.37, scan 0.88), none added
+   * - skew per domain, SS, over every clock sink
+     - 80 ps
+     - 57.1 ps ck_core, 56.7 ps ck_host, 65.7 ps ck_scan, the unused spare
+       flops as a group and the two hold flops with the functional sinks
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 256.3 ps ck_core, 253.4 ps ck_host, 257.5 ps ck_ring (257.3 in
+       release 2.1), 303.0 ps ck_scan
+   * - die, pins, outline, placement, base layers, clock tree
+     - release 2.1's (frozen)
+     - unchanged: sign-off's frozen check, 13 of 13 items
+   * - cells added, removed, resized, moved
+     - 0
+     - 0, 0, 0, 0
+   * - nets routed again
+     - at most the 37 that the plan derives
+     - 37
+   * - SLVT share of cells
+     - at most 28%
+     - 5.7%
+   * - static IR drop per rail
+     - 3%
+     - 1.53% (10.7 mV), estimate
+   * - act_window_pct, workload
+     - at least 95
+     - 95.80
+   * - power at TT, workload activity
+     - (reported)
+     - 140.6 mW, estimate
+   * - placed cells
+     - about 50,000 (estimate)
+     - 44,122 (22 spares in use, 1,143 free)
+   * - control endpoints under 100 ps at SS
+     - plan: about 100 ps
+     - 0 of 4,119 (worst 110.7 ps, decoder, as release 2.1); the hold flops at
+       366.5 and 366.8 ps
+
+Closed at release 2.2
+---------------------
+
+- CTRL.HOLD0 and HOLD1 with their read-back, reset and latency rule, in the
+  interface specification, the RTL patch and the testbench. The bench checks
+  them inside seven of its twelve runs, and seven faults show the checks
+  failing, release 2.1's RTL under the new bench among them.
+- The metal-only ECO: 22 spare cells, 37 nets, the frozen table with no
+  exception, equivalence of the ECO netlist with the resynthesized patched
+  RTL, where each spare flop pairs with ``u_regs.hold_n`` (Z3), and the
+  testbench on the ECO netlist in sign-off's gate-level run.
+- Each hold flop beside its own scheduler, 12.8 and 13.6 um from the pin it
+  drives, on a clock path with no clock gate (Z1, Z2). The read-back is cut
+  into the existing read-value nets (Z4).
+- The spare-cell plan's figures held: the cost of the one-gate fix was
+  58.2 ps at 13.3 um against 54 ps from run c1, the control region's reach
+  covered the gates, and the control margin kept the ACTab cones at 161.5 ps
+  (T2). The load enable and the read-back needed the spare buffers, which
+  run e1 found by their slew.
+- No hold buffer is added and no clock net touched: crossings' share stays
+  1.37% and hold at FF 9.6 ps (T3).
+- The project's own checks list the used spares apart and hold them to the
+  ECO record, count the hold flops as functional non-scan flops, and give
+  them a unit in the control slack; the hand-off spare list marks them.
+- ``make signoff`` compares each released level's GDS with its committed
+  checksum, and a changed GDS fails it.
+- The README is short, and the release history is this document (T1).
+
+Open at release 2.2
+-------------------
+
+Nothing stands in ``signoff/pending``, at any level. These weaknesses are
+known and kept in view, besides those of release 2.1 below:
+
+- The bench may hold no more than twelve runs, so the hold bits' checks sit
+  inside seven existing runs. The testbench takes the cycle W of a write from
+  the ACTab that the write releases, so a hold that takes effect one cycle
+  late on both set and clear passes every run; one that is late on set alone
+  is caught.
+- No mutant of sign-off's draws fell in the hold logic, so the faults are
+  what show the hold checks working. The three survivors of earlier releases
+  stand.
+- The early check of release 2.2 reads release 2.1's database after the tree
+  step, whose places release 2.2 keeps. On release 2.2's synthesized netlist
+  the scan ports' false paths match no path, because the chains are not
+  stitched there.
+- M1 is left out of the frozen layers, because each new via to a cell pin
+  brings an M1 enclosure. The cells' own M1 stands under base_layers.
+- Three of the spare plan's four fixes remain unsimulated.
 
 
 Release 2.1

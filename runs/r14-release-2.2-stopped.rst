@@ -29,8 +29,13 @@ made by hand. Every other check of the level passed, the frozen check with
 13 of 13 items and the goals at 0 cells changed and 37 nets.
 
 Fix, in commit 257a2a3: ``signoff-level`` builds the level's synthesized
-netlist. The same build then ran ``make LEVEL=8000eco1 synth`` and the
-level's sign-off again (below), and run r15 is the clean release run.
+netlist. The same build then ran ``make LEVEL=8000eco1 synth`` and ``make
+LEVEL=8000eco1 signoff-level`` again, in 20 min 48 s::
+
+    SIGNOFF PASS avocet_pims_8000_eco1: 31 passed; not applicable: antenna, levels, record
+    own checks passed
+
+Run r15 is the clean release run.
 
 The csv rows of the four released levels equal those committed; the
 level's own rows lacked only synth_cells.
