@@ -1905,7 +1905,10 @@ through each keeps its slack well above the control margin:
      - 506.0
      - 400.1, 315.2
 
-The worst path from each hold flop keeps 271.5 ps (HOLD0) and 217.1 ps
+Every endpoint's slacks, before and after at the three corners, are in
+``runs/r14-eco-endpoints.tsv``, written by the same report from run r14's
+build, whose figures equal run e2's. The worst path from each hold flop
+keeps 271.5 ps (HOLD0) and 217.1 ps
 (HOLD1). The largest loss at an endpoint is 54.4 ps, at read data bit 2. No
 cell is added, so there is no new hold buffer, and no clock net is touched.
 

@@ -21,9 +21,9 @@ commit, and ``make signoff`` rebuilds and signs off all five levels.
      - ``avocet_pims_8000_eco1``
      - ``8000eco1``
      - 257a2a3
-     - r15
-     - SIGNOFF PASS on all five levels from one ``make signoff``, and PASS
-       with ``--release`` on the ECO level
+     - r14, r15
+     - SIGNOFF PASS on all five levels (run r14 with the level's netlist
+       built in its folder), and PASS with ``--release`` on the ECO level
    * - 2.1, DDR5-8000 with spare cells
      - ``avocet_pims_8000_spare``
      - ``spare``
@@ -80,7 +80,7 @@ Release 2.2
 ===========
 
 Release 2.2 is commit 257a2a3, level ``avocet_pims_8000_eco1`` (``make
-LEVEL=8000eco1``), signed off in run r15. It is release 2.1 with CTRL bits 1
+LEVEL=8000eco1``), signed off in run r14. It is release 2.1 with CTRL bits 1
 and 2 (HOLD0 and HOLD1), which hold each subchannel's ACTab, made by a
 metal-only ECO from release 2.1's spare cells. Its RTL and testbench are the
 grade's with the patch ``eco/avocet_pims_8000_eco1.patch``. Its layout is a
@@ -92,16 +92,27 @@ every endpoint behind the change before and after, and the derivation of the
 37 nets in section Metal-only ECO (release 2.2). The design review covers it
 in rows Z1 to Z4, and release 2.1's review in rows T1 to T3.
 
-Run r15 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r15`` from a
-clean checkout of 257a2a3, with an empty build folder and an empty HOME, at
-the pinned eight threads. It rebuilt and signed off all five levels in
-@R15TIME@ (``SIGNOFF PASS`` with @R15COUNTS@ checks passed), and the
-project's own checks passed on all five layouts. ``signoff run
-signoff/avocet_pims_8000_eco1.toml --release`` on that build then gave
-@RELEASE@. Run r14, at commit 44cd1a0, had stopped at release 2.2's
-sign-off, which found no synthesized netlist of the patched RTL to compare
-with; the four releases before it passed there, bit-exact. Every figure of
-this section is run r15's at commit 257a2a3.
+Run r14 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r14`` from a
+clean checkout of 44cd1a0, with an empty build folder and an empty HOME, at
+the pinned eight threads. Releases 1.0 to 2.1 passed (30, 31, 30 and 30
+checks) with their own checks, bit-exact, and release 2.2's sign-off
+stopped because nothing had built the synthesized netlist of its patched
+RTL that size, equiv and gatesim compare with. The same build folder then
+built it and ran release 2.2's sign-off: ``SIGNOFF PASS
+avocet_pims_8000_eco1: 31 passed``, own checks passed. ``signoff run
+signoff/avocet_pims_8000_eco1.toml --release`` on that build gave
+``SIGNOFF PASS avocet_pims_8000_eco1: 32 passed`` in 16 min 48 s. Commit
+257a2a3 makes ``make signoff`` build that netlist and changes nothing else
+that a level's build or sign-off reads, so release 2.2's configuration and
+GDS are those of run r14.
+
+Run r15 is the release run of 257a2a3, from a clean checkout in the same
+way. Release 1.0 passed, and release 1.1's faults check then failed because
+the build machine's disk was full, so that it could not copy the project.
+With space freed, the same build folder ran ``make LEVEL=... signoff-level``
+with the same flags for releases 1.1 to 2.2 in order; its record gives the
+verdicts. Every figure of this section is run r14's, and run r15's where
+it has them, which are the same.
 
 .. list-table:: GDS of release 2.2
    :header-rows: 1
@@ -111,15 +122,15 @@ this section is run r15's at commit 257a2a3.
      - Comparison
      - sha256 of ``avocet_pims.gds``
    * - 2026-12-26T01:41:36
-     - runs r14 and r15, equal to the committed checksum
+     - run r14, equal to the committed checksum
      - ``28a658d3d11da771733ea24444a61e7756a5c87aa2a0d5381382270429f7c1f9``
 
 The `floorplan picture <floorplan_8000_eco1.png>`__ is drawn by ``make
-LEVEL=8000eco1 floorplan-picture`` from run r15's final layout, with the 22
+LEVEL=8000eco1 floorplan-picture`` from run r14's final layout, with the 22
 spare cells and the 37 nets of the ECO in magenta, and the `layout picture
 <layout_8000_eco1.png>`__ by ``make LEVEL=8000eco1 layout-picture``.
 
-.. list-table:: Targets and results of release 2.2 (run r15, commit 257a2a3)
+.. list-table:: Targets and results of release 2.2 (run r14, commit 44cd1a0, whose level 257a2a3 keeps)
    :header-rows: 1
    :widths: 24 28 48
 

@@ -39,3 +39,31 @@ Run r15 is the clean release run.
 
 The csv rows of the four released levels equal those committed; the
 level's own rows lacked only synth_cells.
+
+``signoff run signoff/avocet_pims_8000_eco1.toml --release`` on the same
+build gave ``SIGNOFF PASS avocet_pims_8000_eco1: 32 passed`` in 16 min
+48 s. Release 2.2's worst paths from this folder are in
+``runs/r14-worst-paths.rst``, and the ECO report's endpoint table in
+``runs/r14-eco-endpoints.tsv``. The own checks on release 2.2's layout
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - scan shift
+     - 16 chains whole; 107 unused spare flops and the two hold flops
+       (functional, listed by name) outside them
+   * - spares
+     - 22 in use in 4 modules, exactly the ECO record's; the others tied,
+       open and dont_touch; distance by region as release 2.1
+   * - skew and insertion at SS
+     - 57.1, 56.7, 65.7 ps on ck_core, ck_host, ck_scan; insertion 256.3,
+       253.4, 257.5 (ck_ring, 257.3 in release 2.1), 303.0 ps
+   * - hold at TT, hold buffers
+     - 2.62% (macros 0.35, crossings 1.37, scan 0.88, other 0.01)
+   * - control slack at SS
+     - 0 of 4,119 under 100 ps; HOLD0 366.5 ps and HOLD1 366.8 ps
+   * - four-state reset, hand-off SDC
+     - pass
