@@ -67,3 +67,7 @@ gave:
      - 0 of 4,119 under 100 ps; HOLD0 366.5 ps and HOLD1 366.8 ps
    * - four-state reset, hand-off SDC
      - pass
+
+Outside the run, ``make LEVEL=8000eco1 sim-random-start`` at commit 6f8dbdc
+passed every reset run from eight random starts (``RANDOM START PASS``, 32
+of 32).
