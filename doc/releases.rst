@@ -22,8 +22,8 @@ commit, and ``make signoff`` rebuilds and signs off all five levels.
      - ``8000eco1``
      - 257a2a3
      - r14, r15
-     - SIGNOFF PASS on all five levels (run r14 with the level's netlist
-       built in its folder), and PASS with ``--release`` on the ECO level
+     - SIGNOFF PASS on all five levels (run r15, resumed after a full
+       disk; run r14), and PASS with ``--release`` on the ECO level
    * - 2.1, DDR5-8000 with spare cells
      - ``avocet_pims_8000_spare``
      - ``spare``
@@ -80,7 +80,7 @@ Release 2.2
 ===========
 
 Release 2.2 is commit 257a2a3, level ``avocet_pims_8000_eco1`` (``make
-LEVEL=8000eco1``), signed off in run r14. It is release 2.1 with CTRL bits 1
+LEVEL=8000eco1``), signed off in runs r14 and r15. It is release 2.1 with CTRL bits 1
 and 2 (HOLD0 and HOLD1), which hold each subchannel's ACTab, made by a
 metal-only ECO from release 2.1's spare cells. Its RTL and testbench are the
 grade's with the patch ``eco/avocet_pims_8000_eco1.patch``. Its layout is a
@@ -110,9 +110,11 @@ Run r15 is the release run of 257a2a3, from a clean checkout in the same
 way. Release 1.0 passed, and release 1.1's faults check then failed because
 the build machine's disk was full, so that it could not copy the project.
 With space freed, the same build folder ran ``make LEVEL=... signoff-level``
-with the same flags for releases 1.1 to 2.2 in order; its record gives the
-verdicts. Every figure of this section is run r14's, and run r15's where
-it has them, which are the same.
+with the same flags for releases 1.1 to 2.2 in 89 min 50 s: ``SIGNOFF PASS``
+on every level (30, 31, 30, 30 and 31 checks), own checks passed on all five
+layouts, every GDS equal to its committed checksum and every csv row equal
+to the committed one. Every figure of this section is run r14's, which run
+r15 repeats.
 
 .. list-table:: GDS of release 2.2
    :header-rows: 1
@@ -122,7 +124,7 @@ it has them, which are the same.
      - Comparison
      - sha256 of ``avocet_pims.gds``
    * - 2026-12-26T01:41:36
-     - run r14, equal to the committed checksum
+     - runs r14 and r15, equal to the committed checksum
      - ``28a658d3d11da771733ea24444a61e7756a5c87aa2a0d5381382270429f7c1f9``
 
 The `floorplan picture <floorplan_8000_eco1.png>`__ is drawn by ``make

@@ -302,6 +302,17 @@ area. Records of the runs that decided something stand beside this table.
      - SIGNOFF PASS on releases 1.0 to 2.1, bit-exact; release 2.2 FAIL
        (no synthesized netlist for size, equiv and gatesim); PASS with 31
        checks once it was built in the same folder
+   * - r15 release 2.2
+     - 257a2a3
+     - GDS of all five levels, whole sign-off of each, own checks
+     - +82.3
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 6,946
+     - SIGNOFF PASS on all five levels, resumed from release 1.1 after a
+       full disk; all GDS bit-exact
    * - c1 cost of a spare-cell fix
      - 3d90462, on run r12's layout
      - routed probes on release 2.0, SS
