@@ -30,36 +30,42 @@ CTS_ARGS ?= -max_skew 30
 # these settings the ECO stage of release 1.1 routes its nets otherwise and
 # its GDS is no longer run r11's. make LEVEL=eco1 timer-correlation
 # TIMER_SETTINGS=tools/timer.tcl times release 1.1 with them.
-ifneq ($(filter 8000 spare 8000eco1,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1 compact,$(LEVEL)),)
 TIMER_SETTINGS ?= tools/timer.tcl
 endif
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   NETLIST=$(SYNTH_NETLIST) SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS) \
   FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)" TIMER_SETTINGS=$(TIMER_SETTINGS) MODE_VARS='$(MODE_VARS)' \
-  ECO_MACRO_DRIFT=$(ECO_MACRO_DRIFT)
+  ECO_MACRO_DRIFT=$(ECO_MACRO_DRIFT) MESH_EDGE=$(MESH_EDGE) SPARE_GRID=$(SPARE_GRID)
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PLACE_SCRIPT ?= flow/place.tcl
+
 $(RESULTS_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) flow/platform.tcl flow/floorplan.tcl flow/scan_swap.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/platform.tcl $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(SWAP_ODB): $(RESULTS_DIR)/floorplan.stamp
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(LAYPNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
+	$(LAYPNR_RUN) -log $(LOG_DIR)/1_floorplan.log $(FLOORPLAN_SCRIPT)
 	$(LAYPNR_RUN) -log $(LOG_DIR)/2_scan_swap.log flow/scan_swap.tcl
 
 $(RESULTS_DIR)/pdn.stamp: $(SWAP_ODB) FORCE
-	$(call content_stamp,$(SWAP_ODB) flow/platform.tcl flow/pdn.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+	$(call content_stamp,$(SWAP_ODB) flow/platform.tcl flow/pdn.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION)$(if $(MESH_EDGE), mesh edge $(MESH_EDGE)))
 
 $(PDN_ODB): $(RESULTS_DIR)/pdn.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
 
 ifneq ($(LEVEL),spare)
+# release 3.0 adds its spare modules after its own first global placement
+PLACE_SPARE_SCRIPTS := $(if $(SPARE_GRID),flow/spare_cells.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/spare_plan.py)
+
 $(RESULTS_DIR)/place.stamp: $(PDN_ODB) FORCE
-	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl flow/place.tcl flow/place_setup.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl $(PLACE_SCRIPT) flow/place_setup.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(PLACE_SPARE_SCRIPTS) $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
-	$(LAYPNR_RUN) -log $(LOG_DIR)/4_place.log flow/place.tcl
+	$(LAYPNR_RUN) -log $(LOG_DIR)/4_place.log $(PLACE_SCRIPT)
 else
 # The level with spare cells starts from the grade's first global placement.
 GRADE_GLOBAL_PLACE := $(GRADE_BUILD)/results/4_1_global_place.odb
@@ -81,7 +87,7 @@ $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
 endif
 
 # The spare flops' clock pins are joined to the trees once they are built.
-SPARE_CLOCK_SCRIPT := $(if $(filter spare,$(LEVEL)),flow/spare_clock.tcl)
+SPARE_CLOCK_SCRIPT := $(if $(filter spare compact,$(LEVEL)),flow/spare_clock.tcl)
 
 $(RESULTS_DIR)/cts.stamp: $(PLACE_DEF) FORCE
 	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS))
@@ -116,9 +122,9 @@ $(CLOSURE_ODB): $(RESULTS_DIR)/eco.stamp
 
 # Control endpoints of the level with spare cells get their setup margin by
 # threshold swaps on the routed database, which rewrite the final folder.
-ifeq ($(LEVEL),spare)
+ifneq ($(filter spare compact,$(LEVEL)),)
 $(RESULTS_DIR)/margin.stamp: $(CLOSURE_ODB) FORCE
-	$(call content_stamp,$(CLOSURE_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/spare_grid.tcl flow/control_margin.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+	$(call content_stamp,$(CLOSURE_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/control_margin.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
 $(ECO_ODB): $(RESULTS_DIR)/margin.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/9_control_margin.log flow/control_margin.tcl
@@ -217,8 +223,8 @@ $(RESULTS_DIR)/clock_insertion_%.txt: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef
 	CORNER=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_clock_insertion_$*.log flow/clock_insertion.tcl
 
 # the spare cells of the levels that have them, with place, region and clock
-ifneq ($(filter spare 8000eco1,$(LEVEL)),)
-$(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) $(SPARE_RECORD) flow/platform.tcl flow/spare_grid.tcl flow/scan_trace.tcl \
+ifneq ($(filter spare 8000eco1 compact,$(LEVEL)),)
+$(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) $(SPARE_RECORD) flow/platform.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/scan_trace.tcl \
     flow/spare_list.tcl
 	mkdir -p $(@D) $(LOG_DIR)
 	SPARE_LIST=$@ SPARE_RECORD=$(SPARE_RECORD) $(HANDOFF_RUN) -log $(LOG_DIR)/9_spare_list.log flow/spare_list.tcl
