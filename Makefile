@@ -12,7 +12,9 @@ override THREADS := 8
 # with spare cells (LEVEL spare), which takes the grade's sources, netlist
 # and first global placement and adds the spare modules from there; and
 # release 2.2 (LEVEL 8000eco1), a metal-only ECO on the spare level's final
-# database, whose RTL and testbench are the grade's with the patch in eco/.
+# database, whose RTL and testbench are the grade's with the patch in eco/;
+# and release 3.0 (LEVEL compact), release 2.2's netlist laid out afresh in a
+# smaller outline, with its own floorplan, supply mesh and spare grid.
 LEVEL ?= base
 BASE_BUILD := build/$(DESIGN)
 ECO_LEVEL := $(DESIGN)_eco1
@@ -27,6 +29,8 @@ SPARE_BUILD := build/$(SPARE_LEVEL)
 HOLD_LEVEL := $(GRADE_LEVEL)_eco1
 HOLD_PATCH := eco/$(HOLD_LEVEL).patch
 HOLD_SRC := build/$(HOLD_LEVEL)/src
+HOLD_BUILD := build/$(HOLD_LEVEL)
+COMPACT_LEVEL := $(GRADE_LEVEL)_compact
 ifeq ($(LEVEL),eco1)
 LEVEL_NAME := $(ECO_LEVEL)
 DESIGN_JSON := eco/design.json
@@ -65,13 +69,28 @@ CHECK_FLOORPLAN_RECORD = $(GRADE_BUILD)/results/floorplan_area.txt
 CHECK_SPARES = 1
 CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
 SPARE_RECORD = $(REPORTS_DIR)/metal_eco_spares.txt
+else ifeq ($(LEVEL),compact)
+LEVEL_NAME := $(COMPACT_LEVEL)
+DESIGN_JSON := eco/$(HOLD_LEVEL).json
+GDS_DATE := 2026-12-26T09:00:00
+SOURCE_READY := $(HOLD_SRC)/patched
+CHECK_BUILD = $(BUILD)/checks
+CHECK_SPARES = 1
+CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
+ECO_MACRO_DRIFT := 5
+FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
+PLACE_SCRIPT := flow/place_compact.tcl
+# its spare regions, which every script that reads the grid takes from here
+export SPARE_GRID := flow/spare_grid_compact.tcl
+# outer strap pairs of the upper mesh this far from every core edge
+MESH_EDGE := 3.4
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json
 GDS_DATE := 2026-12-25T12:36:04
 SOURCE_READY :=
 else
-$(error LEVEL is base, eco1, 8000, spare or 8000eco1)
+$(error LEVEL is base, eco1, 8000, spare, 8000eco1 or compact)
 endif
 
 BUILD := build/$(LEVEL_NAME)
@@ -80,7 +99,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
 # Each mode's constraints are a list of files, read in order in one session.
 # The grade's own file sets its periods ahead of the shared constraints, and
 # the releases, which have none, keep the periods written in them.
-ifneq ($(filter 8000 spare 8000eco1,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1 compact,$(LEVEL)),)
 LEVEL_SDC := constraints/$(GRADE_LEVEL).sdc
 else
 LEVEL_SDC :=
@@ -94,8 +113,8 @@ MODE_VARS := $(shell python3 -c 'import tomllib; modes = tomllib.load(open("$(SI
   for mode in modes))')
 SDC_HELPER := /opt/signoff/sdc.tcl
 
-# the level with spare cells has the grade's netlist
-SYNTH_DIR := $(if $(filter spare,$(LEVEL)),$(GRADE_BUILD),$(BUILD))/synth
+# the level with spare cells has the grade's netlist, release 3.0 that of release 2.2
+SYNTH_DIR := $(if $(filter spare,$(LEVEL)),$(GRADE_BUILD),$(if $(filter compact,$(LEVEL)),$(HOLD_BUILD),$(BUILD)))/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 RESULTS_DIR := $(BUILD)/results
 REPORTS_DIR := $(BUILD)/reports
@@ -112,7 +131,7 @@ FINISH_ODB := $(RESULTS_DIR)/6_final.odb
 CLOSURE_ODB := $(RESULTS_DIR)/7_eco.odb
 ifeq ($(LEVEL),eco1)
 ECO_ODB := $(RESULTS_DIR)/eco_final.odb
-else ifeq ($(LEVEL),spare)
+else ifneq ($(filter spare compact,$(LEVEL)),)
 ECO_ODB := $(RESULTS_DIR)/8_margin.odb
 else ifeq ($(LEVEL),8000eco1)
 ECO_ODB := $(RESULTS_DIR)/9_eco.odb
@@ -131,7 +150,7 @@ HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).v \
   $(HANDOFF_DIR)/$(DESIGN)_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/clock_insertion.txt
 # the levels with spare cells hand off their list too
-ifneq ($(filter spare 8000eco1,$(LEVEL)),)
+ifneq ($(filter spare 8000eco1 compact,$(LEVEL)),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/spare_cells.txt
 endif
 RUN_NAME ?= local
@@ -195,8 +214,9 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 # the views of one level in its own folder, and those of every release:
 # build/avocet_pims/handoff (1.0), build/avocet_pims_eco1/handoff (1.1),
 # build/avocet_pims_8000/handoff (the DDR5-8000 grade),
-# build/avocet_pims_8000_spare/handoff (the grade with spare cells) and
-# build/avocet_pims_8000_eco1/handoff (release 2.2)
+# build/avocet_pims_8000_spare/handoff (the grade with spare cells),
+# build/avocet_pims_8000_eco1/handoff (release 2.2) and
+# build/avocet_pims_8000_compact/handoff (release 3.0)
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 handoff:
 	$(MAKE) --no-print-directory LEVEL=base handoff-level
@@ -204,6 +224,7 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=8000 handoff-level
 	$(MAKE) --no-print-directory LEVEL=spare handoff-level
 	$(MAKE) --no-print-directory LEVEL=8000eco1 handoff-level
+	$(MAKE) --no-print-directory LEVEL=compact handoff-level
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 BENCH_JOBS ?= $(THREADS)
@@ -359,6 +380,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=8000 signoff-level
 	$(MAKE) --no-print-directory LEVEL=spare signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
+	$(MAKE) --no-print-directory LEVEL=compact signoff-level
 
 # Sign-off reads the level's synthesized netlist too, which release 2.2's
 # ECO stage does not need and so does not build.
@@ -373,7 +395,7 @@ picture: $(PLACE_DEF)
 
 # the README's pictures of the final layout: the releases' in doc/layout.png
 # and doc/floorplan.png, the grade's with its level in the name
-PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,$(if $(filter 8000eco1,$(LEVEL)),_8000_eco1,)))
+PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,$(if $(filter 8000eco1,$(LEVEL)),_8000_eco1,$(if $(filter compact,$(LEVEL)),_8000_compact,))))
 
 layout-picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout$(PICTURE_SUFFIX).png \

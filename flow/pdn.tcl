@@ -31,12 +31,32 @@ proc centred_offset {length pair_width pitch} {
   return [expr {round($offset / 0.008) * 0.008}]
 }
 
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch $mesh_pitch \
-  -offset [centred_offset $core_width 1.44 $mesh_pitch]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch \
-  -offset [centred_offset $core_height 4.8 $mesh_pitch] -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch \
-  -offset [centred_offset $core_width 4.8 $mesh_pitch] -extend_to_boundary
+# Release 3.0 puts the outer strap pairs at a set distance from every core
+# edge instead, and spreads the pairs between at the nearest pitch to 10.8 um.
+proc edge_offset_pitch {length pair_width pitch edge} {
+  set count [expr {max(1, round(($length - $pair_width - 2 * $edge) / $pitch))}]
+  set pitch [expr {floor(($length - $pair_width - 2 * $edge) / $count / 0.008) * 0.008}]
+  set offset [expr {round(($length - $count * $pitch - $pair_width) / 2.0 / 0.008) * 0.008}]
+  return [list $offset $pitch]
+}
+
+if {[info exists ::env(MESH_EDGE)] && $::env(MESH_EDGE) ne ""} {
+  lassign [edge_offset_pitch $core_width 1.44 $mesh_pitch $::env(MESH_EDGE)] m7_offset m7_pitch
+  lassign [edge_offset_pitch $core_height 4.8 $mesh_pitch $::env(MESH_EDGE)] m8_offset m8_pitch
+  lassign [edge_offset_pitch $core_width 4.8 $mesh_pitch $::env(MESH_EDGE)] m9_offset m9_pitch
+} else {
+  set m7_offset [centred_offset $core_width 1.44 $mesh_pitch]
+  set m8_offset [centred_offset $core_height 4.8 $mesh_pitch]
+  set m9_offset [centred_offset $core_width 4.8 $mesh_pitch]
+  set m7_pitch $mesh_pitch
+  set m8_pitch $mesh_pitch
+  set m9_pitch $mesh_pitch
+}
+puts "mesh: M7 offset $m7_offset pitch $m7_pitch, M8 offset $m8_offset pitch $m8_pitch, M9 offset $m9_offset pitch $m9_pitch"
+
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

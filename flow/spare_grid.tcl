@@ -71,3 +71,8 @@ set control_units {
   {^u_host_phase\.}
   {^u_collector\.(?!g_lane\[[0-9]+\]\.u_add\.|u_return[0-9]\.|addend)}
 }
+
+# a level with a floorplan of its own brings its own regions and channels
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
+  source $::env(SPARE_GRID)
+}
