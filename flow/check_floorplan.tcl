@@ -4,6 +4,14 @@ source [file dirname [info script]]/scan_trace.tcl
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(RESULTS_DIR)/4_place.def"}]
 set area_record $::env(RESULTS_DIR)/floorplan_area.txt
 
+# a level's own limits, the releases' by default
+proc limit {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 set failures 0
 proc check {condition message} {
   global failures
@@ -47,13 +55,33 @@ foreach line [split [read $fd] \n] {
   }
 }
 close $fd
-set start [expr {([dict get $record cell_area_um2] + [dict get $record macro_area_um2]) / $core_area}]
+set counted "cells and macros"
+set start_area [expr {[dict get $record cell_area_um2] + [dict get $record macro_area_um2]}]
+if {[dict exists $record tap_area_um2]} {
+  set counted "cells, taps and macros"
+  set start_area [expr {$start_area + [dict get $record tap_area_um2]}]
+}
+set start [expr {$start_area / $core_area}]
 check {abs([dict get $record core_area_um2] - $core_area) < 1.0} \
   "core area [format %.0f $core_area] um2 is the one sized at the floorplan"
-check {[um [$die area]] / $dbu <= 30150.0} \
-  "die area [format %.1f [expr {[um [$die area]] / $dbu}]] um2 lies inside the 30,150 um2 frozen with the RTL"
-check {$start > 0.54 && $start < 0.58} \
-  "starting utilization [format %.1f [expr {100 * $start}]]% of the synthesized cells and macros is within two points of the frozen 56%"
+
+set die_max [limit CHECK_DIE_MAX_UM2 30150]
+set die_area [expr {[um [$die area]] / $dbu}]
+set die_limit [regsub -all {\d(?=(\d{3})+$)} [format %.0f $die_max] {&,}]
+check {$die_area <= $die_max} \
+  "die area [format %.1f $die_area] um2 lies inside the $die_limit um2 frozen with the RTL"
+
+set start_target [limit CHECK_START 0.56]
+set start_tolerance [limit CHECK_START_TOLERANCE 0.02]
+set points [format %g [expr {100 * $start_tolerance}]]
+switch -- $points {
+  0.5 { set points "half a point" }
+  1 { set points "one point" }
+  2 { set points "two points" }
+  default { set points "$points points" }
+}
+check {abs($start - $start_target) <= $start_tolerance} \
+  "starting utilization [format %.1f [expr {100 * $start}]]% of the synthesized $counted is within $points of the frozen [format %g [expr {100 * $start_target}]]%"
 
 set cell_area 0.0
 set macro_area 0.0
@@ -73,8 +101,9 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {($cell_area + $macro_area) / $core_area}]
-check {$placed >= $start && $placed <= 0.70} \
-  "placed utilization [format %.1f [expr {100 * $placed}]]% lies between the start and 70%"
+set placed_max [limit CHECK_PLACED_MAX 0.70]
+check {$placed >= $start && $placed <= $placed_max} \
+  "placed utilization [format %.1f [expr {100 * $placed}]]% lies between the start and [format %g [expr {100 * $placed_max}]]%"
 
 set unplaced 0
 foreach inst [$block getInsts] {
