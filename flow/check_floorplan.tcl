@@ -196,6 +196,56 @@ foreach master $macro_masters {
   check {[dict get $macro_count $master] == $expected} "[dict get $macro_count $master] of $expected $master"
 }
 
+# macro rows on the floorplan's step of eight rows from the die's origin
+set macro_step [expr {round(8 * $row_height * $dbu)}]
+set off_step {}
+foreach inst $macros {
+  set y [expr {[[$inst getBBox] yMin] - [$die yMin]}]
+  if {$y % $macro_step != 0} {
+    lappend off_step "[$inst getName] at [format %.3f [um $y]] um"
+  }
+}
+check {[llength $off_step] == 0} \
+  "every macro starts on the [format %.2f [um $macro_step]] um step of eight rows [lrange $off_step 0 2]"
+
+# An east-west gap between macros is a pin channel, abutting backs or at
+# least 14 um wide, because the tap step leaves a shorter row without a tap.
+# A macro between two others across their common height splits their gap.
+set least_gap 14.0
+set gaps 0
+set narrow {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    set y0 [expr {max([$box yMin], [$other_box yMin])}]
+    set y1 [expr {min([$box yMax], [$other_box yMax])}]
+    if {$y1 <= $y0 || [$other_box xMin] < [$box xMax]} {
+      continue
+    }
+    set split 0
+    foreach middle $macros {
+      set middle_box [$middle getBBox]
+      if {[$middle_box xMin] >= [$box xMax] && [$middle_box xMax] <= [$other_box xMin]
+          && [$middle_box yMin] <= $y0 && [$middle_box yMax] >= $y1} {
+        set split 1
+        break
+      }
+    }
+    if {$split} {
+      continue
+    }
+    incr gaps
+    set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
+    set channel [expr {[pin_side $inst] eq "east" && [pin_side $other] eq "west" && $gap >= $least_channel}]
+    if {!$channel && $gap != 0 && $gap < $least_gap} {
+      lappend narrow "[$inst getName] to [$other getName] [format %.2f $gap] um"
+    }
+  }
+}
+check {[llength $narrow] == 0} \
+  "$gaps east-west gaps between macros are pin channels, abutting backs or at least [format %g $least_gap] um [lrange $narrow 0 2]"
+
 # no cell inside a macro's keep-out
 set crowding {}
 set keep_out [expr {round(($halo - 0.01) * $dbu)}]
