@@ -235,9 +235,13 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 	printf 'read_db %s\nwrite_verilog %s\n' $(PLACE_ODB) $@ > $(RESULTS_DIR)/write_netlist.tcl
 	$(LAYPNR) -exit -no_splash -log $(LOG_DIR)/4_netlist.log $(RESULTS_DIR)/write_netlist.tcl
 
+# a level's floorplan limits; where they are empty the check keeps the releases'
+FLOORPLAN_LIMITS = CHECK_DIE_MAX_UM2=$(CHECK_DIE_MAX_UM2) CHECK_START=$(CHECK_START) \
+  CHECK_START_TOLERANCE=$(CHECK_START_TOLERANCE) CHECK_PLACED_MAX=$(CHECK_PLACED_MAX)
+
 floorplan-check: $(PLACE_DEF)
-	$(LAYPNR_RUN) -log $(LOG_DIR)/check_floorplan.log flow/check_floorplan.tcl
-	$(LAYPNR_RUN) -log $(LOG_DIR)/check_floorplan_bad.log flow/check_floorplan_bad.tcl
+	$(FLOORPLAN_LIMITS) $(LAYPNR_RUN) -log $(LOG_DIR)/check_floorplan.log flow/check_floorplan.tcl
+	$(FLOORPLAN_LIMITS) $(LAYPNR_RUN) -log $(LOG_DIR)/check_floorplan_bad.log flow/check_floorplan_bad.tcl
 
 # equivalence of the placed netlist, which holds the scan chains, with the RTL
 
