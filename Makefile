@@ -93,6 +93,15 @@ else
 $(error LEVEL is base, eco1, 8000, spare, 8000eco1 or compact)
 endif
 
+# release 3.0's floorplan limits: its die goal, a start of 65% within half a
+# point, and the placed ceiling derived again for that start
+ifeq ($(LEVEL),compact)
+CHECK_DIE_MAX_UM2 := 26300
+CHECK_START := 0.65
+CHECK_START_TOLERANCE := 0.005
+CHECK_PLACED_MAX := 0.73
+endif
+
 BUILD := build/$(LEVEL_NAME)
 SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
 
@@ -250,15 +259,16 @@ early: $(EARLY_DATABASE)
 # 2.1's routed database, so only its bench runs here, and its layout is
 # built and signed off by make signoff. The level with spare cells has the
 # grade's bench, and its spare step starts from the grade's first global
-# placement, so it follows the grade's layout job.
+# placement, so it follows the grade's layout job. Release 3.0 is laid out
+# from its own synthesis in a job of its own.
 # The patched source copies come first, since the grade's copy serves its
 # bench and its layout, which run side by side.
 ci:
 	$(MAKE) --no-print-directory LEVEL=eco1 $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=8000 $(GRADE_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=8000eco1 $(HOLD_SRC)/patched
-	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
-	  ci-bench-8000eco1 ci-layout-base ci-layout-8000-spare
+	$(MAKE) --no-print-directory -j 7 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
+	  ci-bench-8000eco1 ci-layout-base ci-layout-8000-spare ci-layout-compact
 
 ci-bench-%:
 	$(MAKE) --no-print-directory LEVEL=$* bench BENCH_JOBS=4
