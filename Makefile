@@ -382,9 +382,23 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
 	  echo "# The SS, TT and FF SPEF files come from one extraction, because ASAP7 has one set of rules."; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
+# free space for a whole run
+# Six levels leave about 21.3 GB in build/, and sign-off's fault copies take
+# up to 2.6 GB more on the same disk while they run, so 30 GB is asked for
+# with a 25% margin.
+SIGNOFF_FREE_GB ?= 30
+
+signoff-space:
+	@mkdir -p build
+	@free_mb=$$(df -P -B 1000000 build/ | awk 'NR == 2 {print $$4}'); \
+	  [ "$$free_mb" -ge $$(( $(SIGNOFF_FREE_GB) * 1000 )) ] || \
+	  { echo "make signoff: $$(( free_mb / 1000 )) GB free for build/, under the $(SIGNOFF_FREE_GB) GB (SIGNOFF_FREE_GB) that a whole run needs" >&2; exit 1; }
+
+.PHONY: signoff-space
+
 # sign-off of every level: the command's own checks, then the project's own
 # The verdict's exit status passes through the log's pipe.
-signoff:
+signoff: signoff-space
 	$(MAKE) --no-print-directory LEVEL=base signoff-level
 	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000 signoff-level

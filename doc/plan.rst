@@ -1119,6 +1119,19 @@ the collector, whose FP32 lanes came to about 1,070 cells each.
      - 4,781 um2
      - 5,317 um2
 
+Disk space for sign-off
+-----------------------
+
+A whole ``make signoff`` of the five releases (run r15) left 17.4 GB in
+``build/``: 1.4 to 2.1 GB in each level's folder, 1.6 to 1.9 GB in each
+level's sign-off folder and 0.2 GB of own checks. Release 3.0 is laid out
+from synthesis with spare cells, as release 2.1 is (2.1 GB), and its sign-off
+folder is taken as the largest (1.9 GB), so six levels leave about 21.3 GB.
+Sign-off's fault checks copy the project to ``/var/tmp`` on the same disk,
+up to eight copies of 0.33 GB at once. With a 25% margin on the 23.9 GB,
+``make signoff`` first requires 30 GB free on the file system of ``build/``
+(``SIGNOFF_FREE_GB``), and stops at once with one line where there is less.
+
 
 DDR5-8000 grade
 ===============
