@@ -246,8 +246,10 @@ bench: $(SOURCE_READY)
 # its early check reads the database after it.
 # Release 2.2 places nothing of its own: its cells stand where release 2.1
 # placed them, so its early check reads release 2.1's database after the
-# tree step. On its synthesized netlist the scan ports' false paths match no
-# path, because the chains are not yet stitched.
+# tree step. Its synthesized netlist fails the check: no scan port reaches a
+# cell before the flops are swapped and stitched (scan_in drives nothing and
+# scan_out is tied low), so the functional false paths from scan_in and to
+# scan_out match no path, which sign-off excuses only while scan pins are open.
 EARLY_DEF := $(if $(filter spare,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
 EARLY_DATABASE := $(if $(filter spare,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
 

@@ -1941,6 +1941,27 @@ of the edited DEF, so every other net keeps the released text. The [frozen]
 table keeps ports, pins, pin order, outline, placement, base layers and the
 clock tree, and M8, M9 and their vias, with no exception.
 
+Early check
+-----------
+
+Release 2.2 places nothing, so CI's early check of the level reads release
+2.1's DEF after the tree step, the placed and stitched database from which
+release 2.2's layout descends. The cells that release 2.1 adds or swaps
+after that step, and the ECO's 37 nets, are judged by the level's whole
+sign-off on its final layout.
+The level's synthesized netlist cannot serve. Its scan ports reach no cell
+until the flow swaps the flops for scan flops and stitches the chains after
+global placement (scan_in drives nothing, and each scan_out bit is a buffer
+of one tie-low cell). The functional mode's false paths from scan_in and to
+scan_out therefore match no path, and sign-off fails them (2 of 16
+exceptions match no path in any mode), because it excuses an exception
+without a path only while scan pins are still open. No form of the two
+exceptions holds on both netlists: no path touches a scan port in the
+synthesized one, and without them the stitched chains would be timed in
+functional mode, where they are not observed. On run r15's layouts the
+early check gives its best verdict, SIGNOFF PARTIAL, on release 2.1's tree
+DEF and on release 2.2's final DEF.
+
 Expectations of the spare-cell plan
 -----------------------------------
 
