@@ -670,11 +670,17 @@ written in its width, and wider bits of a write are ignored.
 Writes while traffic runs
 -------------------------
 
-A timing register written over the ring is used from the issue decision in
-the next cycle. A timer that is already running keeps counting from the value
-that it was loaded with, and the new value applies from its next load. This
-holds for the window counters and the refresh interval counter as well. T_RFC
-does not change the post-reset wait, which uses the constant TRFC_MAX.
+A timing register written over the ring is used from the issue decision of
+cycle W+1, where W is the cycle in which the write is applied (see `Register
+access`_). N_AAW is used from the decision of cycle W+2, because the decision
+reads a registered window-open flag, which is computed in cycle W+1 from the
+new value. After a write of N_AAW that opens the window, an ACTab that only
+the window held back therefore appears at the DFI port in cycle W+3.
+
+A timer that is already running keeps counting from the value that it was
+loaded with, and the new value applies from its next load. This holds for the
+window counters and the refresh interval counter as well. T_RFC does not
+change the post-reset wait, which uses the constant TRFC_MAX.
 
 T_RDEN may be written only while no result read is outstanding, for example
 after a ck_core reset before CTRL.enable is written. A change while reads are
@@ -852,8 +858,13 @@ Register access
 
 The node passes the address, the data and the write flag to ck_core with a
 four-phase request and acknowledge, each through a two-flop synchronizer, and
-holds them stable while the request is high. A write is applied in one
-ck_core cycle, whole or not at all.
+holds them stable while the request is high. The request rises at the
+ck_ring edge after the one at which the node takes the packet's last byte
+from ``ring_in_data``. A write is applied in one ck_core cycle, whole or not
+at all, and this document calls that cycle W. It is the cycle that starts at
+the second rising edge of ck_core after the request rises. Where a ck_core
+edge comes within the synchronizer's setup and hold window of that ck_ring
+edge, W can be one cycle later.
 
 Register map
 ------------
@@ -1430,9 +1441,10 @@ the hold.
 Latency
 -------
 
-Let W be the ck_core cycle in which a write of CTRL is applied. The issue
-decision of cycle W uses the old bits and that of cycle W+1 the new ones, and
-a command appears at the DFI port in the cycle after its decision. Therefore:
+W is the ck_core cycle in which a write of CTRL is applied, which follows
+from the ring's timing (see `Register access`_). The issue decision of cycle
+W uses the old bits and that of cycle W+1 the new ones, and a command appears
+at the DFI port in the cycle after its decision. Therefore:
 
 - After a write that sets HOLDn, an ACTab of subchannel n can appear at the
   DFI port up to cycle W+1, and in no later cycle while the bit stays 1.
@@ -1440,10 +1452,8 @@ a command appears at the DFI port in the cycle after its decision. Therefore:
   in cycle W+2 at the earliest. It appears in exactly that cycle when the issue
   rules allow it in the decision of cycle W+1.
 
-W can't be seen at the ports, but a write that clears a bit while that
-subchannel's ACTab waits with no other rule in its way shows it as two cycles
-before the released ACTab. A write that clears both bits in that state
-releases both ACTab in the same cycle.
+A write that clears both bits while both subchannels' ACTab wait with no
+other rule in their way releases both in cycle W+2.
 
 Where the hold bits meet other requests
 ---------------------------------------
