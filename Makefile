@@ -312,14 +312,18 @@ $(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.stamp
 	patch -s -p1 -d $(GRADE_SRC) < $(GRADE_TB_PATCH)
 	touch $@
 
-# release 2.2's copy: the grade's sources with the hold bits' patch
+# release 2.2's copy: the grade's sources with the hold bits' patch, then the
+# testbench patch that changes no RTL, so that release 2.2's netlist stays as built
+HOLD_BENCH_PATCH := eco/$(GRADE_LEVEL)_bench.patch
+
 $(HOLD_SRC)/inputs.stamp: $(GRADE_SRC)/patched FORCE
-	$(call content_stamp,$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv $(GRADE_SRC)/tb/*.sv)) $(HOLD_PATCH),)
+	$(call content_stamp,$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv $(GRADE_SRC)/tb/*.sv)) $(HOLD_PATCH) $(HOLD_BENCH_PATCH),)
 
 $(HOLD_SRC)/patched: $(HOLD_SRC)/inputs.stamp
 	rm -rf $(HOLD_SRC)/rtl $(HOLD_SRC)/tb
 	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(HOLD_SRC)/
 	patch -s -p1 -d $(HOLD_SRC) < $(HOLD_PATCH)
+	patch -s -p1 -d $(HOLD_SRC) < $(HOLD_BENCH_PATCH)
 	touch $@
 
 # the kit's layers and cells; the macros have no layout of their own and stay empty

@@ -105,6 +105,21 @@ build = '''sed -i '1,/^--- a\/tb\//{/^--- a\/tb\//!d}' eco/avocet_pims_8000_eco1
 command = "make LEVEL=8000eco1 sim SIM_MATCH=test=ring_traffic"
 says = "dfi1: ACTab while HOLD1 is 1"
 
+# a register stage on the hold bits moves both edges a cycle late, so the
+# release after a clearing write comes in W + 3 by the ring's timing
+[[fault]]
+name = "hold_both_edges_one_cycle_late"
+build = '''sed -i 's/^+  assign hold = ~hold_n;/+  logic [1:0] hold_late; always_ff @(posedge clk) hold_late <= ~hold_n; assign hold = hold_late;/' eco/avocet_pims_8000_eco1.patch'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=window"
+says = "hold: the waiting ACTab of subchannel 1 appeared in W + 3 after the write that cleared HOLD1, expected W + 2"
+
+# N_AAW through one more register reaches the decision of W + 3
+[[fault]]
+name = "n_aaw_one_decision_late"
+build = '''sed -i 's/^  assign limit = \(.*\);/  logic [3:0] limit_next; always_ff @(posedge clk) limit <= limit_next; assign limit_next = \1;/' rtl/pims_sched_window.sv'''
+command = "make LEVEL=8000eco1 sim SIM_MATCH=test=window"
+says = "window: the waiting ACTab of subchannel 0 appeared in W + 4 after the write of N_AAW 1, expected W + 3"
+
 # the released GDS: the one just built must have the committed checksum
 [[rebuilt]]
 committed = "signoff/releases/avocet_pims_8000_eco1.gds.sha256"
