@@ -866,6 +866,40 @@ Release 2.1 was reviewed after it landed. Each finding has a row here.
        its own nets. The release record gives both figures after it.
      - the own hold check and sign-off's hold at FF on the ECO layout
 
+Release 2.2 was reviewed after it landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U2
+     - A hold bit that takes effect one cycle late on both set and clear
+       passes every run. The testbench took W from the ACTab that a clearing
+       write releases, and the same delay moves that ACTab, so the aimed
+       write was aimed one cycle late as well.
+     - moderate
+     - The interface specification gives W from the ring's timing (section
+       Register access), and the testbench takes W from the request's edges
+       at the ring port. Every ACTab that a clearing write releases with
+       nothing else in its way must appear in exactly W+2, and the aimed
+       write is aimed from the same W.
+     - window and ring_traffic; fault ``hold_both_edges_one_cycle_late``
+   * - U3
+     - A write of N_AAW is used from the issue decision of cycle W+2, because
+       the decision reads a registered window-open flag. The interface
+       specification said the next decision. Every release since release
+       1.0 behaves so, and no run could tell.
+     - minor
+     - The specification states W+2 with its reason, and the RTL stays as it
+       is. The window run writes N_AAW 1 while both subchannels' ACTab wait
+       on N_AAW 0 alone, and requires both in exactly W+3.
+     - window; fault ``n_aaw_one_decision_late``
+
 Surviving mutants
 -----------------
 

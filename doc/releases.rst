@@ -904,3 +904,27 @@ worst path of each front in `Run r10 worst paths
 <../runs/r10-worst-paths.rst>`__ and the extraction correlation in
 `Extraction correlation, run r10 <../runs/r10-correlation.rst>`__. The runs
 that led to it are r01 to r09 in the `runs table <../runs/runs.rst>`__.
+
+
+Corrections
+===========
+
+The interface specification said that a timing register written over the
+ring is used from the issue decision in the next cycle. For N_AAW every
+release from 1.0 on uses it one decision later, from cycle W+2, because the
+decision reads a registered window-open flag that is computed from the new
+value in cycle W+1. An ACTab that only the window held back therefore
+appears at the DFI port in cycle W+3. Section Writes while traffic runs now
+states this, and section Register access gives the cycle W of a write from
+the ring's timing. No RTL, netlist or GDS changes.
+
+Releases 2.2 and 3.0 share a testbench patch,
+``eco/avocet_pims_8000_bench.patch``, which make applies after release 2.2's
+own patch and which touches no RTL. It takes W of every register write from
+the ring's timing instead of from the ACTab that the write releases. The
+window run requires the ACTab that a write of N_AAW releases in exactly W+3,
+and the window and ring_traffic runs require every ACTab that a write clearing
+a hold bit releases in exactly W+2. A hold that is late on both set and clear,
+listed as open at release 2.2, is now caught. The faults
+``hold_both_edges_one_cycle_late`` and ``n_aaw_one_decision_late`` show both
+checks failing, and the design review covers them in rows U2 and U3.
