@@ -34,6 +34,45 @@ if {$unclocked ne {}} {
   error "[llength $unclocked] scan flops reach no single functional clock, such as [lrange $unclocked 0 4]"
 }
 
+# A flop whose output reaches a synchronizer's first stage through a few
+# gates launches a crossing, so a chain that ends on it would give that
+# crossing a second load on scan_out.
+proc launches_crossing {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && $nets ne {}} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          continue
+        }
+        if {[is_scan_flop $load]} {
+          if {[is_synchronizer $load]} {
+            return 1
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return 0
+}
+
 # Each domain is cut into horizontal bands of equal count, one a chain. A
 # chain runs east along the lower half of its band and back west along the
 # upper half, so both of its ends lie near the scan pins on the west edge.
@@ -58,7 +97,7 @@ dict for {domain count} $chains_per_domain {
 
     # no chain ends on a synchronizer flop, so none of their first stages drives scan_out
     set position [expr {[llength $order] - 1}]
-    while {$position > 0 && [is_synchronizer [lindex $order $position]]} {
+    while {$position > 0 && ([is_synchronizer [lindex $order $position]] || [launches_crossing [lindex $order $position]])} {
       incr position -1
     }
     if {$position < [llength $order] - 1} {
