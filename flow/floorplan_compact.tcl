@@ -118,7 +118,6 @@ set ingress_y0 [snap_y $vector_y1 1]
 set x $vector_x0
 foreach {west east} $ingress {
   lassign [place_pair $west $east $x $ingress_y0 $channel] box x
-  lappend channels $box
 }
 set ingress_x1 $x
 
@@ -213,7 +212,9 @@ puts "floorplan: cells [format %.0f $cell_area] um2, taps [format %.0f $tap_area
 
 # Soft blockages keep global placement out of the channels, which then hold
 # the macros' port registers and hold buffers after legalization. The vector
-# channels take the broadcast stage, so only their mouths are kept.
+# channels take the broadcast stage, so only their mouths are kept. The
+# ingress channels stay open, because with the row flush with the north
+# edge they are where the capture register under the host_in pins goes.
 foreach box $channels {
   create_blockage -region $box -soft
 }
