@@ -1989,3 +1989,294 @@ functional registers and keep the unused spare flops as their own group,
 and the control slack by unit gives the hold flops a unit of their own (CTRL
 hold bits). The level's spare-cell list ends each line with the purpose of a
 spare in use, or ``-`` for a free one.
+
+
+Compact derivative (release 3.0)
+================================
+
+Release 3.0, level ``avocet_pims_8000_compact`` (``make LEVEL=compact``),
+lays release 2.2's function out again from synthesis, at the DDR5-8000
+grade's clocks, in a smaller 1.6:1 outline at 65% starting utilization. Its
+sources are release 2.2's patched copy, unchanged, and it shares release
+2.2's synthesized netlist, so the hold bits are ordinary synthesized logic
+here. Every netlist of the level is proved equivalent to that copy. Limits,
+modes, constraints, trees, scan and the closing stages are the grade's. The
+level has its own floorplan, pin, supply-mesh and spare-grid settings, and
+finds the macros by their masters and names. Releases 1.0 to 2.2 stay as
+they are and rebuild to their committed GDS.
+
+Outline
+-------
+
+Utilization is counted as for the releases: synthesized cells, taps and
+macros over the core at floorplan, spares apart. The west column sets the
+height. A write band of 14.04 um (52 rows) under the vector pairs, the
+pairs (84.24 um on the macro step) and the ingress row (28.08 um) flush with
+the north edge make 126.36 um, 468 rows. The width then follows from the
+measured floorplan area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 2.x
+     - Release 3.0
+   * - synthesized cells, taps, macros (um2)
+     - 5,452, about 51, 11,142
+     - 5,447, 88, 11,142
+   * - core (um)
+     - 216.76 x 135.54
+     - 202.23 x 126.36
+   * - starting utilization
+     - 56.5%
+     - 65.3%
+   * - die (um)
+     - 218.92 x 137.70
+     - 204.39 x 128.52
+   * - die area (um2)
+     - 30,145
+     - 26,268 (goal at most 26,300)
+
+The die is 3,877 um2, 12.9%, smaller than release 2.2's. A core 0.25 um
+wider would give exactly 65.0% but a die of 26,372 um2, over the goal, so the
+width is held at 202.23 um (3,745 sites) and the start lies 0.26 points
+above 65%, inside the half point.
+
+Regions
+-------
+
+Data still enters at the north-west and leaves at the north-east, and the
+DFI ports stay on the south edge. The ingress and vector memories stay in the
+west column: moving the ingress east of the vectors would put about 74% of
+the east region's rows under cells at the end of the flow and part the
+ingress from its ``host_in`` pins. The capture register under those pins,
+which had a 4 um strip above the ingress row in the releases, moves into the
+four ingress channels, which therefore carry no placement blockage.
+
+The cell area that each region must hold is release 2.1's final cell area
+in the same region, spares apart. The free area is the compact floorplan's
+rows less taps. The global placement keeps its density of 0.6 everywhere,
+and every region must stay at or under 65% at the end of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 14 14 12 14
+
+   * - Region
+     - Extent (x, y in um)
+     - Free (um2)
+     - Cells (um2)
+     - Final density
+     - Room left (um2)
+   * - ingress row
+     - 15 to 114, 99 to 127
+     - 650
+     - 314
+     - 48%
+     - 336
+   * - west strip
+     - 1 to 15, 1 to 127
+     - 1,639
+     - 550
+     - 34%
+     - 1,089
+   * - write band
+     - 15 to 98, 1 to 15
+     - 1,084
+     - 594
+     - 55%
+     - 490
+   * - vector block
+     - 15 to 98, 15 to 99
+     - 974
+     - 343
+     - 35%
+     - 631
+   * - east
+     - 98 to 203, 1 to 127
+     - 8,400
+     - 5,012
+     - 60%
+     - 3,388
+   * - all
+     - 
+     - 12,747
+     - 6,814
+     - 53%
+     - 5,933
+
+The east region holds the decoder, job queue, sequencers, registers,
+schedulers, collector, egress and the micro-op and partial-sum pairs. The
+channels keep room for hold buffers well above release 2.1's need: all of its
+hold buffers took 182 um2, of which 95 um2 at crossings, against 631 um2 left
+in the vector channels and 336 um2 in the ingress channels. The placed and
+final figures of each region are compared with these in the record of each
+layout run (``flow/region_table.py`` writes them from a DEF).
+
+Macro places
+------------
+
+Macros keep the releases' facing pairs, R0 and MY only, with 8 um channels.
+Their lower edges lie on the floorplan's 2.16 um step (eight rows), so that
+their M4 pins lie on tracks; stacked groups therefore take 84.24, 43.2, 34.56
+and 28.08 um of height. An east-west gap between macros is a pin channel, zero
+or at least 14 um, because a shorter row segment gets no tap from the tap
+step; vertical gaps follow the step. The micro-op pair now abuts the vector
+block's east edge: with the releases' 14 um lane between them, the partial
+sums would not fit beside the micro-ops at the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - Group
+     - x of the pairs (um)
+     - y (um)
+     - Step count
+   * - input vectors
+     - 15.08, 56.52 (pairs of 41.44)
+     - 15.12
+     - 7
+   * - ingress
+     - 15.08, 39.80, 64.52, 89.24
+     - 99.36
+     - 46
+   * - micro-ops
+     - 97.96
+     - 43.20
+     - 20
+   * - partial sums
+     - 153.87, 178.59
+     - 28.08 and 62.64
+     - 13 and 29
+
+The partial sums lie 14.47 um east of the micro-ops and flush with the east
+edge, with 31.2 um of rows above them for the egress.
+
+Pins
+----
+
+Pin sides and the order within each group are the releases'; only the
+coordinates change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 14 14
+
+   * - Group
+     - Pins
+     - Stretch (x or y in um)
+     - Least pitch (nm)
+     - Mean pitch (nm)
+   * - south, write data and enables
+     - 520
+     - 1.1 to 98.0
+     - 144
+     - 186
+   * - south, commands and ``ck_core``
+     - 131
+     - 98.0 to 124.0
+     - 144
+     - 200
+   * - south, read data and valids
+     - 528
+     - 124.0 to 203.3
+     - 144
+     - 151
+   * - north, ``host_in``, ``host_ready``
+     - 515
+     - 1.1 to 101.7
+     - 192
+     - 195
+   * - north, ``ck_host``, ``host_out``
+     - 514
+     - 101.7 to 203.3
+     - 192
+     - 196
+   * - west, scan, ring, resets, clocks
+     - 57
+     - 1.1 to 127.4
+     - 2,208
+     - 2,217
+
+The south edge keeps at least three M5 tracks (144 nm) between pins, 1,179
+pins in 202 um.
+
+Power grid
+----------
+
+The rails, M5 and M6 straps and their vias are the releases'. With the same
+201 mA in 15% less core, the releases' centred upper mesh would put the outer
+M8 and M9 straps about 6.9 um from the edges, where the releases' two points
+(1.53% at 3.4 um from a feed, 6.9% at 20 um) predict about 2.7%. The upper
+mesh therefore starts its outer strap pair 3.4 um from every core edge
+(``MESH_EDGE``) and spreads the pairs between at the count nearest to the
+10.8 um pitch: M7 at 10.776 um (offset 3.408), M8 at 10.432 um (offset 3.4)
+and M9 at 10.584 um (offset 3.456). The partial-sum files at the east edge
+then have an M9 pair 3.5 um from their outer edge. The static drop is run by
+sign-off on the first layout built on this floorplan and must stay within
+3%.
+
+Trees, scan and spares
+----------------------
+
+The trees, their insertion target and the macro lead are the grade's, and so
+are the 16 chains (13 on ck_core, 2 on ck_host, 1 on ck_ring), stitched by
+placement. A chain ends on no synchronizer flop, and on no flop whose output
+reaches a synchronizer's first stage within four gates, because a chain
+ending there gives that crossing a second load at ``scan_out``.
+
+The spare modules and their placement are release 2.1's; the regions follow
+the new floorplan (``flow/spare_grid_compact.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 12 36
+
+   * - Region
+     - Extent (x, y in um)
+     - Reach (um)
+     - Flops
+   * - west
+     - 1 to 15, 1 to 127
+     - 20
+     - ck_core, ck_ring
+   * - south
+     - 15 to 203, 1 to 15
+     - 20
+     - ck_core
+   * - north
+     - 15 to 203, 96 to 127
+     - 14
+     - ck_core, ck_host
+   * - control
+     - 98 to 154, 15 to 96
+     - 12
+     - ck_core
+   * - collector
+     - 154 to 203, 15 to 28
+     - 10
+     - ck_core
+
+The reaches derived from slack are kept: 10 um under the partial sums, where
+a fix at 20 um would cost about 72 ps against 64 ps of slack, and 12 um in the
+control area. Each vector channel takes three modules, at a sixth, a half and
+five sixths of its height, which brings the reach along the channel from 28
+to 14 um; with the channel's width and its mouths the Manhattan reach is 18
+um. The micro-op, partial-sum and ingress channels keep one module each. The
+spares are planned at 1% to 2% of the cell area, and the control endpoints
+keep about 100 ps of slack at SS through the control-margin stage.
+
+Floorplan check
+---------------
+
+The floorplan check holds the level to its own limits. The die must be at most
+26,300 um2, and the start 65% within half a point. The releases grew 3.6
+points from the floorplan to placement and 5.4 to the final layout with
+spares, about 1,060 and 1,590 um2 of cells; on the compact core the same areas
+are 4.1 and 6.2 points, so a start of 65.5% would place at about 69.6%, 95
+um2 under the releases' ceiling of 70%. The placed ceiling is therefore 73%.
+For every level the check also holds each macro's lower edge to the 2.16 um
+step and each east-west macro gap to a pin channel, zero or at least 14 um,
+and it is seen to fail on a copy with a 10 um gap between two macro backs.
