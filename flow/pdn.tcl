@@ -31,19 +31,20 @@ proc centred_offset {length pair_width pitch} {
   return [expr {round($offset / 0.008) * 0.008}]
 }
 
-# Release 3.0 puts the outer strap pairs at a set distance from every core
-# edge instead, and spreads the pairs between at the nearest pitch to 10.8 um.
-proc edge_offset_pitch {length pair_width pitch edge} {
+# Release 3.0 puts the outer edges of the outer strap pairs at a set distance
+# from every core edge instead, and spreads the pairs between at the nearest
+# pitch to 10.8 um. The offset counts to the first strap's centre.
+proc edge_offset_pitch {length width pair_width pitch edge} {
   set count [expr {max(1, round(($length - $pair_width - 2 * $edge) / $pitch))}]
   set pitch [expr {floor(($length - $pair_width - 2 * $edge) / $count / 0.008) * 0.008}]
-  set offset [expr {round(($length - $count * $pitch - $pair_width) / 2.0 / 0.008) * 0.008}]
+  set offset [expr {round((($length - $count * $pitch - $pair_width) / 2.0 + $width / 2.0) / 0.008) * 0.008}]
   return [list $offset $pitch]
 }
 
 if {[info exists ::env(MESH_EDGE)] && $::env(MESH_EDGE) ne ""} {
-  lassign [edge_offset_pitch $core_width 1.44 $mesh_pitch $::env(MESH_EDGE)] m7_offset m7_pitch
-  lassign [edge_offset_pitch $core_height 4.8 $mesh_pitch $::env(MESH_EDGE)] m8_offset m8_pitch
-  lassign [edge_offset_pitch $core_width 4.8 $mesh_pitch $::env(MESH_EDGE)] m9_offset m9_pitch
+  lassign [edge_offset_pitch $core_width 0.544 1.44 $mesh_pitch $::env(MESH_EDGE)] m7_offset m7_pitch
+  lassign [edge_offset_pitch $core_height 1.6 4.8 $mesh_pitch $::env(MESH_EDGE)] m8_offset m8_pitch
+  lassign [edge_offset_pitch $core_width 1.6 4.8 $mesh_pitch $::env(MESH_EDGE)] m9_offset m9_pitch
 } else {
   set m7_offset [centred_offset $core_width 1.44 $mesh_pitch]
   set m8_offset [centred_offset $core_height 4.8 $mesh_pitch]

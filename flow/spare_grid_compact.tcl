@@ -2,13 +2,14 @@
 
 # Regions follow the floorplan: the west strip, the write band, the rows
 # above the vector block and the partial sums, the control area between the
-# vectors and the partial sums, and the collector's rows under them.
+# vectors and the partial sums, and the collector's rows under them down to
+# the south edge, where the read data's registers share its slack.
 set spare_regions {
   {west      1.08   1.08  15.08 127.44 20 {ck_core ck_ring}}
-  {south    15.08   1.08 203.31  15.12 20 {ck_core}}
+  {south    15.08   1.08 153.87  15.12 20 {ck_core}}
   {north    15.08  96.24 203.31 127.44 14 {ck_core ck_host}}
   {control  97.96  15.12 153.87  96.24 12 {ck_core}}
-  {collector 153.87 15.12 203.31 28.08 10 {ck_core}}
+  {collector 153.87 1.08 203.31 28.08 10 {ck_core}}
 }
 
 # Three modules in each vector channel bring its reach from 28 to 14 um.
