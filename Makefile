@@ -242,16 +242,17 @@ bench: $(SOURCE_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench-$(LEVEL) \
 	  -j $(BENCH_JOBS)
 
-# The spare level's flops keep their clock pins open until the tree step, so
-# its early check reads the database after it.
+# The spare flops of release 2.1 and release 3.0 keep their clock pins open
+# until the tree step, so each level's early check reads its own database
+# after that step.
 # Release 2.2 places nothing of its own: its cells stand where release 2.1
 # placed them, so its early check reads release 2.1's database after the
 # tree step. Its synthesized netlist fails the check: no scan port reaches a
 # cell before the flops are swapped and stitched (scan_in drives nothing and
 # scan_out is tied low), so the functional false paths from scan_in and to
 # scan_out match no path, which sign-off excuses only while scan pins are open.
-EARLY_DEF := $(if $(filter spare,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
-EARLY_DATABASE := $(if $(filter spare,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
+EARLY_DEF := $(if $(filter spare compact,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
+EARLY_DATABASE := $(if $(filter spare compact,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
 
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
@@ -272,12 +273,20 @@ ci:
 	$(MAKE) --no-print-directory -j 7 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
 	  ci-bench-8000eco1 ci-layout-base ci-layout-8000-spare ci-layout-compact
 
+# Release 3.0's bench, coverage and mutants are release 2.2's, which
+# ci-bench-8000eco1 runs; its own configuration is checked beside its layout.
+ci-design-compact:
+	signoff run signoff/$(COMPACT_LEVEL).toml --only lock,design --out build/signoff-design-compact -j 2
+
 ci-bench-%:
 	$(MAKE) --no-print-directory LEVEL=$* bench BENCH_JOBS=4
 
 
 ci-layout-%:
 	$(MAKE) --no-print-directory LEVEL=$* place equivalence early floorplan-check
+
+ci-layout-compact: ci-design-compact
+	$(MAKE) --no-print-directory LEVEL=compact place equivalence early floorplan-check
 
 ci-layout-8000-spare: ci-layout-8000
 	$(MAKE) --no-print-directory LEVEL=spare place equivalence check-spares-placed cts
