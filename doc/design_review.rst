@@ -877,6 +877,19 @@ Release 2.2 was reviewed after it landed.
      - Severity
      - Fix
      - Covered by
+   * - U1
+     - Neither release run of release 2.2 was one uninterrupted ``make
+       signoff``: run r14 stopped for want of a netlist, run r15 resumed
+       level by level after the disk filled, and ``--release`` ran on run
+       r14's build.
+     - moderate
+     - ``make signoff`` first checks that the file system of ``build/`` has
+       the 30 GB that six levels need with their sign-off copies and a
+       margin, and fails at once otherwise. Release 3.0 is signed off by one
+       uninterrupted clean-checkout run of all six levels, with
+       ``--release`` on that build.
+     - the free-space check, seen to fail with the threshold above the free
+       space; the release run of release 3.0 and its record
    * - U2
      - A hold bit that takes effect one cycle late on both set and clear
        passes every run. The testbench took W from the ACTab that a clearing
@@ -899,6 +912,140 @@ Release 2.2 was reviewed after it landed.
        is. The window run writes N_AAW 1 while both subchannels' ACTab wait
        on N_AAW 0 alone, and requires both in exactly W+3.
      - window; fault ``n_aaw_one_decision_late``
+   * - U4
+     - Release 2.2's early check reads release 2.1's database after the tree
+       step, because on its own synthesized netlist the scan ports' false
+       paths match nothing.
+     - minor
+     - Kept, with the reason in the plan (Early check) and beside the rule:
+       before the flops are swapped and stitched no scan port reaches a
+       cell, so the two false paths match no path, and sign-off excuses that
+       only while scan pins are open. Written to match, they would leave the
+       stitched chains timed in functional mode. Release 3.0 places its own
+       netlist, and its early check reads its own database after the tree
+       step.
+     - release 3.0's early check in CI
+
+Compact derivative
+------------------
+
+The plan's section on release 3.0 was reviewed before its first layout was
+judged, once from the architecture and once more by a reviewer who had only
+the requirements and the plan. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the releases' 18 um south band the west column needs more than
+       126.3 um, and moving the ingress east of the vectors fills that region
+       to about 74% and parts the ingress from its pins.
+     - serious
+     - A write band of 14.04 um keeps vectors and ingress in the column on a
+       126.36 um core, the capture register moves into the ingress channels,
+       and the region budgets are given before placement.
+     - region table planned against placed and final in the records of runs
+       d1 to d4; congestion map and placed timing of each layout
+   * - D2
+     - Stacked macros cannot abut on the 2.16 um step, and the 14 um gap rule
+       applied to vertical gaps would make the column 144 um tall.
+     - moderate
+     - The 14 um rule holds for east-west gaps only, vertical gaps follow
+       the step, and the floorplan check tests both.
+     - floorplan check on every level, seen to fail on a 10 um gap between
+       macro backs
+   * - D3
+     - The centred upper mesh puts the outer M8 and M9 straps about 6.9 um
+       from the edges of the smaller core, which predicts about 2.7% of IR
+       drop.
+     - moderate
+     - The outer strap pairs lie 3.4 um from every core edge.
+     - sign-off's IR drop of each layout (1.56% in run d1)
+   * - D4
+     - The floorplan check's 70% placed ceiling is 95 um2 from failing at a
+       65.5% start.
+     - moderate
+     - The ceiling is derived again from the releases' growth, 73% placed,
+       with the start held at 65% within half a point.
+     - floorplan check in CI, seen to fail with the ceiling below the placed
+       figure
+   * - D5
+     - A reach of about 20 um repeats release 2.1's 28 um in the vector
+       channels, and in the collector a fix at 20 um costs more than its
+       slack.
+     - minor
+     - Reaches derived from slack are kept, and each vector channel has three
+       modules.
+     - spare reach by region in the own spare check
+   * - C1
+     - The requirements set a 56% start and the grade's clocks; the level
+       starts at 65%.
+     - none
+     - None needed. The level's own limits, in the lock, are the grade's
+       with the die goal at 26,300 um2, and the start of 65% is the
+       derivative's purpose. The releases commit GDS checksums, not GDS.
+     - lock check; floorplan check
+   * - C2
+     - The 8 um pin channels are shorter than the 14 um that the tap step
+       needs, so their rows might carry no tap, and the tap area rose from
+       about 51 to 88 um2.
+     - minor
+     - None needed in the design. The floorplan script puts a tap at the
+       middle of every row segment that the tap step leaves bare, as in the
+       releases, and the 14 um rule is for gaps between macro backs, which
+       would hold no channel tap. The compact layout's shorter segments
+       carry more of those taps.
+     - floorplan check: every row segment has a tap, every cell within 30 um
+       of a tap
+   * - C3
+     - The ingress row's budget may leave out the capture register, and no
+       hold room is given for the micro-op and partial-sum channels.
+     - moderate
+     - Release 2.1's ingress region counted the strip that held the capture
+       register, so the 314 um2 include it. The region's placed and final
+       densities are compared with the plan in each record, and hold
+       buffers are split by cause against their budgets by the own hold
+       check.
+     - region table of runs d1 to d4; own hold check at TT
+   * - C4
+     - The write band's 20 um reach ran under the partial sums, where the
+       collector's reach is 10 um.
+     - moderate
+     - The collector's region reaches down to the south edge.
+     - spare reach by region in the own spare check
+   * - C5
+     - The placed ceiling of 73% allows about 770 um2 more than 70%, and no
+       final ceiling is given.
+     - minor
+     - Kept at 73% as derived in the plan (Floorplan check). The own
+       targets check holds the final utilization to the level's ceiling.
+     - floorplan check; own targets check
+   * - C6
+     - IR drop is judged only at sign-off, on both rails together.
+     - minor
+     - None needed. Sign-off judges VDD and VSS apart, each against 3%, and
+       ran on the first layout built on the floorplan.
+     - sign-off's ir check on every layout run
+   * - C7
+     - Some figures of the plan were wrong: the core is 13.0% smaller, not
+       15%, and exactly 65.0% needs a core 0.81 um wider, not 0.25 um.
+     - minor
+     - Corrected in the plan.
+     - none
+   * - C8
+     - The pin stretches leave few spare slots, and macro x positions are
+       off the site grid.
+     - minor
+     - The plan gives the slots left in each stretch. Macro x positions are
+       on the manufacturing grid as in the releases; rows and taps are cut
+       around them.
+     - floorplan check; sign-off's placement check
 
 Surviving mutants
 -----------------

@@ -2038,10 +2038,10 @@ measured floorplan area.
      - 30,145
      - 26,268 (goal at most 26,300)
 
-The die is 3,877 um2, 12.9%, smaller than release 2.2's. A core 0.25 um
-wider would give exactly 65.0% but a die of 26,372 um2, over the goal, so the
-width is held at 202.23 um (3,745 sites) and the start lies 0.26 points
-above 65%, inside the half point.
+The die is 3,877 um2, 12.9%, smaller than release 2.2's, and the core 13.0%.
+A core 0.81 um wider (15 sites) would give exactly 65.0% but a die of 26,372
+um2, over the goal, so the width is held at 202.23 um (3,745 sites) and the
+start lies 0.26 points above 65%, inside the half point.
 
 Regions
 -------
@@ -2200,21 +2200,24 @@ coordinates change.
      - 2,208
      - 2,217
 
-The south edge keeps at least three M5 tracks (144 nm) between pins, 1,179
-pins in 202 um.
+The south edge keeps a pin pitch of at least three M5 tracks (144 nm), 1,179
+pins in 202 um. The read-data stretch has room for 551 pins at that pitch and
+holds 528, and the ``host_in`` stretch 525 at 192 nm and holds 515. Macro x
+positions lie on the manufacturing grid, as in the releases, not on the
+site grid.
 
 Power grid
 ----------
 
 The rails, M5 and M6 straps and their vias are the releases'. With the same
-201 mA in 15% less core, the releases' centred upper mesh would put the outer
+201 mA in 13% less core, the releases' centred upper mesh would put the outer
 M8 and M9 straps about 6.9 um from the edges, where the releases' two points
 (1.53% at 3.4 um from a feed, 6.9% at 20 um) predict about 2.7%. The upper
-mesh therefore starts its outer strap pair 3.4 um from every core edge
-(``MESH_EDGE``) and spreads the pairs between at the count nearest to the
-10.8 um pitch: M7 at 10.776 um (offset 3.408), M8 at 10.432 um (offset 3.4)
-and M9 at 10.584 um (offset 3.456). The partial-sum files at the east edge
-then have an M9 pair 3.5 um from their outer edge. The static drop is run by
+mesh therefore puts the outer edge of its outer strap pair 3.4 um from every
+core edge (``MESH_EDGE``) and spreads the pairs between at the count nearest
+to the 10.8 um pitch: M7 at 10.776 um, M8 at 10.432 um and M9 at 10.584 um,
+19 pairs across and 12 up. The partial-sum files at the east edge then have
+an M9 pair 3.5 um from their outer edge. The static drop is run by
 sign-off on the first layout built on this floorplan and must stay within
 3%.
 
@@ -2243,7 +2246,7 @@ the new floorplan (``flow/spare_grid_compact.tcl``).
      - 20
      - ck_core, ck_ring
    * - south
-     - 15 to 203, 1 to 15
+     - 15 to 154, 1 to 15
      - 20
      - ck_core
    * - north
@@ -2255,13 +2258,15 @@ the new floorplan (``flow/spare_grid_compact.tcl``).
      - 12
      - ck_core
    * - collector
-     - 154 to 203, 15 to 28
+     - 154 to 203, 1 to 28
      - 10
      - ck_core
 
 The reaches derived from slack are kept: 10 um under the partial sums, where
 a fix at 20 um would cost about 72 ps against 64 ps of slack, and 12 um in the
-control area. Each vector channel takes three modules, at a sixth, a half and
+control area. The collector's region now reaches down to the south edge,
+because the read data's registers there share the collector's slack; in
+release 2.1 the write band's 20 um reach ran under the partial sums. Each vector channel takes three modules, at a sixth, a half and
 five sixths of its height, which brings the reach along the channel from 28
 to 14 um; with the channel's width and its mouths the Manhattan reach is 18
 um. The micro-op, partial-sum and ingress channels keep one module each. The
