@@ -1132,3 +1132,135 @@ Timing, power and area figures are release 2.1's within the run-to-run
 spread of the extraction: the ECO adds no cell, and the 22 cells that it
 uses were already placed and counted. The release record gives the
 figures of its sign-off run.
+
+Release 3.0: compact outline
+============================
+
+Release 3.0, level ``avocet_pims_8000_compact``, has release 2.2's function,
+registers, reset values, boot order, clocks, port budgets and DFI
+requirements, so a chip that integrates release 2.2 keeps its RTL, timing
+constraints and software. Only the physical views differ. ``make handoff``
+writes them into ``build/avocet_pims_8000_compact/handoff``, with the same
+files as release 2.2's, the spare-cell list among them.
+
+The die is 204.390 x 128.520 um (26,268 um2, 12.9% less than release
+2.2's), with the core 1.080 um inside it on each side (202.230 x 126.360
+um). Pin sides, layers, sizes and the order of the pins within each group are
+the releases'; the coordinates follow the shorter edges. The LEF and DEF give
+every pin's place.
+
+.. list-table:: Signal pins by group
+   :header-rows: 1
+   :widths: 34 10 28 14 14
+
+   * - Group
+     - Pins
+     - Stretch (um)
+     - Least pitch (nm)
+     - Mean pitch (nm)
+   * - south, DFI write data and enables
+     - 520
+     - x 1.1 to 98.0
+     - 144
+     - 186
+   * - south, DFI commands and ``ck_core``
+     - 131
+     - x 98.0 to 124.0
+     - 144
+     - 200
+   * - south, DFI read data and valids
+     - 528
+     - x 124.0 to 203.3
+     - 144
+     - 151
+   * - north, ``host_in``, ``host_in_credit``, ``host_ready``
+     - 515
+     - x 1.1 to 101.7
+     - 192
+     - 195
+   * - north, ``ck_host``, ``host_out``
+     - 514
+     - x 101.7 to 203.3
+     - 192
+     - 196
+   * - west, scan, ring, resets, ``ck_ring``, ``ck_scan``
+     - 57
+     - y 1.1 to 127.4
+     - 2,208
+     - 2,217
+
+The macros keep their groups, orientations and facing channels; their
+lower-left corners move as follows (die coordinates, um).
+
+.. list-table:: Macro places
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Group
+     - x
+     - y
+   * - input vectors
+     - 15.08, 39.80, 56.52, 81.24
+     - 15.12
+   * - ingress
+     - 15.08, 31.44, 39.80, 56.16, 64.52, 80.88, 89.24, 105.60
+     - 99.36
+   * - micro-ops
+     - 97.96, 122.68
+     - 43.20
+   * - partial sums
+     - 153.87, 170.23, 178.59, 194.95
+     - 28.08 and 62.64
+
+The supply pins are still the M9 straps, each across the whole die height,
+and the M8 straps end in pins at the east and west edges. The upper mesh is
+no longer centred: its outer strap pairs lie 3.4 um from every core edge, so
+the pitch differs by layer.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 12 10 10 14 14 20 20
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First centre (um)
+     - Last centre (um)
+   * - VSS
+     - M9
+     - 19
+     - 1.6
+     - 10.584
+     - x 5.336
+     - x 195.848
+   * - VDD
+     - M9
+     - 19
+     - 1.6
+     - 10.584
+     - x 8.536
+     - x 199.048
+   * - VSS
+     - M8
+     - 12
+     - 1.6
+     - 10.432
+     - y 5.280
+     - y 120.032
+   * - VDD
+     - M8
+     - 12
+     - 1.6
+     - 10.432
+     - y 8.480
+     - y 123.232
+
+M7 keeps its width and spacing at a pitch of 10.776 um. A chip grid that
+drops onto the block's M9 pins must follow these positions, not release
+2.2's 10.8 um pitch.
+
+Clock insertion, timing views and power differ from release 2.2's by the
+new layout; the release record gives the figures, and the views'
+``clock_insertion.txt`` the insertion delay per clock and corner.
