@@ -72,7 +72,7 @@ SPARE_RECORD = $(REPORTS_DIR)/metal_eco_spares.txt
 else ifeq ($(LEVEL),compact)
 LEVEL_NAME := $(COMPACT_LEVEL)
 DESIGN_JSON := eco/$(HOLD_LEVEL).json
-GDS_DATE := 2026-12-26T09:00:00
+GDS_DATE := 2026-12-26T08:01:48
 SOURCE_READY := $(HOLD_SRC)/patched
 CHECK_BUILD = $(BUILD)/checks
 CHECK_SPARES = 1
@@ -341,8 +341,9 @@ KIT_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 
 # The GDS carries its level's fixed date in place of the build time, so that a
 # rebuild gives the release's checksum. Releases 1.0 and 1.1 keep the dates of
-# run r11's GDS, the grade has the date of the commit that added it, and
-# release 2.2 that of the commit that added its ECO stage.
+# run r11's GDS, the grade has the date of the commit that added it,
+# release 2.2 that of the commit that added its ECO stage, and release 3.0
+# that of the commit that added its level.
 $(FINAL_DIR)/gds.stamp: FORCE
 	$(call content_stamp,flow/gds.py,$(GDS_DATE))
 

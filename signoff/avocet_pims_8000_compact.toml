@@ -39,9 +39,14 @@ build = '''sed -i 's/^  assign limit = \(.*\);/  logic [3:0] limit_next; always_
 command = "make LEVEL=compact sim SIM_MATCH=test=window"
 says = "window: the waiting ACTab of subchannel 0 appeared in W + 4 after the write of N_AAW 1, expected W + 3"
 
-# an outline 0.81 um wider, the width that would give exactly 65%, breaks the die goal
+# the released GDS: the one just built must have the committed checksum
+[[rebuilt]]
+committed = "signoff/releases/avocet_pims_8000_compact.gds.sha256"
+built = "build/avocet_pims_8000_compact/final/avocet_pims.gds.sha256"
+
+# a GDS that differs from the release by one byte
 [[fault]]
-name = "die_over_goal"
-build = "sed -i 's/^DIEAREA ( 0 0 ) ( 204390 128520 ) ;/DIEAREA ( 0 0 ) ( 205200 128520 ) ;/' build/avocet_pims_8000_compact/final/avocet_pims.def"
-needs = ["build/avocet_pims_8000_compact/final/avocet_pims.def"]
-fails = "goals"
+name = "changed_release_gds"
+build = "printf x >> build/avocet_pims_8000_compact/final/avocet_pims.gds && make --no-print-directory LEVEL=compact gds-checksum"
+needs = ["build/avocet_pims_8000_compact/final/avocet_pims.gds"]
+fails = "rebuilt"
