@@ -323,3 +323,57 @@ area. Records of the runs that decided something stand beside this table.
      - 0 per probe
      - n/a
      - 19.6 ps + 2.6 ps/um (LVT NAND2); reach and LVT spares follow
+   * - d1 release 3.0, first layout
+     - 264217d
+     - GDS, hand-off, whole sign-off
+     - +61.0
+     - 0
+     - +9.2 (FF)
+     - 84 tracks before detailed routing, 0 after
+     - 0
+     - 6,929
+     - SIGNOFF FAIL: crossings (hold bits unlisted, ring request at
+       scan_out[11]), record; IR 1.56%
+   * - d2 chain ends off crossing sources
+     - f30dc69
+     - GDS (flow only)
+     - +58.3 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - not recorded
+     - 0
+     - not recorded
+     - crossings' hold buffers 1.43%, ck_host skew 19.6 ps at FF; releases
+       rebuilt bit-exact
+   * - d3 ingress channels without blockage
+     - 7d15623
+     - GDS, hand-off, sign-off (stopped at 811 s)
+     - +48.7 (flow)
+     - 0
+     - +9.4 (FF, flow)
+     - not recorded
+     - 0
+     - 6,946 (flow)
+     - crossings' hold buffers 1.10%, ck_host skew 8.2 ps; crossings FAIL on
+       the ck_ring chain end; ingress row 65.6% final
+   * - d4 closing hold margin 11 and 10 ps
+     - 7d15623 with the margin set
+     - GDS (flow only), twice
+     - +48.8, +48.7 (flow)
+     - 0
+     - +12.9 (FF, flow)
+     - not recorded
+     - 0
+     - not recorded
+     - hold buffers 4.53% and 4.35%; dropped
+   * - d5 mesh edges, collector reach
+     - 832fd0c
+     - GDS, hand-off, whole sign-off
+     - +110.9
+     - 0
+     - +9.75 (FF)
+     - 23 tracks before detailed routing, 0 after
+     - 0
+     - 6,934
+     - every design check passes; faults (die fault refused) and record
+       ERROR; IR 1.44%; layout frozen as release 3.0
