@@ -82,6 +82,9 @@ FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
 PLACE_SCRIPT := flow/place_compact.tcl
 # its spare regions, which every script that reads the grid takes from here
 export SPARE_GRID := flow/spare_grid_compact.tcl
+# No level of this outline is without spares, so the spare check holds the
+# chains to the synthesized flops and the planned chains.
+CHECK_SPARE_REFERENCE :=
 # outer strap pairs of the upper mesh this far from every core edge
 MESH_EDGE := 3.4
 else ifeq ($(LEVEL),base)

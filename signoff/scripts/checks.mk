@@ -253,9 +253,12 @@ ifneq ($(CHECK_SPARES),)
 endif
 	@echo "targets check caught every damage"
 
-# spare cells: structure, chains against the level without spares, distance to the nearest module, area
+# spare cells: structure, chains, distance to the nearest module, area and share by region
+# The chains are compared with the level without spares, or where there is none (CHECK_SPARE_REFERENCE
+# empty) with the synthesized flops and the planned chains.
 CHECK_SPARE_DB ?= $(if $(ECO_ODB),$(ECO_ODB),build/avocet_pims_8000_spare/results/7_eco.odb)
 CHECK_SPARE_REFERENCE ?= $(if $(GRADE_LEVEL),build/$(GRADE_LEVEL)/final/$(DESIGN).v,build/avocet_pims_8000/final/avocet_pims.v)
+CHECK_SPARE_SYNTHESIZED ?= $(SYNTH_NETLIST)
 CHECK_SPARES_DIR = $(CHECK_BUILD)/spares
 
 # the placed database against the grade's placed netlist, before the tree step
@@ -266,6 +269,7 @@ check-spares-placed: $(PLACE_DEF)
 check-spares:
 	@mkdir -p $(CHECK_SPARES_DIR)
 	@CHECK_SPARE_DB=$(CHECK_SPARE_DB) CHECK_SPARE_REFERENCE=$(CHECK_SPARE_REFERENCE) CHECK_WORK=$(CHECK_SPARES_DIR) \
+	  CHECK_SPARE_SYNTHESIZED=$(CHECK_SPARE_SYNTHESIZED) \
 	  CHECK_SPARE_PLACED=$(CHECK_SPARE_PLACED) CHECK_SPARE_USED=$(CHECK_SPARE_USED) \
 	  CHECK_PYTHON="$(CHECK_PYTHON)" FLOW_HOME=$(FLOW_HOME) $(CHECK_PNR) $(CHECK_SCRIPTS)/spares.tcl \
 	  > $(CHECK_SPARES_DIR)/spares.log 2>&1; \

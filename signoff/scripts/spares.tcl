@@ -25,11 +25,24 @@ proc finish {} {
 # The database is read rather than the DEF, which keeps neither dont_touch
 # nor the FIRM status.
 set layout $::env(CHECK_SPARE_DB)
-set reference $::env(CHECK_SPARE_REFERENCE)
+set reference [expr {[info exists ::env(CHECK_SPARE_REFERENCE)] ? $::env(CHECK_SPARE_REFERENCE) : ""}]
 set record [expr {[info exists ::env(CHECK_SPARE_USED)] ? $::env(CHECK_SPARE_USED) : ""}]
 set work $::env(CHECK_WORK)
 file mkdir $work
-foreach input [concat [list $layout $reference] [expr {$record eq "" ? {} : [list $record]}]] {
+
+# A level laid out afresh with its spares has no level without them, so its
+# chains are held to its synthesized flops and to the planned chains.
+set synthesized [expr {[info exists ::env(CHECK_SPARE_SYNTHESIZED)] ? $::env(CHECK_SPARE_SYNTHESIZED) : ""}]
+set chain_plan [file dirname [info script]]/../../flow/scan_stitch.tcl
+if {$reference ne ""} {
+  set chain_inputs [list $reference]
+} elseif {$synthesized ne ""} {
+  set chain_inputs [list $synthesized $chain_plan]
+} else {
+  set chain_inputs {}
+  verdict 0 "chains: neither a level without spares nor a synthesized netlist to compare with"
+}
+foreach input [concat [list $layout] $chain_inputs [expr {$record eq "" ? {} : [list $record]}]] {
   if {![file exists $input]} {
     verdict 0 "missing input: $input"
   }
@@ -442,12 +455,36 @@ if {$placed} {
 }
 detail "spare flops" $misclocked
 
-# scan chains against the level without spares, on a netlist of the database
+# scan chains against the level without spares, or its synthesized flops and
+# the plan, on a netlist of the database
 set netlist $work/spares.v
 write_verilog $netlist
+if {$reference ne ""} {
+  set compared [list --reference $reference]
+} else {
+  set clock_table $work/scan_clocks.txt
+  set fd [open $clock_table w]
+  set ports_of [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set ports {}
+    if {$net ne "NULL"} {
+      if {![dict exists $ports_of [$net getName]]} {
+        dict set ports_of [$net getName] [lindex [clock_source $net] 0]
+      }
+      set ports [dict get $ports_of [$net getName]]
+    }
+    puts $fd [join [concat [list [string map {\\ {}} [$inst getName]]] $ports]]
+  }
+  close $fd
+  set compared [list --synthesized $synthesized --plan $chain_plan --clocks $clock_table]
+}
 set python [expr {[info exists ::env(CHECK_PYTHON)] ? $::env(CHECK_PYTHON) : "python3"}]
 set status [catch {exec env {*}$python [file dirname [info script]]/spare_chains.py \
-  --netlist $netlist --reference $reference 2>@1} text]
+  --netlist $netlist {*}$compared 2>@1} text]
 puts $text
 if {$status || ![regexp {(^|\n)SPARE CHAINS PASS} $text]} {
   incr failures
@@ -467,9 +504,21 @@ foreach box $region_boxes {
   lassign $box name x0 y0 x1 y1 reach
   dict set bounds $name $reach
 }
+
+proc area_um2 {master} {
+  global dbu
+  return [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+proc add_area {table key area} {
+  upvar $table sums
+  dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $area}]
+}
+
 set distances [dict create]
 set worst [dict create]
 set over [dict create]
+set logic_area [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_physical $master] || [string match spare_* [$inst getName]]} {
@@ -501,6 +550,7 @@ foreach inst [$block getInsts] {
     set reach [dict get $bounds $region]
   }
   dict lappend distances $region $d
+  add_area logic_area $region [area_um2 $master]
   if {![dict exists $worst $region] || $d > [lindex [dict get $worst $region] 0]} {
     dict set worst $region [list $d [string map {\\ {}} [$inst getName]]]
   }
@@ -525,16 +575,6 @@ foreach region [lsort [dict keys $distances]] {
 }
 
 # counts and area
-proc area_um2 {master} {
-  global dbu
-  return [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
-}
-
-proc add_area {table key area} {
-  upvar $table sums
-  dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $area}]
-}
-
 set kind_count [dict create]
 set kind_area [dict create]
 set region_modules [dict create]
@@ -568,10 +608,21 @@ foreach kind [dict keys $spare_kind_cells] {
       [dict get $kind_area $kind]]
   }
 }
-puts [format "      %-12s %7s %6s %9s" region modules cells "area um2"]
+
+# Each region's share is its spares' area over all standard cells that the
+# distance check gives the region, spares included.
+puts [format "      %-12s %7s %6s %9s %11s %7s %8s %9s" region modules cells "area um2" "region um2" "share %" \
+  "reach um" "worst um"]
 foreach region [lsort [dict keys $region_modules]] {
-  puts [format "      %-12s %7d %6d %9.2f" $region [dict get $region_modules $region] [dict get $region_cells $region] \
-    [dict get $region_area $region]]
+  set area [dict get $region_area $region]
+  set whole [expr {$area + ([dict exists $logic_area $region] ? [dict get $logic_area $region] : 0.0)}]
+  set reach [expr {[dict exists $bounds $region] ? [dict get $bounds $region] : "none"}]
+  set far -
+  if {[dict exists $worst $region]} {
+    set far [format %.2f [lindex [dict get $worst $region] 0]]
+  }
+  puts [format "      %-12s %7d %6d %9.2f %11.1f %7.2f %8s %9s" $region [dict get $region_modules $region] \
+    [dict get $region_cells $region] $area $whole [expr {100.0 * $area / $whole}] $reach $far]
 }
 puts [format "spare area %.1f um2 in %d cells of %d modules, %.2f %% of the standard-cell area (%.0f um2, spares included)" \
   $spare_area [expr {$spare_count - [llength $misnamed]}] [dict size $modules] \

@@ -164,13 +164,24 @@ reconnect [member $fifth dff_ck_core] CLK $gated_net
 puts "spares damage: spare flops: ${fifth}_dff_ck_core (on [$gated_net getName] behind a clock gate)"
 
 # One flop stitched into a chain: it takes the scan input net of a scan flop
-# and drives that flop's scan input.
+# and drives that flop's scan input. The chain check names the net at the
+# last flop or port before a break, so the scan flop is the first whose scan
+# input comes straight from one, not through hold buffers.
 set scan_flop NULL
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] > 0 \
+    || ($driver ne "NULL" && [string match SDF* [[[$driver getInst] getMaster] getName]])} {
     set scan_flop $inst
     break
   }
+}
+if {$scan_flop eq "NULL"} {
+  error "spares damage: no scan flop takes its scan input straight from a flop or port"
 }
 set chain_net [[$scan_flop findITerm SI] getNet]
 set flop [member $sixth dff_ck_core]
