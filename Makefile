@@ -98,11 +98,16 @@ endif
 
 # release 3.0's floorplan limits: its die goal, a start of 65% within half a
 # point, and the placed ceiling derived again for that start
+# The final ceiling adds the releases' growth from the floorplan to the final
+# layout with spares, 5.4 points or about 1,590 um2 of cells, to the top of
+# the start window. On this core that area is 6.2 points, so the ceiling is
+# 65.5% + 6.2 = 71.7%.
 ifeq ($(LEVEL),compact)
 CHECK_DIE_MAX_UM2 := 26300
 CHECK_START := 0.65
 CHECK_START_TOLERANCE := 0.005
 CHECK_PLACED_MAX := 0.73
+CHECK_FINAL_MAX := 0.717
 endif
 
 BUILD := build/$(LEVEL_NAME)

@@ -204,23 +204,27 @@ check-hold-tt-fault:
 
 # utilization, skew and insertion, SLVT share, clock-pin slew
 CHECK_TARGETS_DIR = $(CHECK_BUILD)/targets
+# a level's start and final ceiling; where they are empty the check keeps the releases' start
+CHECK_UTILIZATION_LIMITS = CHECK_START=$(CHECK_START) CHECK_START_TOLERANCE=$(CHECK_START_TOLERANCE) \
+  CHECK_FINAL_MAX=$(CHECK_FINAL_MAX)
 
 check-targets:
 	@mkdir -p $(CHECK_TARGETS_DIR)
 	@$(CHECK_LAYOUT_ENV) CHECK_WORK=$(CHECK_TARGETS_DIR) CHECK_FLOORPLAN_RECORD=$(CHECK_FLOORPLAN_RECORD) \
-	  CHECK_SPARE_USED=$(CHECK_SPARE_USED) \
+	  CHECK_SPARE_USED=$(CHECK_SPARE_USED) $(CHECK_UTILIZATION_LIMITS) \
 	  $(CHECK_PNR) $(CHECK_SCRIPTS)/targets.tcl > $(CHECK_TARGETS_DIR)/targets.log 2>&1; \
 	$(CHECK_REPORT_LINES) $(CHECK_TARGETS_DIR)/targets.log; \
 	grep -q '^TARGETS PASS' $(CHECK_TARGETS_DIR)/targets.log \
 	  || { grep -q '^TARGETS FAIL' $(CHECK_TARGETS_DIR)/targets.log || tail -n 5 $(CHECK_TARGETS_DIR)/targets.log; exit 1; }
 
 # 35 % SLVT, one register clocked from the port, one register file's write clock behind delay cells,
-# a floorplan at 50 % and a 5 ps clock-path slew limit
+# a floorplan at 50 %, a 5 ps clock-path slew limit, and where the level has a final ceiling, cells
+# over it
 check-targets-fault:
 	@mkdir -p $(CHECK_TARGETS_DIR)/fault
 	@CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_DAMAGED_LAYOUT=$(CHECK_TARGETS_DIR)/fault/avocet_pims.def \
 	  CHECK_DAMAGED_RECORD=$(CHECK_TARGETS_DIR)/fault/floorplan_area.txt CHECK_SPARE_USED=$(CHECK_SPARE_USED) \
-	  FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_FINAL_MAX=$(CHECK_FINAL_MAX) FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_PNR) $(CHECK_SCRIPTS)/targets_damage.tcl > $(CHECK_TARGETS_DIR)/fault/damage.log 2>&1 \
 	  || { tail -n 5 $(CHECK_TARGETS_DIR)/fault/damage.log; exit 1; }
 	@for mode in func shift; do \
@@ -250,6 +254,10 @@ ifneq ($(CHECK_SPARES),)
 	  grep '^FAIL  spare flops clocked' $(CHECK_TARGETS_DIR)/fault/check.log | grep -qF "$$flop" \
 	    || { echo "targets check missed the damage behind: spare flop $$flop"; exit 1; }; \
 	done
+endif
+ifneq ($(CHECK_FINAL_MAX),)
+	@grep '^FAIL  final utilization' $(CHECK_TARGETS_DIR)/fault/check.log \
+	  || { echo "targets check missed the damage behind: final utilization"; exit 1; }
 endif
 	@echo "targets check caught every damage"
 

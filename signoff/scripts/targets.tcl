@@ -1,8 +1,6 @@
 source [file dirname [info script]]/load_layout.tcl
 source [file dirname [info script]]/spare_common.tcl
 
-set target_utilization_pct 56.0
-set utilization_tolerance_pct 0.5
 set skew_limit_ps 80.0
 set insertion_limit_ps 350.0
 set slvt_limit_pct 28.0
@@ -24,7 +22,21 @@ if {$spare_record ne "" && ![file exists $spare_record]} {
   close $fd
 }
 
-# utilization at the floorplan and now
+# Utilization at the floorplan and now, against the level's start and final
+# ceiling. The releases give neither, so they keep 56 % within half a point
+# and no ceiling.
+proc level_limit {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set target_utilization_pct [expr {100.0 * [level_limit CHECK_START 0.56]}]
+set utilization_tolerance_pct [expr {100.0 * [level_limit CHECK_START_TOLERANCE 0.005]}]
+set final_max_pct [level_limit CHECK_FINAL_MAX {}]
+if {$final_max_pct ne {}} {
+  set final_max_pct [expr {100.0 * $final_max_pct}]
+}
 set record $::env(CHECK_FLOORPLAN_RECORD)
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
@@ -71,17 +83,27 @@ if {![file exists $record]} {
     }
   }
   close $fd
-  set start_pct [expr {100.0 * ([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) \
-    / [dict get $figures core_area_um2]}]
+  # taps count where the floorplan recorded them
+  set start_area [expr {[dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]}]
+  set counted [format "synthesized cells %.0f um2" [dict get $figures cell_area_um2]]
+  if {[dict exists $figures tap_area_um2]} {
+    set start_area [expr {$start_area + [dict get $figures tap_area_um2]}]
+    append counted [format ", taps %.0f um2" [dict get $figures tap_area_um2]]
+  }
+  set start_pct [expr {100.0 * $start_area / [dict get $figures core_area_um2]}]
   verdict [expr {abs($start_pct - $target_utilization_pct) <= $utilization_tolerance_pct}] \
-    [format "starting utilization %.1f %% (synthesized cells %.0f um2 and macros %.0f um2 over %.0f um2), target %.0f %%" \
-      $start_pct [dict get $figures cell_area_um2] [dict get $figures macro_area_um2] \
-      [dict get $figures core_area_um2] $target_utilization_pct]
+    [format "starting utilization %.1f %% (%s and macros %.0f um2 over %.0f um2), target %.0f %%" \
+      $start_pct $counted [dict get $figures macro_area_um2] [dict get $figures core_area_um2] $target_utilization_pct]
   verdict [expr {abs([dict get $figures core_area_um2] - $core_area) < 1.0}] \
     [format "core of the layout, %.0f um2, is the floorplan's" $core_area]
 }
-puts [format "final utilization %.1f %% (cells %.0f um2, taps %.0f um2 and macros %.0f um2 over %.0f um2)" \
+set final_text [format "final utilization %.1f %% (cells %.0f um2, taps %.0f um2 and macros %.0f um2 over %.0f um2)" \
   $final_pct $cell_area $tap_area $macro_area $core_area]
+if {$final_max_pct eq {}} {
+  puts $final_text
+} else {
+  verdict [expr {$final_pct <= $final_max_pct}] [format "%s, ceiling %.1f %%" $final_text $final_max_pct]
+}
 if {$spares > 0} {
   puts [format "final utilization without spares %.1f %% (cells %.0f um2, the %d spare cells' %.0f um2 left out)" \
     [expr {100.0 * ($cell_area - $spare_area + $tap_area + $macro_area) / $core_area}] \

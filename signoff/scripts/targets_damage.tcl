@@ -155,4 +155,30 @@ puts $fd [format "macro_area_um2 %.1f" $macro_area]
 puts $fd [format "core_area_um2 %.1f" $core_area]
 close $fd
 
+# Where the level has a final ceiling, unconnected buffers at the place of
+# the first cell take the final utilization half a point over it.
+if {[info exists ::env(CHECK_FINAL_MAX)] && $::env(CHECK_FINAL_MAX) ne ""} {
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || ([$master getType] ni {CORE_SPACER ENDCAP} \
+      && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]])} {
+      set used_area [expr {$used_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    }
+  }
+  set wanted [expr {($::env(CHECK_FINAL_MAX) + 0.005) * $core_area - $used_area}]
+  set filler [$db findMaster BUFx2_ASAP7_75t_R]
+  set filler_area [expr {[$filler getWidth] * [$filler getHeight] / ($dbu * $dbu)}]
+  lassign [[lindex $cells 0] getLocation] x y
+  set added 0
+  while {$added * $filler_area < $wanted} {
+    set extra [odb::dbInst_create $block $filler targets_damage_$added]
+    $extra setLocation $x $y
+    $extra setPlacementStatus PLACED
+    incr added
+  }
+  puts [format "targets damage: %d unconnected buffers, %.1f um2, over the final ceiling" $added \
+    [expr {$added * $filler_area}]]
+}
+
 write_def $::env(CHECK_DAMAGED_LAYOUT)
