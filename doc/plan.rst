@@ -2285,3 +2285,21 @@ um2 under the releases' ceiling of 70%. The placed ceiling is therefore 73%.
 For every level the check also holds each macro's lower edge to the 2.16 um
 step and each east-west macro gap to a pin channel, zero or at least 14 um,
 and it is seen to fail on a copy with a 10 um gap between two macro backs.
+
+Own checks
+----------
+
+The project's own checks run on the level's final layout as on the spare
+levels', with the level's own limits. The targets check takes the start from
+the level (65% within half a point, taps counted) and holds the final
+utilization to 71.7%, the top of the start window plus the releases' growth
+of about 1,590 um2 to the final layout with spares (6.2 points on this core).
+Release 3.0 has no level without spares to compare chains with, so the spare
+check requires each of the 16 chains to be traced whole inside one tree, the
+count per tree to be the stitch step's (13, 2 and 1), and the chains to hold
+every flop of the synthesized netlist exactly once, with no spare on a chain.
+Its region table gives each region's cell area, the spares' share of it, the
+reach and the worst distance of a cell from a module. The planner of this
+level samples every second row, because with every fourth a cell in a
+region's edge rows could lie up to 0.3 um beyond the reach (run d5, three
+cells in the north region).

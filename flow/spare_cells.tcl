@@ -253,6 +253,7 @@ set seeds $modules
 set plan_dir [file join $results spare_plan]
 file mkdir $plan_dir
 set fd [open $plan_dir/layout.txt w]
+puts $fd "sample_rows $spare_sample_rows"
 foreach row [$block getRows] {
   set box [$row getBBox]
   puts $fd "row [um [$box yMin]] [um [$box xMin]] [um [$box xMax]]"

@@ -35,6 +35,10 @@ set spare_channels {
 set spare_channel_margin 1.0
 set spare_channel_mouth 2.4
 
+# The planner samples every fourth row, and a point of the rows between
+# samples lies within a margin of the nearest.
+set spare_sample_rows 4
+
 # the clocks of the channel modules' flops
 set spare_channel_flops {vector {ck_core} uop {ck_core} psum {ck_core} ingress {ck_core ck_host}}
 

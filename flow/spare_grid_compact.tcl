@@ -26,3 +26,7 @@ set spare_channels {
   {ingress u_ingress.u_fifo.g_macro\[4\].u_mem u_ingress.u_fifo.g_macro\[5\].u_mem {0.5} 3 20}
   {ingress u_ingress.u_fifo.g_macro\[6\].u_mem u_ingress.u_fifo.g_macro\[7\].u_mem {0.5} 3 20}
 }
+
+# Rows at a region's edge can lie three rows past the last sampled one, which
+# the margin of four-row sampling does not cover; every second row does.
+set spare_sample_rows 2

@@ -11,13 +11,17 @@ CANDIDATE_STEP = 1.08
 CANDIDATE_ROWS = 2
 ROW_HEIGHT = 0.27
 
-# Samples are covered this much inside the reach, so that every point of the
-# rows between them is within it.
-SAMPLE_SLACK = (SAMPLE_STEP + SAMPLE_ROWS * ROW_HEIGHT) / 2
+
+
+def sample_slack(sample_rows):
+    """Samples are covered this much inside the reach, so that every point of
+    the rows between them is within it."""
+    return (SAMPLE_STEP + sample_rows * ROW_HEIGHT) / 2
 
 
 def read_layout(path):
-    layout = {"rows": [], "taken": defaultdict(list), "regions": [], "widths": {}, "seeds": []}
+    layout = {"rows": [], "taken": defaultdict(list), "regions": [], "widths": {}, "seeds": [],
+              "sample_rows": SAMPLE_ROWS}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -34,6 +38,8 @@ def read_layout(path):
                 layout["regions"].append((name, float(x0), float(y0), float(x1), float(y1), float(reach)))
             elif kind == "width":
                 layout["widths"][values[0]] = (float(values[1]), float(values[2]))
+            elif kind == "sample_rows":
+                layout["sample_rows"] = int(values[0])
             elif kind == "seed":
                 x0, y0, x1, y1 = (float(value) for value in values[1:])
                 layout["seeds"].append((values[0], x0, y0, x1, y1))
@@ -89,9 +95,11 @@ def main():
     row_ys = sorted(spans)
 
     # points that must be within reach: along every few rows
+    sample_rows = layout["sample_rows"]
+    slack = sample_slack(sample_rows)
     samples = []
     for index, y in enumerate(row_ys):
-        if index % SAMPLE_ROWS:
+        if index % sample_rows:
             continue
         for start, end in spans[y]:
             count = max(1, int(math.ceil((end - start) / SAMPLE_STEP)))
@@ -99,7 +107,7 @@ def main():
                 x = min(start + step * SAMPLE_STEP, end)
                 region = region_of(regions, x, y + ROW_HEIGHT / 2)
                 if region is not None:
-                    samples.append((x, y + ROW_HEIGHT / 2, region[5] - SAMPLE_SLACK))
+                    samples.append((x, y + ROW_HEIGHT / 2, region[5] - slack))
     max_reach = max(region[5] for region in regions)
 
     # module outlines on two rows, or on one where two don't fit, on a coarse step
