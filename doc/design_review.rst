@@ -951,7 +951,7 @@ the requirements and the plan. No requirement was eased.
        126.36 um core, the capture register moves into the ingress channels,
        and the region budgets are given before placement.
      - region table planned against placed and final in the records of runs
-       d1 to d5; congestion map and placed timing of each layout
+       d1 to d6; congestion map and placed timing of each layout
    * - D2
      - Stacked macros cannot abut on the 2.16 um step, and the 14 um gap rule
        applied to vertical gaps would make the column 144 um tall.
@@ -1012,7 +1012,7 @@ the requirements and the plan. No requirement was eased.
        densities are compared with the plan in each record, and hold
        buffers are split by cause against their budgets by the own hold
        check.
-     - region table of runs d1 to d5; own hold check at TT
+     - region table of runs d1 to d6; own hold check at TT
    * - C4
      - The write band's 20 um reach ran under the partial sums, where the
        collector's reach is 10 um.

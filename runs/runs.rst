@@ -377,3 +377,14 @@ area. Records of the runs that decided something stand beside this table.
      - 6,934
      - every design check passes; faults (die fault refused) and record
        ERROR; IR 1.44%; layout frozen as release 3.0
+   * - d6 spare planner on every second row
+     - c489c8c
+     - GDS, hand-off, whole sign-off, own checks
+     - +62.6
+     - 0
+     - +8.5 (FF)
+     - 23 tracks before detailed routing, 0 after
+     - 0
+     - 6,911
+     - every design check and own check passes; rebuilt and its fault on
+       the old checksum, record; layout frozen as release 3.0
