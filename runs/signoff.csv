@@ -31,6 +31,22 @@ avocet_pims_8000,setup_slack_ns,0.063828
 avocet_pims_8000,synth_cells,35819
 avocet_pims_8000,timed_endpoints,44855
 avocet_pims_8000,wire_length_um,370308
+avocet_pims_8000_compact,bench_act_window_gross_pct,93.66
+avocet_pims_8000_compact,bench_act_window_pct,95.8
+avocet_pims_8000_compact,bench_cycles,44551
+avocet_pims_8000_compact,cell_area_um2,6911.4
+avocet_pims_8000_compact,core_area_um2,25553.8
+avocet_pims_8000_compact,die_area_um2,26268.2
+avocet_pims_8000_compact,excepted_endpoints,2522
+avocet_pims_8000_compact,exceptions,16
+avocet_pims_8000_compact,hold_slack_ns,0.008502
+avocet_pims_8000_compact,max_delays_ns,1
+avocet_pims_8000_compact,period_ns,1
+avocet_pims_8000_compact,power_mw,140.517
+avocet_pims_8000_compact,setup_slack_ns,0.06259
+avocet_pims_8000_compact,synth_cells,35719
+avocet_pims_8000_compact,timed_endpoints,44863
+avocet_pims_8000_compact,wire_length_um,400855
 avocet_pims_8000_eco1,bench_act_window_gross_pct,93.66
 avocet_pims_8000_eco1,bench_act_window_pct,95.8
 avocet_pims_8000_eco1,bench_cycles,44551
