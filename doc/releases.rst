@@ -5,7 +5,7 @@ Avocet-PIMS releases
 Avocet-PIMS is released as one flat block, ``avocet_pims``, in ASAP7. Each
 release is a level of the Makefile and is named by its commit, since the
 repository carries no tags. Every release stays buildable from the current
-commit, and ``make signoff`` rebuilds and signs off all five levels.
+commit, and ``make signoff`` rebuilds and signs off all six levels.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -17,6 +17,13 @@ commit, and ``make signoff`` rebuilds and signs off all five levels.
      - Commit
      - Run
      - Verdicts
+   * - 3.0, release 2.2's function in a compact outline
+     - ``avocet_pims_8000_compact``
+     - ``compact``
+     - a2797a8
+     - r16
+     - SIGNOFF PASS on all six levels from one uninterrupted ``make
+       signoff``, and PASS with ``--release`` on the compact level
    * - 2.2, DDR5-8000 with CTRL hold bits
      - ``avocet_pims_8000_eco1``
      - ``8000eco1``
@@ -55,8 +62,9 @@ commit, and ``make signoff`` rebuilds and signs off all five levels.
 The GDS of each level carries a fixed date in its library and structure
 records (``GDS_DATE`` in the Makefile) in place of the time at which it was
 written, so a rebuild of a release gives the same file. Releases 1.0 and 1.1
-keep the dates of run r11's GDS, release 2.0 that of run r12's, and release
-2.2 the date of the commit that added its ECO stage. Sign-off's rebuilt check
+keep the dates of run r11's GDS, release 2.0 that of run r12's, release
+2.2 the date of the commit that added its ECO stage, and release 3.0 that of
+the commit that added its level. Sign-off's rebuilt check
 holds each released level's GDS to the checksum committed in
 ``signoff/releases``. A GDS
 written by the merge before the fixed dates differs from its release only in
@@ -67,13 +75,262 @@ checksums differ between rebuilds.
 The outline was frozen with the RTL at commit a454be9. It is a core of
 216.76 x 135.54 um in a die of 218.92 x 137.70 um (30,145 um2), against the
 goal of at most 30,150 um2. The floorplan script builds it from fixed
-figures and sign-off measures it. Every release keeps it, with the same pins
-and macro places.
+figures and sign-off measures it. Releases 1.0 to 2.2 keep it, with the same
+pins and macro places. Release 3.0 has its own outline, a core of 202.23 x
+126.36 um in a die of 204.39 x 128.52 um (26,268 um2), against its goal of
+at most 26,300 um2, with the same pin sides and order.
 
 Paths through the macros and the power and IR-drop figures rest on the
 macros' typical-only views, timed with a 10% derate, so those figures are
 estimates. The grade's macro access power is the specification's figures
 times 10/9.
+
+
+Release 3.0
+===========
+
+Release 3.0 is commit a2797a8, level ``avocet_pims_8000_compact`` (``make
+LEVEL=compact``), signed off in run r16. It lays release 2.2's function out
+again from synthesis, at the DDR5-8000 grade's clocks, in a 1.6:1 outline
+at 65% starting utilization, for a module buffer with a smaller die. Its
+sources are release 2.2's patched copy and its synthesized netlist is
+release 2.2's, so the hold bits are ordinary registers here. Limits are the
+grade's with the die goal at 26,300 um2. The level has its own floorplan
+(the ingress and vector memories in the west column over a 14.04 um write
+band, the micro-ops against the vectors' east edge, the partial sums at the
+east edge), an upper supply mesh whose outer straps lie 3.4 um from every
+core edge, and its own spare grid with three modules in each vector
+channel. The plan gives the outline, region budgets, macro places, pins,
+grid and spare reaches in section Compact derivative (release 3.0), and the
+design review covers it in rows D1 to D5 and C1 to C8, and release 2.2's
+review in rows U1 to U4.
+
+Run r16 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r16`` from a
+clean checkout of a2797a8, with an empty build folder and an empty HOME, at
+the pinned eight threads: one uninterrupted run of all six levels in 148 min
+22 s, after the free-space check. Every level passed with its own checks:
+``SIGNOFF PASS`` for releases 1.0 to 2.2 (30, 31, 30, 30 and 31 checks) and
+``SIGNOFF PASS avocet_pims_8000_compact: 30 passed``. Every GDS equals its
+committed checksum, and the csv rows of releases 1.0 to 2.2 equal the
+committed ones; release 3.0's rows are new. ``signoff run
+signoff/avocet_pims_8000_compact.toml --release`` on that build gave
+``SIGNOFF PASS avocet_pims_8000_compact: 31 passed`` in 17 min 48 s (goals 2 of 2, faults 4 of 4, record 18 of 18). The layout is run d6's, which run r16 rebuilt bit-exact, and
+every sign-off figure of run r16 equals run d6's.
+
+.. list-table:: GDS of release 3.0
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-26T08:01:48
+     - run d6 and run r16, equal to the committed checksum
+     - ``ddadf7ed97389e3797c4ae4ee11cfad7577474538a6ea680b0db5a84615f69ba``
+
+The `floorplan picture <floorplan_8000_compact.png>`__ is drawn by ``make
+LEVEL=compact floorplan-picture`` and the `layout picture
+<layout_8000_compact.png>`__ by ``make LEVEL=compact layout-picture``, both
+from run d6's final layout, which run r16 rebuilt bit-exact.
+
+.. list-table:: Targets and results of release 3.0 (run r16, commit a2797a8), beside release 2.2 (run r14), whose hold buffers are release 2.1's
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - Target
+     - Specification
+     - 3.0
+     - 2.2
+   * - setup at SS, 5% OCV, func, shift
+     - 1,000 ps period
+     - +62.6, +943.5 ps
+     - +82.3, +929.7 ps
+   * - hold at SS, TT and FF, both modes
+     - met
+     - +26.2, +14.9, +8.5 ps
+     - +26.5, +15.2, +9.6 ps
+   * - hold buffers by cause
+     - under 10% of cell area
+     - 2.35%: macros 0.54, crossings 0.66, scan 1.03, other 0.12
+     - 2.62%: macros 0.35, crossings 1.37, scan 0.88, other 0.01
+   * - skew over every sink, spares included, SS
+     - 80 ps
+     - 63.1 ck_core, 64.3 ck_host, 3.2 ck_ring, 67.7 ck_scan
+     - 57.1 ck_core, 56.7 ck_host, 65.7 ck_scan
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 259.1 ck_core, 242.9 ck_host, 227.6 ck_ring, 268.1 ck_scan
+     - 256.3, 253.4, 257.5, 303.0 ps
+   * - SLVT share
+     - at most 28%
+     - 6.5%
+     - 5.7%
+   * - signal routing
+     - M1 to M7
+     - M2 to M7 wired, 0 router violations, DRC passed
+     - M1 to M7
+   * - static IR drop
+     - 3%
+     - 1.55%, estimate
+     - 1.53%, estimate
+   * - act_window_pct
+     - at least 95
+     - 95.80
+     - 95.80
+   * - starting utilization
+     - 65% within half a point
+     - 65.3% (71.0% final)
+     - 56.5% (61.9% final)
+   * - die
+     - at most 26,300 um2
+     - 26,268.2 um2 (204.39 x 128.52 um), 12.9% less
+     - 30,144.7 um2
+   * - pin sides
+     - as the releases
+     - host north, DFI south, ring, scan, resets west
+     - same
+   * - power at TT
+     - (reported)
+     - 140.5 mW, estimate
+     - 140.6 mW, estimate
+   * - placed cells
+     - about 50,000
+     - 43,821
+     - 44,122
+
+Hold at FF is 1.1 ps under release 2.2's. The three endpoints under 9.6 ps
+are scan inputs of chain neighbours with no logic between them, whose slack
+at FF moves by about a picosecond from one placement to the next (runs d1
+to d6 read 9.2 to 9.75 and then 8.5 ps with the same settings); lifting every
+such link with the closing stage's hold margin cost about 1,100 hold buffers
+(run d4). The crossings' share of hold buffers fell from 1.37% to 0.66%,
+because the capture register now sits in the ingress channels under its
+pins and ck_host's registers spread over 8 ps instead of 20.
+
+.. list-table:: Spares by region (own spare check, run r16)
+   :header-rows: 1
+   :widths: 16 12 10 14 14 12 12
+
+   * - Region
+     - Modules
+     - Cells
+     - Area (um2)
+     - Share of region
+     - Reach (um)
+     - Worst (um)
+   * - collector
+     - 11
+     - 143
+     - 15.7
+     - 2.05%
+     - 10
+     - 9.34
+   * - control
+     - 20
+     - 260
+     - 28.6
+     - 1.85%
+     - 12
+     - 11.18
+   * - ingress channels
+     - 4
+     - 56
+     - 6.9
+     - 1.61%
+     - 20
+     - 16.52
+   * - north
+     - 13
+     - 177
+     - 20.9
+     - 1.29%
+     - 14
+     - 13.82
+   * - partial-sum channels
+     - 4
+     - 52
+     - 5.7
+     - 8.11%
+     - 23
+     - 19.01
+   * - south
+     - 6
+     - 78
+     - 8.6
+     - 0.77%
+     - 20
+     - 19.12
+   * - micro-op channel
+     - 1
+     - 13
+     - 1.4
+     - 5.81%
+     - 16
+     - 14.45
+   * - vector channels
+     - 6
+     - 78
+     - 8.6
+     - 2.00%
+     - 18
+     - 16.58
+   * - west
+     - 7
+     - 95
+     - 11.2
+     - 1.22%
+     - 20
+     - 19.01
+   * - all
+     - 72
+     - 952
+     - 107.5
+     - 1.56%
+     - 
+     - 
+
+The vector channels' worst distance is 16.6 um with three modules, against
+release 2.1's 28 um with two.
+
+Closed at release 3.0
+---------------------
+
+- Release 2.2's function in a 26,268 um2 die at 65.3% start, every target of
+  the grade met at its clocks, with SIGNOFF PASS and ``--release`` PASS from
+  one uninterrupted clean-checkout run of all six levels (U1), and the own
+  checks passing on its final layout.
+- The plan's region budgets were compared with the placed and final layouts
+  of every layout run (records d1 to d6); every region ends under 65%.
+- Equivalence of the placed netlist (CI) and the final netlist (sign-off)
+  with release 2.2's patched copy.
+- ``make signoff`` checks its free space before any level (U1).
+- The testbench takes W of a register write from the ring's timing, and a
+  hold late on both edges and an N_AAW write one decision late now fail (U2,
+  U3); the interface specification's N_AAW rule is corrected (see
+  Corrections).
+- No scan chain ends on a flop that launches a synchronized crossing.
+- Release 2.2's early check keeps release 2.1's database, with its reason
+  written beside the rule (U4); release 3.0's reads its own.
+- Releases 1.0 to 2.2 rebuild to their committed GDS.
+
+Open at release 3.0
+-------------------
+
+Nothing stands in ``signoff/pending``. These weaknesses are known, besides
+those of the releases below:
+
+- Hold at FF is 8.5 ps, under release 2.2's 9.6 ps, at three scan inputs
+  (above); a scripted buffer on those three inputs was not tried.
+- The plan's section was written after the first trial placement (run d1),
+  though its budgets come from release 2.1's layout and not from that run.
+- The west strip ends at 55% against a planned 34%: the placer moves about
+  350 um2 of schedulers, broadcast cells and buffers there from the east
+  region, which ends at 53% against 60%.
+- The ingress row ends at 64.8%, within a point of the plan's 65%.
+- The plan's first IR check ran at sign-off of the first layout, not on the
+  floorplan alone.
+- The spare planner samples every second row for this level only; release
+  2.1 keeps every fourth to keep its GDS.
 
 
 Release 2.2

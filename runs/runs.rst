@@ -388,3 +388,15 @@ area. Records of the runs that decided something stand beside this table.
      - 6,911
      - every design check and own check passes; rebuilt and its fault on
        the old checksum, record; layout frozen as release 3.0
+   * - r16 release 3.0
+     - a2797a8
+     - GDS of all six levels, whole sign-off and own checks of each,
+       --release on the compact level
+     - +62.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 6,911
+     - SIGNOFF PASS on all six levels from one uninterrupted make signoff
+       (148 min), PASS with --release (31 checks); every GDS bit-exact
