@@ -30,7 +30,7 @@ CTS_ARGS ?= -max_skew 30
 # these settings the ECO stage of release 1.1 routes its nets otherwise and
 # its GDS is no longer run r11's. make LEVEL=eco1 timer-correlation
 # TIMER_SETTINGS=tools/timer.tcl times release 1.1 with them.
-ifneq ($(filter 8000 spare 8000eco1 compact,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1 compact lowpower,$(LEVEL)),)
 TIMER_SETTINGS ?= tools/timer.tcl
 endif
 
@@ -87,7 +87,7 @@ $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
 endif
 
 # The spare flops' clock pins are joined to the trees once they are built.
-SPARE_CLOCK_SCRIPT := $(if $(filter spare compact,$(LEVEL)),flow/spare_clock.tcl)
+SPARE_CLOCK_SCRIPT := $(if $(filter spare compact lowpower,$(LEVEL)),flow/spare_clock.tcl)
 
 $(RESULTS_DIR)/cts.stamp: $(PLACE_DEF) FORCE
 	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS))
@@ -122,7 +122,7 @@ $(CLOSURE_ODB): $(RESULTS_DIR)/eco.stamp
 
 # Control endpoints of the level with spare cells get their setup margin by
 # threshold swaps on the routed database, which rewrite the final folder.
-ifneq ($(filter spare compact,$(LEVEL)),)
+ifneq ($(filter spare compact lowpower,$(LEVEL)),)
 $(RESULTS_DIR)/margin.stamp: $(CLOSURE_ODB) FORCE
 	$(call content_stamp,$(CLOSURE_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/control_margin.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
@@ -223,7 +223,7 @@ $(RESULTS_DIR)/clock_insertion_%.txt: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef
 	CORNER=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_clock_insertion_$*.log flow/clock_insertion.tcl
 
 # the spare cells of the levels that have them, with place, region and clock
-ifneq ($(filter spare 8000eco1 compact,$(LEVEL)),)
+ifneq ($(filter spare 8000eco1 compact lowpower,$(LEVEL)),)
 $(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) $(SPARE_RECORD) flow/platform.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/scan_trace.tcl \
     flow/spare_list.tcl
 	mkdir -p $(@D) $(LOG_DIR)
