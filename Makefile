@@ -14,7 +14,9 @@ override THREADS := 8
 # release 2.2 (LEVEL 8000eco1), a metal-only ECO on the spare level's final
 # database, whose RTL and testbench are the grade's with the patch in eco/;
 # and release 3.0 (LEVEL compact), release 2.2's netlist laid out afresh in a
-# smaller outline, with its own floorplan, supply mesh and spare grid.
+# smaller outline, with its own floorplan, supply mesh and spare grid; and
+# release 3.1 (LEVEL lowpower), release 3.0's outline with the memories'
+# clocks gated, from release 2.2's sources with the patch in eco/.
 LEVEL ?= base
 BASE_BUILD := build/$(DESIGN)
 ECO_LEVEL := $(DESIGN)_eco1
@@ -31,6 +33,10 @@ HOLD_PATCH := eco/$(HOLD_LEVEL).patch
 HOLD_SRC := build/$(HOLD_LEVEL)/src
 HOLD_BUILD := build/$(HOLD_LEVEL)
 COMPACT_LEVEL := $(GRADE_LEVEL)_compact
+LOWPOWER_LEVEL := $(GRADE_LEVEL)_lowpower
+LOWPOWER_PATCH := eco/$(LOWPOWER_LEVEL).patch
+LOWPOWER_BENCH_PATCH := eco/$(LOWPOWER_LEVEL)_bench.patch
+LOWPOWER_SRC := build/$(LOWPOWER_LEVEL)/src
 ifeq ($(LEVEL),eco1)
 LEVEL_NAME := $(ECO_LEVEL)
 DESIGN_JSON := eco/design.json
@@ -74,6 +80,22 @@ LEVEL_NAME := $(COMPACT_LEVEL)
 DESIGN_JSON := eco/$(HOLD_LEVEL).json
 GDS_DATE := 2026-12-26T08:01:48
 SOURCE_READY := $(HOLD_SRC)/patched
+else ifeq ($(LEVEL),lowpower)
+LEVEL_NAME := $(LOWPOWER_LEVEL)
+DESIGN_JSON := eco/$(LOWPOWER_LEVEL).json
+GDS_DATE := 2026-12-26T14:00:00
+SOURCE_READY := $(LOWPOWER_SRC)/patched
+else ifeq ($(LEVEL),base)
+LEVEL_NAME := $(DESIGN)
+DESIGN_JSON := design.json
+GDS_DATE := 2026-12-25T12:36:04
+SOURCE_READY :=
+else
+$(error LEVEL is base, eco1, 8000, spare, 8000eco1, compact or lowpower)
+endif
+
+# the compact outline, shared by releases 3.0 and 3.1
+ifneq ($(filter compact lowpower,$(LEVEL)),)
 CHECK_BUILD = $(BUILD)/checks
 CHECK_SPARES = 1
 CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
@@ -87,13 +109,6 @@ export SPARE_GRID := flow/spare_grid_compact.tcl
 CHECK_SPARE_REFERENCE :=
 # outer strap pairs of the upper mesh this far from every core edge
 MESH_EDGE := 3.4
-else ifeq ($(LEVEL),base)
-LEVEL_NAME := $(DESIGN)
-DESIGN_JSON := design.json
-GDS_DATE := 2026-12-25T12:36:04
-SOURCE_READY :=
-else
-$(error LEVEL is base, eco1, 8000, spare, 8000eco1 or compact)
 endif
 
 # release 3.0's floorplan limits: its die goal, a start of 65% within half a
@@ -102,7 +117,7 @@ endif
 # layout with spares, 5.4 points or about 1,590 um2 of cells, to the top of
 # the start window. On this core that area is 6.2 points, so the ceiling is
 # 65.5% + 6.2 = 71.7%.
-ifeq ($(LEVEL),compact)
+ifneq ($(filter compact lowpower,$(LEVEL)),)
 CHECK_DIE_MAX_UM2 := 26300
 CHECK_START := 0.65
 CHECK_START_TOLERANCE := 0.005
@@ -116,7 +131,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
 # Each mode's constraints are a list of files, read in order in one session.
 # The grade's own file sets its periods ahead of the shared constraints, and
 # the releases, which have none, keep the periods written in them.
-ifneq ($(filter 8000 spare 8000eco1 compact,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1 compact lowpower,$(LEVEL)),)
 LEVEL_SDC := constraints/$(GRADE_LEVEL).sdc
 else
 LEVEL_SDC :=
@@ -148,7 +163,7 @@ FINISH_ODB := $(RESULTS_DIR)/6_final.odb
 CLOSURE_ODB := $(RESULTS_DIR)/7_eco.odb
 ifeq ($(LEVEL),eco1)
 ECO_ODB := $(RESULTS_DIR)/eco_final.odb
-else ifneq ($(filter spare compact,$(LEVEL)),)
+else ifneq ($(filter spare compact lowpower,$(LEVEL)),)
 ECO_ODB := $(RESULTS_DIR)/8_margin.odb
 else ifeq ($(LEVEL),8000eco1)
 ECO_ODB := $(RESULTS_DIR)/9_eco.odb
@@ -167,7 +182,7 @@ HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).v \
   $(HANDOFF_DIR)/$(DESIGN)_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/clock_insertion.txt
 # the levels with spare cells hand off their list too
-ifneq ($(filter spare 8000eco1 compact,$(LEVEL)),)
+ifneq ($(filter spare 8000eco1 compact lowpower,$(LEVEL)),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/spare_cells.txt
 endif
 RUN_NAME ?= local
@@ -233,7 +248,8 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 # build/avocet_pims_8000/handoff (the DDR5-8000 grade),
 # build/avocet_pims_8000_spare/handoff (the grade with spare cells),
 # build/avocet_pims_8000_eco1/handoff (release 2.2) and
-# build/avocet_pims_8000_compact/handoff (release 3.0)
+# build/avocet_pims_8000_compact/handoff (release 3.0) and
+# build/avocet_pims_8000_lowpower/handoff (release 3.1)
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 handoff:
 	$(MAKE) --no-print-directory LEVEL=base handoff-level
@@ -242,6 +258,7 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=spare handoff-level
 	$(MAKE) --no-print-directory LEVEL=8000eco1 handoff-level
 	$(MAKE) --no-print-directory LEVEL=compact handoff-level
+	$(MAKE) --no-print-directory LEVEL=lowpower handoff-level
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 BENCH_JOBS ?= $(THREADS)
@@ -259,8 +276,8 @@ bench: $(SOURCE_READY)
 # cell before the flops are swapped and stitched (scan_in drives nothing and
 # scan_out is tied low), so the functional false paths from scan_in and to
 # scan_out match no path, which sign-off excuses only while scan pins are open.
-EARLY_DEF := $(if $(filter spare compact,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
-EARLY_DATABASE := $(if $(filter spare compact,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
+EARLY_DEF := $(if $(filter spare compact lowpower,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
+EARLY_DATABASE := $(if $(filter spare compact lowpower,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
 
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
@@ -341,6 +358,18 @@ $(HOLD_SRC)/patched: $(HOLD_SRC)/inputs.stamp
 	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(HOLD_SRC)/
 	patch -s -p1 -d $(HOLD_SRC) < $(HOLD_PATCH)
 	patch -s -p1 -d $(HOLD_SRC) < $(HOLD_BENCH_PATCH)
+	touch $@
+
+# release 3.1's copy: release 2.2's sources with the memory clock gates, and
+# the testbench additions that read them
+$(LOWPOWER_SRC)/inputs.stamp: $(HOLD_SRC)/patched FORCE
+	$(call content_stamp,$(sort $(wildcard $(HOLD_SRC)/rtl/*.sv $(HOLD_SRC)/tb/*.sv)) $(LOWPOWER_PATCH) $(wildcard $(LOWPOWER_BENCH_PATCH)),)
+
+$(LOWPOWER_SRC)/patched: $(LOWPOWER_SRC)/inputs.stamp
+	rm -rf $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/tb
+	cp -r $(HOLD_SRC)/rtl $(HOLD_SRC)/tb $(LOWPOWER_SRC)/
+	patch -s -p1 -d $(LOWPOWER_SRC) < $(LOWPOWER_PATCH)
+	$(if $(wildcard $(LOWPOWER_BENCH_PATCH)),patch -s -p1 -d $(LOWPOWER_SRC) < $(LOWPOWER_BENCH_PATCH))
 	touch $@
 
 # the kit's layers and cells; the macros have no layout of their own and stay empty
@@ -429,6 +458,7 @@ signoff: signoff-space
 	$(MAKE) --no-print-directory LEVEL=spare signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
 	$(MAKE) --no-print-directory LEVEL=compact signoff-level
+	$(MAKE) --no-print-directory LEVEL=lowpower signoff-level
 
 # Sign-off reads the level's synthesized netlist too, which release 2.2's
 # ECO stage does not need and so does not build.
@@ -443,7 +473,7 @@ picture: $(PLACE_DEF)
 
 # the README's pictures of the final layout: the releases' in doc/layout.png
 # and doc/floorplan.png, the grade's with its level in the name
-PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,$(if $(filter 8000eco1,$(LEVEL)),_8000_eco1,$(if $(filter compact,$(LEVEL)),_8000_compact,))))
+PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,$(if $(filter 8000eco1,$(LEVEL)),_8000_eco1,$(if $(filter compact,$(LEVEL)),_8000_compact,$(if $(filter lowpower,$(LEVEL)),_8000_lowpower,)))))
 
 layout-picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout$(PICTURE_SUFFIX).png \
