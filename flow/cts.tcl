@@ -36,6 +36,13 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+proc clock_input {inst} {
+  if {[is_clock_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -239,6 +246,43 @@ foreach clock $functional_clocks {
 }
 puts "cts: [dict size $macro_pins] macro clock groups taken off the trees"
 
+# gated memory clocks
+# A clock gate whose loads are macro clock pins alone takes the place of its
+# branch's node buffer, so it leaves the tree with its macros. Each of its
+# pins gets a tap buffer as an ungated macro does.
+proc macro_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+set memory_gate_master ICGx5_ASAP7_75t_SL
+set memory_gates [dict create]
+foreach clock $functional_clocks {
+  foreach iterm [[[mux_output $clock] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_clock_gate $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set pins [macro_loads [output_net $inst]]
+    if {$pins eq {}} {
+      continue
+    }
+    $iterm disconnect
+    $inst swapMaster [[ord::get_db] findMaster $memory_gate_master]
+    dict set memory_gates [$inst getName] [list $clock $pins]
+  }
+}
+puts "cts: [dict size $memory_gates] memory clock gates taken off the trees"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -298,6 +342,19 @@ foreach clock $functional_clocks {
       dict lappend by_kind [[[$block findInst $macro_name] getMaster] getName] $sinks
     }
   }
+  set gate_of_kind [dict create]
+  set index 0
+  dict for {gate_name gate_sinks} $memory_gates {
+    lassign $gate_sinks gate_clock pins
+    if {$gate_clock eq $clock} {
+      set kind gated$index
+      dict set gate_of_kind $kind [$block findInst $gate_name]
+      foreach pin $pins {
+        dict lappend by_kind $kind [list $pin]
+      }
+      incr index
+    }
+  }
   if {[dict size $by_kind] == 0} {
     continue
   }
@@ -323,7 +380,20 @@ foreach clock $functional_clocks {
       lassign [iterm_centre [lindex $sinks 0]] x y
       lappend inputs [[drive_from $node $sinks $macro_tap_buffer $x $y ${name}_tap] findITerm A]
     }
-    set head [drive_from $node $inputs $branch_buffer $centre_x $centre_y ${name}_node]
+    if {[dict exists $gate_of_kind $kind]} {
+      set head [dict get $gate_of_kind $kind]
+      set gate_net [output_net $head]
+      foreach input $inputs {
+        $input disconnect
+        $input connect $gate_net
+      }
+      [clock_input $head] connect $node
+      $head setLocation $centre_x $centre_y
+      $head setPlacementStatus PLACED
+      lappend hand_built $head
+    } else {
+      set head [drive_from $node $inputs $branch_buffer $centre_x $centre_y ${name}_node]
+    }
     set length [expr {abs($centre_x - $mux_x) + abs($centre_y - $mux_y)}]
     set stages [expr {int($length / $branch_step)}]
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
@@ -335,12 +405,15 @@ foreach clock $functional_clocks {
         set x $centre_x
         set y [expr {$mux_y + round($along - abs($centre_x - $mux_x)) * ($centre_y > $mux_y ? 1 : -1)}]
       }
-      set head [drive_from $node [list [$head findITerm A]] $branch_buffer $x $y ${name}_chain]
+      set head [drive_from $node [list [clock_input $head]] $branch_buffer $x $y ${name}_chain]
     }
-    [$head findITerm A] disconnect
+    [clock_input $head] disconnect
     odb::dbNet_destroy $node
-    [$head findITerm A] connect [[mux_output $clock] getNet]
-    lappend heads [$head findITerm A]
+    [clock_input $head] connect [[mux_output $clock] getNet]
+    lappend heads [clock_input $head]
+    if {[dict exists $gate_of_kind $kind]} {
+      set kind [[dict get $gate_of_kind $kind] getName]
+    }
     lappend clusters [list $clock $kind $head $groups]
   }
   drive_from [[mux_output $clock] getNet] $heads $branch_buffer $mux_x [expr {$mux_y - 2 * $row_step}] ${name}_root
@@ -387,7 +460,7 @@ foreach clock [lsort -unique [lmap cluster $clusters {lindex $cluster 0}]] {
 foreach cluster $clusters {
   lassign $cluster clock kind head groups
   set target [expr {[mean_register_arrival $clock func_ss] - $macro_lead}]
-  set added [pad_loads [list [$head findITerm A]] $target [list cluster_arrival $cluster] [string map {ck_ ""} $clock]_macro_delay]
+  set added [pad_loads [list [clock_input $head]] $target [list cluster_arrival $cluster] [string map {ck_ ""} $clock]_macro_delay]
   puts [format "cts: %s macros on %s, %.1f ps ahead of the registers after %d delay buffers" $kind $clock \
     [expr {$target + $macro_lead - [cluster_arrival $cluster]}] $added]
 }
