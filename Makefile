@@ -111,6 +111,13 @@ CHECK_SPARE_REFERENCE :=
 MESH_EDGE := 3.4
 endif
 
+# Release 3.1 buffers the scan links under 11 ps of hold at FF in the
+# closing stage: release 2.2's 9.6 ps and an allowance of 1.4 ps for the
+# closing routes and the final extraction, which the stage does not see.
+ifeq ($(LEVEL),lowpower)
+SCAN_HOLD_FLOOR := 11
+endif
+
 # release 3.0's floorplan limits: its die goal, a start of 65% within half a
 # point, and the placed ceiling derived again for that start
 # The final ceiling adds the releases' growth from the floorplan to the final

@@ -162,6 +162,54 @@ set hold_margin 4.0
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# scan links
+# A level may set a hold floor at FF for its scan inputs (SCAN_HOLD_FLOOR,
+# in ps). Chain neighbours on one leaf have no skew to absorb, and raising
+# the repair's margin for them buys about a thousand buffers elsewhere, so
+# each scan input under the floor in either mode gets one buffer on its
+# own link, named as the repair's hold buffers are.
+if {[info exists ::env(SCAN_HOLD_FLOOR)] && $::env(SCAN_HOLD_FLOOR) ne ""} {
+  set scan_floor $::env(SCAN_HOLD_FLOOR)
+  set next_hold 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold([0-9]+)$} [$inst getName] -> number]} {
+      set next_hold [expr {max($next_hold, $number + 1)}]
+    }
+  }
+  set short [dict create]
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay min -scene ${mode}_ff -slack_max $scan_floor \
+        -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] ne "SI"} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+        dict set short $name [list $pin $slack]
+      }
+    }
+  }
+  set_mode func
+  set link_buffers 0
+  dict for {name found} $short {
+    lassign $found pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [$block findInst [get_full_name [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list $x $y] -buffer_name scan_link -net_name scan_link]]]
+    $buffer rename hold$next_hold
+    puts [format "eco: scan input %s at %.1f ps, buffer hold%d" $name $slack $next_hold]
+    incr next_hold
+    incr link_buffers
+  }
+  puts "eco: $link_buffers scan links under $scan_floor ps buffered"
+}
+
 # Only new and resized cells move: the others are locked while the rows are
 # legalized.
 set touched {}
