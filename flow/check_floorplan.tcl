@@ -65,11 +65,14 @@ set start [expr {$start_area / $core_area}]
 check {abs([dict get $record core_area_um2] - $core_area) < 1.0} \
   "core area [format %.0f $core_area] um2 is the one sized at the floorplan"
 
+# A level with a die limit of its own names it so; the releases' limit was
+# frozen with the RTL.
 set die_max [limit CHECK_DIE_MAX_UM2 30150]
+set die_source [expr {[limit CHECK_DIE_MAX_UM2 {}] eq {} ? "frozen with the RTL" : "limit of the level"}]
 set die_area [expr {[um [$die area]] / $dbu}]
 set die_limit [regsub -all {\d(?=(\d{3})+$)} [format %.0f $die_max] {&,}]
 check {$die_area <= $die_max} \
-  "die area [format %.1f $die_area] um2 lies inside the $die_limit um2 frozen with the RTL"
+  "die area [format %.1f $die_area] um2 lies inside the $die_limit um2 $die_source"
 
 set start_target [limit CHECK_START 0.56]
 set start_tolerance [limit CHECK_START_TOLERANCE 0.02]
@@ -81,7 +84,7 @@ switch -- $points {
   default { set points "$points points" }
 }
 check {abs($start - $start_target) <= $start_tolerance} \
-  "starting utilization [format %.1f [expr {100 * $start}]]% of the synthesized $counted is within $points of the frozen [format %g [expr {100 * $start_target}]]%"
+  "starting utilization [format %.1f [expr {100 * $start}]]% of the synthesized $counted is within $points of the [expr {[limit CHECK_START {}] eq {} ? "frozen" : "level's"}] [format %g [expr {100 * $start_target}]]%"
 
 set cell_area 0.0
 set macro_area 0.0
