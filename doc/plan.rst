@@ -2303,3 +2303,332 @@ reach and the worst distance of a cell from a module. The planner of this
 level samples every second row, because with every fourth a cell in a
 region's edge rows could lie up to 0.3 um beyond the reach (run d5, three
 cells in the north region).
+
+Memory clock gating (release 3.1)
+=================================
+
+Release 3.1, level ``avocet_pims_8000_lowpower`` (``make LEVEL=lowpower``),
+is release 3.0 with the memories' clocks stopped in the cycles without an
+access. Function, ports, access cycles, outline, pins, macro places, supply
+mesh, spare grid and scan plan are release 3.0's. The sources are release
+2.2's patched copy with a further patch in eco/, which puts a clock gate in
+front of each kind of memory clock pin. The level is synthesized afresh, and
+its netlists are proved equivalent to that copy. Releases 1.0 to 3.0 stay as
+they are and rebuild to their committed GDS.
+
+Power and IR drop rest on typical-only views and on macro views that charge
+a fixed energy on every clock edge, so every power figure of this section is
+an estimate. A compiler memory that already gates its own clock on its chip
+enable would save less than these views show.
+
+Power of release 3.0
+--------------------
+
+Release 3.0 reads 140.5 mW at TT on the workload of 44,551 ns (run r16). The
+split below comes from sign-off's instance table of that run. Each macro clock pin is charged 1.345 pJ on each
+edge, 2.69 mW at 1 GHz, whether the memory is enabled or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 16 24
+
+   * - Part
+     - Pins or cells
+     - Clock
+     - Power (mW)
+   * - vector clock pins
+     - 4 clk
+     - ck_core
+     - 10.76
+   * - micro-op clock pins
+     - 2 clk
+     - ck_core
+     - 5.38
+   * - partial-sum read clock pins
+     - 8 rclk
+     - ck_core
+     - 21.52
+   * - partial-sum write clock pins
+     - 8 wclk
+     - ck_core
+     - 21.52
+   * - ingress read clock pins
+     - 8 rclk
+     - ck_core
+     - 21.52
+   * - ingress write clock pins
+     - 8 wclk
+     - ck_host
+     - 10.76
+   * - macro access power, constant
+     - 22 macros
+     -
+     - 32.30
+   * - macro leakage and signal pins
+     - 22 macros
+     -
+     - 2.89
+   * - clock tree cells
+     - 465
+     -
+     - 4.41
+   * - registers
+     - 10,197
+     -
+     - 8.04
+   * - logic
+     - 30,121
+     -
+     - 1.31
+   * - hold buffers
+     - 2,086
+     -
+     - 0.01
+   * - spares
+     - 952
+     -
+     - 0.09
+   * - sum
+     -
+     -
+     - 140.52
+
+The macro clock pins take 91.46 mW, 65% of the block. The clock-tree cells
+that drive only memory branches take 0.84 mW of the tree's 4.41 mW.
+
+Enable duty
+-----------
+
+Each gate opens on the access enable that its macros already sample at that
+edge. Its duty is the share of its clock's rising edges at which that enable
+or the domain's reset is high, counted in the RTL testbench's workload run
+over sign-off's window (``make LEVEL=lowpower enable-duty``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Gate
+     - Clock
+     - Duty
+     - Enable
+   * - vectors
+     - ck_core
+     - 13.41%
+     - broadcast read or granted vector write
+   * - micro-op 0, micro-op 1
+     - ck_core
+     - 3.43% each
+     - fetch or granted micro-op write
+   * - partial-sum bank 0 read, write
+     - ck_core
+     - 2.78%, 2.49%
+     - drain or update read of the bank, write of the bank
+   * - partial-sum bank 1 read, write
+     - ck_core
+     - 1.49%, 1.35%
+     - as bank 0
+   * - ingress write
+     - ck_host
+     - 1.42%
+     - FIFO write
+   * - ingress read
+     - ck_core
+     - 0.81%
+     - FIFO read
+
+The duty is far below the slot rules' bounds, because the workload's host
+traffic and result reads leave the memories idle between bursts, and the
+87 reset cycles at the start count as open.
+
+Expected power
+--------------
+
+The expected power is release 3.0's figure less each group's clock-pin power
+times its idle share, less the tap buffers and wires behind the gates in the
+same share, plus the gates' own clock pins, which toggle on every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - release 3.0
+     - 140.52
+   * - macro clock pins in idle cycles
+     - -88.65
+   * - memory-branch taps and wires in idle cycles
+     - about -0.5
+   * - nine gates and eight more taps
+     - about +0.1
+   * - expected release 3.1
+     - about 51.5, within 5%: 48.9 to 54.1
+
+The goal is at most 105 mW. The figure to reach is the estimate above within
+5%, and a difference beyond it is recorded with its cause.
+
+Register groups clocked on every edge take the largest cell share: the
+collector lanes' adders 1.72 mW (1,464 flops), the broadcast unit 1.56 mW
+(1,304 flops) and the two return buffers about 0.7 mW each. Each would save
+more than 0.5 mW with a gate of its own, but each also sits on the busiest
+datapaths, and the memory gates alone reach the goal with more than 50 mW
+to spare, so release 3.1 adds no register gating and changes no threshold.
+
+The nine gates
+--------------
+
+Each memory wrapper has a clock-gate wrapper (``pims_clk_gate``: an ICG with
+its test enable on ``scan_en``) per kind of clock pin. The gate's enable is
+the same signal that drives the macros' enable pins, so the cycle of every
+access stays release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 16 24
+
+   * - Instance
+     - Clock
+     - Pins
+     - Reset in the enable
+   * - ``u_bcast.u_vec_ram.u_gate``
+     - ck_core
+     - 4 clk
+     - core
+   * - ``u_seq0.u_uop_ram.u_gate``, ``u_seq1.u_uop_ram.u_gate``
+     - ck_core
+     - 1 clk each
+     - core
+   * - ``u_collector.g_bank[b].u_psum.u_read_gate``
+     - ck_core
+     - 4 rclk each
+     - core
+   * - ``u_collector.g_bank[b].u_psum.u_write_gate``
+     - ck_core
+     - 4 wclk each
+     - core
+   * - ``u_ingress.u_fifo.u_write_gate``
+     - ck_host
+     - 8 wclk
+     - host
+   * - ``u_ingress.u_fifo.u_read_gate``
+     - ck_core
+     - 8 rclk
+     - core
+
+Synthesis instantiates each gate as ICGx1. The tree step finds every clock
+gate whose loads are macro clock pins alone, sizes it to ICGx5 SLVT, and
+places it at the centre of its macros' clock pins, where release 3.0's
+branch had its node buffer. Each pin gets its own tap buffer, so the
+partial-sum macros have 16 taps where they had 8.
+
+Read data and reset
+-------------------
+
+Each read port's output changes only at an enabled read edge and holds
+otherwise. The design relies on that rule: a micro-op block is read once
+from the ingress and written into its memory over eight or more cycles from
+the held output, and a vector write can wait behind broadcast reads for
+thousands of cycles. A stopped clock keeps the rule, because the output then
+sees no edge, and the project's memory models hold their output alike for a
+stopped clock and a low enable. A bound checker in the testbench asserts the
+rule on every read port of the 22 macros, and the locked testbench runs on
+release 3.0's and release 3.1's RTL with the ports' traces compared cycle by
+cycle in every run. Equivalence treats the macros as black boxes on both
+sides, so it says nothing about the cycle that read data came from.
+
+The wrapper ORs its domain's synchronized reset into the enable. Every gate
+is open through reset, so the macros see their clock as in release 3.0,
+including the broadcast read, collector write and capture valid that can
+still be high in the first reset cycle and a ck_host write that runs up to
+two host cycles into a core-only reset. A macro clock is unknown only until
+the reset synchronizer fills, and the four-state check holds the macro
+clock pins known after that point. In shift mode every gate is open through
+its test enable.
+
+Trees
+-----
+
+Each macro kind had its own branch from its clock's macro root: a chain of
+buffers about every 80 um, a node buffer at the cluster's centre and a tap
+at each macro. The branches set the trees' pace, because the register trees
+wait behind delay buffers so that the macro pins arrive 45 ps ahead of the
+mean register arrival at SS. The gate takes the node buffer's place, so the
+branch gains no stage. Release 3.0's branches measure as below at SS on its
+final layout (``flow/gate_report.tcl``), and release 3.1's budget follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage at SS
+     - Release 3.0
+     - Budget, release 3.1
+     - Limit
+   * - node buffer or gate, clock in to out
+     - 15 to 24 ps
+     - at most 40 ps
+     -
+   * - gate out to macro pins (taps and wires)
+     - 26 to 45 ps
+     - the same
+     -
+   * - macro pins ahead of the register mean
+     - 32 to 49 ps
+     - 45 ps as the closing stage holds it
+     -
+   * - slew at a macro clock pin
+     - at most 36 ps
+     - at most 60 ps
+     - 227 ps
+   * - insertion, func (ck_core) and shift
+     - 259.1, 268.1 ps
+     - at most 280, 290 ps
+     - 350 ps
+
+An ICGx1 driving a group directly would add 97 to 171 ps and its slew at
+23 fF would pass the macros' 227 ps, so the gate is sized for its taps
+alone. Where the gate is slower than the node buffer it replaced, the
+register trees wait the difference, which the insertion budget above
+allows for. Skew and insertion are measured over every sink, gated macro
+pins included, in both modes.
+
+Enable timing
+-------------
+
+A gate's clock pin lies upstream of its taps, so its enable has the cycle
+less the tap stage and the macro lead, about 70 to 90 ps less than the
+macro's own enable pin. Each of the nine enables is a few gates from a
+register: the broadcast read is a register, the micro-op fetch and grant
+come from the sequencer's state, the partial-sum read selects come from the
+drain and update picks with their bank, and the ingress write and read from
+the capture valid and the FIFO's pointers. The enable slack at each gate is
+measured at the first placement with ideal clocks and again after the tree
+with the gate in place (``flow/gate_report.tcl``), and must be positive at
+SS with the flow's margin after the tree. An enable with margin is not
+moved, and the issue decision's one-cycle loop is never lengthened to make
+an enable earlier.
+
+Scan links
+----------
+
+Release 3.0's worst hold at FF, 8.5 ps, lay on three logic-free links
+between chain neighbours. Release 3.1 keeps the stitch plan and buffers
+each scan input whose hold at FF in either mode is under 11 ps in the
+closing stage, one BUFx2 on its own link (``SCAN_HOLD_FLOOR``). The floor is
+release 2.2's 9.6 ps with 1.4 ps for the routes and extraction that follow
+the stage. No blanket hold margin is raised.
+
+Layout and checks
+-----------------
+
+Regions are planned at release 3.0's measured densities (ingress row 64.8%,
+west strip 55.0%, write band 59.4%, vector block 40.4%, east 52.9%), since
+the floorplan and the cell area are the same within 0.1%. The gates' larger
+cell, eight more taps and four more branch chains, less five node buffers,
+add about 3 um2. The record of the first layout tables planned
+against measured power by group and density by region. Placement and global
+route are judged first, with the enable slack at each gate, insertion and
+skew in both modes and the macro pins' arrival. Detailed routing starts
+from a global route with no overflow, or the record gives the reason. The
+floorplan check, own checks and final utilization limit are release 3.0's.
