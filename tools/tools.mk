@@ -278,3 +278,19 @@ sim: $(SOURCE_READY)
 	done
 
 .PHONY: floorplan-check equivalence-synth sim
+
+# each memory branch's stages and arrivals and each memory gate's enable
+# slack: placed with ideal clocks, after the tree step, and on the final layout
+memory-branches: $(CTS_ODB)
+	REPORT_ODB=$(PLACE_ODB) REPORT_PROPAGATED=0 REPORT_NAME=memory_branches_place.txt \
+	  $(LAYPNR_RUN) -log $(LOG_DIR)/memory_branches_place.log flow/gate_report.tcl > /dev/null
+	REPORT_ODB=$(CTS_ODB) REPORT_PROPAGATED=1 REPORT_NAME=memory_branches_cts.txt \
+	  $(LAYPNR_RUN) -log $(LOG_DIR)/memory_branches_cts.log flow/gate_report.tcl > /dev/null
+	cat $(REPORTS_DIR)/memory_branches_place.txt $(REPORTS_DIR)/memory_branches_cts.txt
+
+memory-branches-final: $(HANDOFF_DIR)/$(DESIGN)_ss.spef
+	REPORT_ODB=$(FINAL_DIR)/$(DESIGN).odb REPORT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef REPORT_PROPAGATED=1 \
+	  REPORT_NAME=memory_branches_final.txt $(LAYPNR_RUN) -log $(LOG_DIR)/memory_branches_final.log flow/gate_report.tcl > /dev/null
+	cat $(REPORTS_DIR)/memory_branches_final.txt
+
+.PHONY: memory-branches memory-branches-final
