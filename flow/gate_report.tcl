@@ -92,6 +92,12 @@ foreach head $heads {
   foreach pin $pins {
     set slew [expr {max($slew, [get_property [sta_pin $pin] slew_max])}]
   }
+  # with ideal clocks only the enable slack means anything
+  if {!$::clock_tree_built} {
+    puts $fd [format "%-52s %-20s %-7s %4d %9s %9s %9s %9s %9s %9s" [$inst getName] $master $clock \
+      [llength $pins] $enable_slack NA NA NA NA NA]
+    continue
+  }
   set ahead [expr {[mean_register_arrival $clock func_ss] - [mean $arrivals]}]
   puts $fd [format "%-52s %-20s %-7s %4d %9s %9.1f %9.1f %9.1f %9.1f %9.1f" [$inst getName] $master $clock \
     [llength $pins] $enable_slack [rising_arrival [sta_pin $input] func_ss $clock] \
