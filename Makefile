@@ -294,19 +294,21 @@ early: $(EARLY_DATABASE)
 # 2.1's routed database, so only its bench runs here, and its layout is
 # built and signed off by make signoff. The level with spare cells has the
 # grade's bench, and its spare step starts from the grade's first global
-# placement, so it follows the grade's layout job. Release 3.0 is laid out
-# from its own synthesis in a job of its own.
+# placement, so it follows the grade's layout job. Releases 3.0 and 3.1 are laid
+# out in jobs of their own.
 # The patched source copies come first, since the grade's copy serves its
 # bench and its layout, which run side by side.
 ci:
 	$(MAKE) --no-print-directory LEVEL=eco1 $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=8000 $(GRADE_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=8000eco1 $(HOLD_SRC)/patched
-	$(MAKE) --no-print-directory -j 7 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
-	  ci-bench-8000eco1 ci-layout-base ci-layout-8000-spare ci-layout-compact
+	$(MAKE) --no-print-directory LEVEL=lowpower $(LOWPOWER_SRC)/patched
+	$(MAKE) --no-print-directory -j 9 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
+	  ci-bench-8000eco1 ci-bench-lowpower ci-layout-base ci-layout-8000-spare ci-layout-compact ci-layout-lowpower
 
 # Release 3.0's bench, coverage and mutants are release 2.2's, which
 # ci-bench-8000eco1 runs; its own configuration is checked beside its layout.
+# Release 3.1's RTL and bench additions are its own, so its bench runs too.
 ci-design-compact:
 	signoff run signoff/$(COMPACT_LEVEL).toml --only lock,design --out build/signoff-design-compact -j 2
 
@@ -319,6 +321,11 @@ ci-layout-%:
 
 ci-layout-compact: ci-design-compact
 	$(MAKE) --no-print-directory LEVEL=compact place equivalence early floorplan-check
+
+# Release 3.1 has a synthesis of its own, and its early check reads its
+# database after the tree step, as release 3.0's does.
+ci-layout-lowpower:
+	$(MAKE) --no-print-directory LEVEL=lowpower place equivalence early floorplan-check
 
 ci-layout-8000-spare: ci-layout-8000
 	$(MAKE) --no-print-directory LEVEL=spare place equivalence check-spares-placed cts
