@@ -50,3 +50,25 @@ sim-random-start: $(SOURCE_READY)
 	echo "RANDOM START PASS"
 
 .PHONY: sim-random-start
+
+# Enable duty of every clock gate on the workload run, from the RTL with a bound
+# monitor. The window defaults to sign-off's workload window of release 3.0 (run r16).
+DUTY_FROM_NS ?= 0
+DUTY_TO_NS ?= 44551.037
+ENABLE_DUTY_REPORT = $(REPORTS_DIR)/enable_duty.tsv
+
+enable-duty: $(SOURCE_READY)
+	mkdir -p $(SIM_DIR) $(REPORTS_DIR)
+	rm -f $(SIM_DIR)/enable_duty.counts
+	plusargs=$$($(DESIGN_FIELD) bench plusargs | grep -E '^\+test=workload( |$$)'); \
+	test -n "$$plusargs" || { echo "enable-duty: no workload run in $(DESIGN_JSON)"; exit 1; }; \
+	$(POPPY) sim --top $(BENCH_TOP) $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) \
+	  $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) signoff/scripts/enable_duty.sv \
+	  $$plusargs +period_ns=$(CORE_PERIOD_NS) +duty_file=$(SIM_DIR)/enable_duty.counts \
+	  +duty_from_ns=$(DUTY_FROM_NS) +duty_to_ns=$(DUTY_TO_NS) > $(SIM_DIR)/enable_duty.log 2>&1 \
+	  && tail -n 1 $(SIM_DIR)/enable_duty.log | grep -qx "BENCH PASS" \
+	  || { tail -n 30 $(SIM_DIR)/enable_duty.log; exit 1; }
+	python3 signoff/scripts/enable_duty.py $(SIM_DIR)/enable_duty.counts $(DUTY_FROM_NS) $(DUTY_TO_NS) > $(ENABLE_DUTY_REPORT)
+	cat $(ENABLE_DUTY_REPORT)
+
+.PHONY: enable-duty
