@@ -41,3 +41,24 @@ timer-correlation:
 	  exit $${PIPESTATUS[0]}
 
 .PHONY: timer-correlation
+
+# Power by group of release 3.0 from its sign-off instance table, and, on the
+# level that gates the memory clocks, the estimate of release 3.1 from the
+# enable duty that the RTL workload run measures.
+POWER_SIGNOFF ?= build/signoff/$(COMPACT_LEVEL)
+POWER_NETLIST ?= build/$(COMPACT_LEVEL)/final/$(DESIGN).v
+POWER_LIMITS ?= signoff/$(COMPACT_LEVEL).limits.toml
+POWER_RUN ?=
+POWER_OUT ?= $(REPORTS_DIR)/power_groups.rst
+
+power-groups: $(if $(filter lowpower,$(LEVEL)),enable-duty)
+	mkdir -p $(dir $(POWER_OUT)) $(BUILD)/power-estimate
+	$(if $(filter lowpower,$(LEVEL)),PLATFORM_DIR=$(PLATFORM_DIR) GATE_DUTY=$(ENABLE_DUTY_REPORT) \
+	  GATE_POWER=$(REPORTS_DIR)/gate_power.tsv GATE_WORK=$(BUILD)/power-estimate \
+	  $(CHECK_STA) signoff/scripts/gate_power.tcl > $(BUILD)/power-estimate/gate_power.log)
+	$(CHECK_PYTHON) signoff/scripts/power_groups.py $(POWER_SIGNOFF) $(POWER_NETLIST) --limits $(POWER_LIMITS) \
+	  $(if $(POWER_RUN),--run $(POWER_RUN)) \
+	  $(if $(filter lowpower,$(LEVEL)),--duty $(ENABLE_DUTY_REPORT) --gates $(REPORTS_DIR)/gate_power.tsv) > $(POWER_OUT)
+	cat $(POWER_OUT)
+
+.PHONY: power-groups
