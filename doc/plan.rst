@@ -2325,8 +2325,10 @@ Power of release 3.0
 --------------------
 
 Release 3.0 reads 140.5 mW at TT on the workload of 44,551 ns (run r16). The
-split below comes from sign-off's instance table of that run. Each macro clock pin is charged 1.345 pJ on each
-edge, 2.69 mW at 1 GHz, whether the memory is enabled or not.
+split below comes from sign-off's instance table of that run (``make
+LEVEL=lowpower power-groups``). Each macro clock pin is charged 1.345 pJ on
+each edge, 2.69 mW at 1 GHz, whether the memory is enabled or not. The
+clock tree is every cell reached from the four clock ports.
 
 .. list-table::
    :header-rows: 1
@@ -2394,7 +2396,8 @@ edge, 2.69 mW at 1 GHz, whether the memory is enabled or not.
      - 140.52
 
 The macro clock pins take 91.46 mW, 65% of the block. The clock-tree cells
-that drive only memory branches take 0.84 mW of the tree's 4.41 mW.
+whose every sink lies behind one of the future gates take 0.81 mW of the
+tree's 4.41 mW.
 
 Enable duty
 -----------
@@ -2445,8 +2448,9 @@ Expected power
 --------------
 
 The expected power is release 3.0's figure less each group's clock-pin power
-times its idle share, less the tap buffers and wires behind the gates in the
-same share, plus the gates' own clock pins, which toggle on every edge.
+times its idle share, less the tree cells behind the gates in the same
+share, plus the gates' own power from their TT views at the measured duty
+(taken as ICGx8DC SLVT at 25 fF, an upper bound for the ICGx5 used).
 
 .. list-table::
    :header-rows: 1
@@ -2457,23 +2461,27 @@ same share, plus the gates' own clock pins, which toggle on every edge.
    * - release 3.0
      - 140.52
    * - macro clock pins in idle cycles
-     - -88.65
-   * - memory-branch taps and wires in idle cycles
-     - about -0.5
-   * - nine gates and eight more taps
-     - about +0.1
+     - -88.63
+   * - tree cells behind the gates in idle cycles
+     - -0.81
+   * - nine gates
+     - +0.01
    * - expected release 3.1
-     - about 51.5, within 5%: 48.9 to 54.1
+     - 51.09, within 5%: 48.53 to 53.64
 
 The goal is at most 105 mW. The figure to reach is the estimate above within
 5%, and a difference beyond it is recorded with its cause.
 
-Register groups clocked on every edge take the largest cell share: the
-collector lanes' adders 1.72 mW (1,464 flops), the broadcast unit 1.56 mW
-(1,304 flops) and the two return buffers about 0.7 mW each. Each would save
-more than 0.5 mW with a gate of its own, but each also sits on the busiest
-datapaths, and the memory gates alone reach the goal with more than 50 mW
-to spare, so release 3.1 adds no register gating and changes no threshold.
+Three register groups are clocked on every edge but load on a low enable,
+and each would save at least 0.5 mW with gates of its own: the collector
+lanes' adders 1.76 mW (1,464 flops, four stage gates and new valid
+registers), the broadcast staging 1.33 mW (five registers of 256 flops,
+about 0.27 mW each) and the two read data ports 0.94 mW, whose enable would
+be the DFI valid input behind its 445 ps input delay. The memory gates alone
+reach the goal with more than 50 mW to spare, and each of these groups lies
+on the busiest datapaths, so release 3.1 adds no register gating. No Vt
+change reaches 0.5 mW: the cells leak 0.057 mW in all, and RVT tree buffers
+would save about 0.2 mW and lengthen the insertion.
 
 The nine gates
 --------------
