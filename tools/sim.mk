@@ -72,3 +72,24 @@ enable-duty: $(SOURCE_READY)
 	cat $(ENABLE_DUTY_REPORT)
 
 .PHONY: enable-duty
+# Every run of the level with the port recorder bound into the design, TRACE_JOBS at a
+# time. A run's own verdict is left to its log: the traces are compared afterwards, and a
+# run that stops early leaves a trace without its closing line.
+TRACE_DIR ?= $(BUILD)/traces
+TRACE_JOBS ?= 4
+TRACE_RTL ?= $(RTL_FILES)
+TRACE_BENCH ?= $(BENCH_FILES)
+TRACE_RECORDER ?= signoff/scripts/port_trace_tb.sv
+
+trace-sim: $(SOURCE_READY)
+	rm -rf $(TRACE_DIR)
+	mkdir -p $(TRACE_DIR)
+	printf -- '-v %s\n' $(CELL_MODELS) > $(TRACE_DIR)/files.f
+	printf '%s\n' $(MACRO_MODELS) $(TRACE_RTL) $(TRACE_BENCH) $(TRACE_RECORDER) >> $(TRACE_DIR)/files.f
+	set -o pipefail; $(DESIGN_FIELD) bench plusargs | nl -w1 -s' ' | while read -r run plusargs; do \
+	  echo "$(POPPY) sim -f $(TRACE_DIR)/files.f --top $(BENCH_TOP) --threads 1 $$plusargs +period_ns=$(CORE_PERIOD_NS) +trace=$(TRACE_DIR)/run$$run.trace > $(TRACE_DIR)/run$$run.log 2>&1"; \
+	done > $(TRACE_DIR)/commands.txt
+	xargs -P $(TRACE_JOBS) -d '\n' -n 1 bash -c < $(TRACE_DIR)/commands.txt || true
+	for log in $(TRACE_DIR)/run*.log; do printf '%s: %s\n' "$$log" "$$(tail -n 1 $$log)"; done
+
+.PHONY: trace-sim
