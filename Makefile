@@ -236,6 +236,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/sim.mk
 include signoff/scripts/checks.mk
+include signoff/scripts/traces.mk
 include runs/runs.mk
 -include model/model.mk
 -include formal/formal.mk
@@ -377,13 +378,13 @@ $(HOLD_SRC)/patched: $(HOLD_SRC)/inputs.stamp
 # release 3.1's copy: release 2.2's sources with the memory clock gates, and
 # the testbench additions that read them
 $(LOWPOWER_SRC)/inputs.stamp: $(HOLD_SRC)/patched FORCE
-	$(call content_stamp,$(sort $(wildcard $(HOLD_SRC)/rtl/*.sv $(HOLD_SRC)/tb/*.sv)) $(LOWPOWER_PATCH) $(wildcard $(LOWPOWER_BENCH_PATCH)),)
+	$(call content_stamp,$(sort $(wildcard $(HOLD_SRC)/rtl/*.sv $(HOLD_SRC)/tb/*.sv)) $(LOWPOWER_PATCH) $(LOWPOWER_BENCH_PATCH),)
 
 $(LOWPOWER_SRC)/patched: $(LOWPOWER_SRC)/inputs.stamp
 	rm -rf $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/tb
 	cp -r $(HOLD_SRC)/rtl $(HOLD_SRC)/tb $(LOWPOWER_SRC)/
 	patch -s -p1 -d $(LOWPOWER_SRC) < $(LOWPOWER_PATCH)
-	$(if $(wildcard $(LOWPOWER_BENCH_PATCH)),patch -s -p1 -d $(LOWPOWER_SRC) < $(LOWPOWER_BENCH_PATCH))
+	patch -s -p1 -d $(LOWPOWER_SRC) < $(LOWPOWER_BENCH_PATCH)
 	touch $@
 
 # the kit's layers and cells; the macros have no layout of their own and stay empty
@@ -475,11 +476,13 @@ signoff: signoff-space
 	$(MAKE) --no-print-directory LEVEL=lowpower signoff-level
 
 # Sign-off reads the level's synthesized netlist too, which release 2.2's
-# ECO stage does not need and so does not build.
+# ECO stage does not need and so does not build. Release 3.1 then compares
+# its ports' traces with release 3.0's in every run of the testbench.
 signoff-level: handoff-level $(GDS_CHECKSUM) $(SYNTH_NETLIST) $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
 	  | tee build/signoff-$(LEVEL_NAME).log
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(FINAL_DEF)
+	$(if $(filter lowpower,$(LEVEL)),$(MAKE) --no-print-directory trace-compare)
 
 picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PLACE_DEF) PICTURE=$(BUILD)/$(DESIGN).png \

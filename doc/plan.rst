@@ -2530,20 +2530,72 @@ places it at the centre of its macros' clock pins, where release 3.0's
 branch had its node buffer. Each pin gets its own tap buffer, so the
 partial-sum macros have 16 taps where they had 8.
 
-Read data and reset
--------------------
+Read data and traces
+--------------------
 
-Each read port's output changes only at an enabled read edge and holds
-otherwise. The design relies on that rule: a micro-op block is read once
-from the ingress and written into its memory over eight or more cycles from
-the held output, and a vector write can wait behind broadcast reads for
-thousands of cycles. A stopped clock keeps the rule, because the output then
-sees no edge, and the project's memory models hold their output alike for a
-stopped clock and a low enable. A bound checker in the testbench asserts the
-rule on every read port of the 22 macros, and the locked testbench runs on
-release 3.0's and release 3.1's RTL with the ports' traces compared cycle by
-cycle in every run. Equivalence treats the macros as black boxes on both
-sides, so it says nothing about the cycle that read data came from.
+The units rely on every macro read port holding its output between reads. The
+decoder writes a micro-op or vector word from the ingress output over eight or
+more cycles after its one read, and a vector write can wait behind broadcast
+reads for thousands of cycles. The rule that the testbench holds the memory
+models to is therefore the following. A read output changes only in the time
+step of an enabled edge of the macro's read clock pin, and holds at every other
+time, whether the gated clock is stopped or its enable is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - read output
+     - clock pin
+     - enabled edge
+   * - fakeram_256x128 (input vectors)
+     - ``rd_out``
+     - ``clk``
+     - ``ce_in`` high
+   * - fakeram_256x64 (micro-ops)
+     - ``rd_out``
+     - ``clk``
+     - ``ce_in`` high
+   * - fakeregfile_128x64 (partial sums)
+     - ``rdata_out``
+     - ``rclk``
+     - ``ren_in`` high
+   * - fakeregfile_64x64 (host ingress)
+     - ``rdata_out``
+     - ``rclk``
+     - ``ren_in`` high
+
+A write to a single-port memory is also an enabled edge, because the model
+loads ``rd_out`` with the addressed word's old contents whenever ``ce_in`` is
+high. No unit uses that value, but the output changes, so ``ce_in`` alone
+qualifies the edge. A checker bound into each of the four models records the
+time of every enabled edge and fails the run at any output change in another
+time step. Each run prints its counts of enabled edges, edges with the enable
+low and output changes checked. The check is seen to fail on a register-file
+model that sets its output unknown one cycle after each read.
+
+The locked testbench is also run on release 3.0's and release 3.1's RTL with
+every port of ``avocet_pims`` recorded at each rising edge of its clock (DFI,
+scan and ``rst_core_n`` on ``ck_core``, host ports on ``ck_host``, ring ports on
+``ck_ring``). ``make trace-compare`` compares the two traces of each of the
+twelve runs and names the first differing edge and port. A missing or empty
+trace, or one without its closing line, fails the comparison. Equivalence treats
+the macros as black boxes on both sides, so only this comparison shows that read
+data reaches the ports in the same cycle in both releases. ``make
+trace-compare-fault`` delays ``dfi0_wrdata_en`` by one cycle in a copy of
+release 3.1 and passes only when the comparison fails on that port.
+
+T_AAW is used from the issue decision of cycle W+1, like the other timing
+registers. The window run holds subchannel 0 to one ACTab in a window of 151
+cycles and aims two writes of T_AAW 1 over the ring, one so that a paced ACTab
+appears in cycle W+1 and one so that it appears in W+2. The first was decided in
+cycle W and must be followed by the next ACTab 151 cycles later. The second
+must take T_AAW 1, so that the window stays open and the next ACTab comes as
+soon as the other rules allow. The check is seen to fail when the window reads
+T_AAW through one more register.
+
+Reset
+-----
 
 The wrapper ORs its domain's synchronized reset into the enable. Every gate
 is open through reset, so the macros see their clock as in release 3.0,

@@ -38,3 +38,23 @@ name = "n_aaw_one_decision_late"
 build = '''sed -i 's/^  assign limit = \(.*\);/  logic [3:0] limit_next; always_ff @(posedge clk) limit <= limit_next; assign limit_next = \1;/' rtl/pims_sched_window.sv'''
 command = "make LEVEL=lowpower sim SIM_MATCH=test=window"
 says = "window: the waiting ACTab of subchannel 0 appeared in W + 4 after the write of N_AAW 1, expected W + 3"
+
+# the read-port rule, a T_AAW write taken late, and the trace comparison
+[[fault]]
+name = "read_port_drops_output"
+build = '''sed -i "s/rdata_out <= mem\[raddr_in\];/begin rdata_out <= mem[raddr_in]; rdata_out <= #1 64'bx; end/" models/fakeregfile_64x64.v'''
+command = "make LEVEL=lowpower sim SIM_MATCH=test=phyupd"
+says = "read port: a memory output changed with no enabled read edge"
+
+[[fault]]
+name = "t_aaw_one_decision_late"
+build = '''sed -i "s/^  assign activate_busy = (t_aaw > 10'd1);/  logic [9:0] t_aaw_late; always_ff @(posedge clk) t_aaw_late <= t_aaw; assign activate_busy = (t_aaw_late > 10'd1);/; s/^  assign start_count = (t_aaw == 10'd0) ? 10'd0 : t_aaw - 10'd1;/  assign start_count = (t_aaw_late == 10'd0) ? 10'd0 : t_aaw_late - 10'd1;/" rtl/pims_sched_window.sv'''
+command = "make LEVEL=lowpower sim SIM_MATCH=test=window"
+says = "window: the ACTab of subchannel 0 in W + 2 after the write of T_AAW 1 was followed by the next in 151 cycles, expected T_AAW 1 to leave the window open"
+
+# release 3.1's built copy damaged after make has patched it, so that only its side of the comparison moves
+[[fault]]
+name = "trace_write_enable_one_cycle_late"
+build = '''make LEVEL=lowpower build/avocet_pims_8000_lowpower/src/patched && sed -i -e 's/^  logic read;$/  logic read;\n  logic [3:0] wrdata_en_late;/' -e 's/^    dfi0_wrdata_en <= \(.*\);$/    wrdata_en_late <= \1;\n    dfi0_wrdata_en <= wrdata_en_late;/' build/avocet_pims_8000_lowpower/src/rtl/pims_bcast.sv'''
+command = "make trace-compare"
+says = "port dfi0_wrdata_en: release-3.0"
