@@ -116,6 +116,7 @@ endif
 # closing routes and the final extraction, which the stage does not see.
 ifeq ($(LEVEL),lowpower)
 SCAN_HOLD_FLOOR := 11
+CHECK_MEMORY_GATES = 1
 endif
 
 # release 3.0's floorplan limits: its die goal, a start of 65% within half a

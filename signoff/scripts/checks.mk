@@ -136,9 +136,9 @@ check-scan-shift-damaged:
 # $(1) design files, $(2) work folder
 define CHECK_RESET_XPROP
 	@mkdir -p $(2)
-	@printf '%s\n' $(1) $(CHECK_SCRIPTS)/reset_xprop_tb.sv > $(2)/files.f
+	@printf '%s\n' $(1) $(CHECK_SCRIPTS)/reset_xprop_tb.sv $(CHECK_SCRIPTS)/reset_xprop_clock_check.sv > $(2)/files.f
 	@$(call CHECK_SIM,$(2)/files.f,reset_xprop_tb) > $(2)/sim.log 2>&1; \
-	grep -E ' is [01xz]+$$|samples|RESET XPROP' $(2)/sim.log; \
+	grep -E ' is [01xz]+$$|samples|RESET XPROP' $(2)/sim.log | head -n 30; \
 	if grep -q '^RESET XPROP PASS' $(2)/sim.log; then true; \
 	else echo "RESET XPROP FAIL (log $(2)/sim.log)"; exit 1; fi
 endef
@@ -169,6 +169,31 @@ check-reset-xprop-fault: $(CHECK_RTL_READY)
 check-reset-xprop-damaged:
 	$(call CHECK_RESET_XPROP,$(addprefix -v ,$(CHECK_KIT_MODELS)) $(CHECK_MACRO_MODELS) \
 	  $(addprefix $(CHECK_XPROP_DIR)/fault/rtl/,$(notdir $(CHECK_RTL_FILES))),$(CHECK_XPROP_DIR)/fault)
+
+# a level with memory clock gates (CHECK_MEMORY_GATES=1): the vector
+# memories' gate with an unknown reset, so that its clock stays unknown
+CHECK_MEMORY_GATES ?=
+CHECK_CLOCK_FAULT_DIR = $(CHECK_XPROP_DIR)/clock_fault
+ifneq ($(CHECK_MEMORY_GATES),)
+CHECK_FAULT_TARGETS += check-reset-xprop-clock-fault
+endif
+
+check-reset-xprop-clock-fault: $(CHECK_RTL_READY)
+	@rm -rf $(CHECK_CLOCK_FAULT_DIR)/rtl
+	@mkdir -p $(CHECK_CLOCK_FAULT_DIR)/rtl
+	@cp $(CHECK_RTL_FILES) $(CHECK_CLOCK_FAULT_DIR)/rtl/
+	@sed -i 's/^    \.reset      (reset),$$/    .reset      (1'"'"'bx),/' $(CHECK_CLOCK_FAULT_DIR)/rtl/pims_vec_ram.sv
+	@grep -q "1'bx" $(CHECK_CLOCK_FAULT_DIR)/rtl/pims_vec_ram.sv || { echo "the vector memories' gate was not found"; exit 1; }
+	@$(CHECK_MAKE) check-reset-xprop-clock-damaged > $(CHECK_CLOCK_FAULT_DIR)/check.log 2>&1; \
+	grep -E 'RESET XPROP|were unknown' $(CHECK_CLOCK_FAULT_DIR)/check.log; \
+	grep -q 'u_vec_ram.g_macro.*u_clock_check clock is' $(CHECK_CLOCK_FAULT_DIR)/check.log \
+	  && grep -q '^RESET XPROP FAIL' $(CHECK_CLOCK_FAULT_DIR)/check.log \
+	  || { echo "reset check missed the gated clock left unknown"; exit 1; }
+	@echo "reset check caught the gated clock left unknown"
+
+check-reset-xprop-clock-damaged:
+	$(call CHECK_RESET_XPROP,$(addprefix -v ,$(CHECK_KIT_MODELS)) $(CHECK_MACRO_MODELS) \
+	  $(addprefix $(CHECK_CLOCK_FAULT_DIR)/rtl/,$(notdir $(CHECK_RTL_FILES))),$(CHECK_CLOCK_FAULT_DIR))
 
 # hold at tt and the hold-buffer area by cause
 CHECK_HOLD_DIR = $(CHECK_BUILD)/hold_tt
@@ -414,6 +439,6 @@ check-handoff-sdc-fault:
 
 .PHONY: own-checks own-checks-faults check-scan-netlist check-scan-shift check-scan-shift-fault \
   check-scan-shift-damaged check-reset-xprop check-reset-xprop-netlist check-reset-xprop-fault \
-  check-reset-xprop-damaged check-hold-tt check-hold-tt-fault check-targets check-targets-fault \
+  check-reset-xprop-damaged check-reset-xprop-clock-fault check-reset-xprop-clock-damaged check-hold-tt check-hold-tt-fault check-targets check-targets-fault \
   check-handoff-sdc check-handoff-sdc-fault check-spares check-spares-placed check-spares-fault check-control-slack \
   check-control-slack-fault

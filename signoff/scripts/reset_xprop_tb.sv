@@ -152,17 +152,38 @@ module reset_xprop_tb;
     end
   end
 
+  // Every macro clock pin must be known once the two-stage reset
+  // synchronizers of ck_core and ck_host have filled, from there on through
+  // reset and after it. reset_xprop_clock_check samples them.
+  localparam int SYNCHRONIZER_FILL_CYCLES = 3;
+  logic synchronizers_filled = 1'b0;
+  int clock_samples = 0;
+  int clock_unknowns = 0;
+
+  initial begin
+    fork
+      repeat (SYNCHRONIZER_FILL_CYCLES) @(posedge ck_core);
+      repeat (SYNCHRONIZER_FILL_CYCLES) @(posedge ck_host);
+    join
+    synchronizers_filled = 1'b1;
+  end
+
   initial begin
     wait (core_running && host_running && ring_running);
     repeat (RUN_CYCLES) @(posedge ck_core);
     if (commands == 0) begin
       $error("no DFI command was seen, so the address was never checked");
     end
-    if (unknowns != 0) begin
-      $error("%0d of %0d samples of control outputs were unknown after reset", unknowns, samples);
+    if (clock_samples == 0) begin
+      $error("no macro clock pin was sampled");
+    end
+    if (unknowns != 0 || clock_unknowns != 0) begin
+      $error("%0d of %0d samples of control outputs and %0d of %0d samples of macro clock pins were unknown after reset",
+             unknowns, samples, clock_unknowns, clock_samples);
     end else begin
       $display("%0d samples of control outputs known after reset, %0d DFI commands with known address",
                samples, commands);
+      $display("%0d samples of macro clock pins known after the reset synchronizers filled", clock_samples);
       $display("RESET XPROP PASS");
     end
     $finish;
