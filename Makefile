@@ -114,9 +114,13 @@ endif
 # Release 3.1 buffers the scan links under 11 ps of hold at FF in the
 # closing stage: release 2.2's 9.6 ps and an allowance of 1.4 ps for the
 # closing routes and the final extraction, which the stage does not see.
+# Its own targets check reads the slew at every pin of its trees at each
+# corner and mode against the macros' clock-pin limit, 227 ps, the tightest
+# on any tree pin (the cells' is 320 ps).
 ifeq ($(LEVEL),lowpower)
 SCAN_HOLD_FLOOR := 11
 CHECK_MEMORY_GATES = 1
+CHECK_CLOCK_SLEW_LIMIT := 227
 endif
 
 # release 3.0's floorplan limits: its die goal, a start of 65% within half a

@@ -340,6 +340,14 @@ proc greatest_slew {pin scene} {
   return $greatest
 }
 
+# A level may give its own limit for every pin of its trees
+# (CHECK_CLOCK_SLEW_LIMIT, in ps) where its constraints set none.
+if {$clock_path_limits eq {} && [info exists ::env(CHECK_CLOCK_SLEW_LIMIT)] && $::env(CHECK_CLOCK_SLEW_LIMIT) ne ""} {
+  foreach mode [dict keys $mode_sdc] {
+    lappend clock_path_limits [list $mode $::env(CHECK_CLOCK_SLEW_LIMIT) "the level's tree slew limit"]
+  }
+}
+
 if {$clock_path_limits eq {}} {
   puts "ok    clock-pin slew: no set_max_transition -clock_path in the constraints, so no limit is set"
 } else {
