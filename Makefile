@@ -447,6 +447,20 @@ $(HANDOFF_DIR)/$(DESIGN)_tt.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef: $(HANDOFF_DIR
 $(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(RESULTS_DIR)/clock_insertion_$(corner).txt)
 	for part in $^; do cat $$part; echo; done | sed '$$d' > $@
 
+# The worst setup paths at SS and hold paths at every corner, in both modes,
+# of the final layout on its hand-off parasitics. Where sign-off's run
+# folder of the level is at hand, its worst slacks stand beside them.
+WORST_COUNT ?= 5
+WORST_SIGNOFF ?= build/signoff/$(LEVEL_NAME)
+
+worst-paths:
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	FLOW_HOME=$(FLOW_HOME) FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" \
+	  MODE_VARS='$(MODE_VARS)' THREADS=$(CHECK_THREADS) WORST_COUNT=$(WORST_COUNT) WORST_SIGNOFF=$(WORST_SIGNOFF) \
+	  WORST_REPORT=$(REPORTS_DIR)/worst_paths.txt $(CHECK_PNR) -log $(LOG_DIR)/worst_paths.log flow/worst_paths.tcl
+
+.PHONY: worst-paths
+
 # checksums, with the commit and the run that built the views
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
 	{ echo "# $(DESIGN) hand-off views, level $(LEVEL_NAME)"; \
