@@ -264,7 +264,7 @@ proc macro_loads {net} {
   return $loads
 }
 
-set memory_gate_master ICGx5_ASAP7_75t_SL
+set memory_gate_master ICGx8DC_ASAP7_75t_SL
 set memory_gates [dict create]
 foreach clock $functional_clocks {
   foreach iterm [[[mux_output $clock] getNet] getITerms] {
