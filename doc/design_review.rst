@@ -1095,3 +1095,170 @@ proofs. The third remains a survivor.
        no latency for the sequencer or for a credit, so no run can require
        the earlier cycle.
      - none, a known weakness
+
+Memory clock gating
+-------------------
+
+The plan's section on release 3.1 was reviewed before its first layout, once
+from the architecture, the RTL, the macro and gate views and the tree script
+(L1 to L5), and once more by a reviewer who had only the requirements and the
+plan (M1 to M6). The findings of release 3.0's review stand beside them (K1
+to K6). No requirement was eased, and the power goal stays at 105 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A micro-op block is read once from the ingress and then written into
+       its memory over eight or more cycles from the held output, and a
+       vector write can wait behind broadcast reads for thousands of cycles,
+       so a rule that no unit uses read data from a cycle without a read
+       fails on every micro-op word. Equivalence with the macros as black
+       boxes says nothing of the cycle that data came from.
+     - serious
+     - The rule is that each read port changes only at an enabled read edge
+       and holds otherwise, for a stopped clock as for a low enable.
+     - read-port checker in the bench patch on all 22 macros in all twelve
+       runs, seen to fail on a model that drops its output; the trace
+       comparison of releases 3.0 and 3.1 in make signoff, seen to fail on a
+       write-data enable one cycle late
+   * - L2
+     - An ICGx1 in series with a branch adds 61 to 171 ps at SS and a slew of
+       230 ps at 23 fF, over the macros' 227 ps, and would take shift
+       insertion from 268 ps to 330 ps or more.
+     - serious
+     - The gate takes the node buffer's place and is sized for its taps. The
+       first layout's ICGx5 made the register trees wait two more delay
+       buffers (shift insertion 303.6 ps), so the gates are ICGx8DC, as fast
+       as the buffer they replace.
+     - insertion, skew and slew over every sink in both modes (own targets
+       check); memory branch report in runs p1 and p2
+   * - L3
+     - The plan made the partial-sum read enable per bank, which the RTL
+       already is.
+     - minor
+     - Sentence removed, no RTL change.
+     - enable duty per gate on the workload
+   * - L4
+     - Moving the late enables a cycle earlier would bring the issue
+       decision's late pop into the fetch and lengthen the one-cycle loop.
+     - minor
+     - The enable slack at each gate is measured, and nothing with margin
+       moves.
+     - memory branch report at placement and after the tree, runs p1 and p2
+   * - L5
+     - An enable can be 1 in the first reset cycle, and a ck_host write runs
+       up to two host cycles into a core-only reset, so the enables are not 0
+       through reset. Leakage was given as 2.4 mW.
+     - minor
+     - The wrapper ORs the domain's reset into the enable, so every gate is
+       open through reset. Leakage corrected to 2.84 mW.
+     - four-state reset check on RTL and final netlist with every macro
+       clock pin known once the synchronizers fill, seen to fail on a gate
+       with an unknown reset; the reset runs of the bench
+   * - K1
+     - Hold at FF fell to 8.5 ps at three logic-free scan links, and the
+       closing margin tried instead cost about 1,100 buffers.
+     - moderate
+     - The closing stage buffers each scan input under 11 ps at FF in either
+       mode, one buffer per link, with no blanket margin.
+     - sign-off's hold at FF in both modes against 9.6 ps; hold buffers by
+       cause
+   * - K2
+     - Release 3.0's region budgets missed by up to 21 points, and its plan
+       landed after its first trial placement.
+     - moderate
+     - Release 3.1's plan landed before its first layout, and its record
+       tables planned against measured power by group and density by region.
+     - run p1's record
+   * - K3
+     - Release 3.0's last layout started detailed routing with 23 tracks
+       over on 23 gcell edges.
+     - minor
+     - Release 3.1 routes from a global route without overflow, or the
+       record gives the reason.
+     - global route summary in each record
+   * - K4
+     - Setup went from +110.9 to +62.6 ps with only a change in spare
+       sampling, and release 3.0 had no worst-path record.
+     - minor
+     - A worst-path report of each level's final layout, with release 3.0's
+       record and the swing explained.
+     - ``make worst-paths``; records of release 3.0's worst paths and of
+       release 3.1's final layout
+   * - K5
+     - A write of T_AAW that crosses 1 may take effect one decision late, as
+       N_AAW did.
+     - minor
+     - The window run aims two writes of T_AAW 1 at W+1 and W+2 and checks
+       both. Release 3.0's function takes the write from the decision of
+       W+1, so the interface specification stands.
+     - window run on releases 3.0 and 3.1; fault
+       ``t_aaw_one_decision_late``
+   * - K6
+     - The floorplan check's die line read "frozen with the RTL" for a level
+       whose die is its own limit.
+     - minor
+     - A level with its own die and start limits names them as the level's.
+     - floorplan check of releases 3.0 and 3.1
+   * - M1
+     - Both terms of the vector gate's enable would come out of the
+       one-cycle issue decision, and a gate upstream of the taps would cost
+       up to 85 ps on a path that sets the clock.
+     - none
+     - None needed. The read term is the broadcast unit's register
+       ``read``, loaded from the decision one edge before the memory reads,
+       and the write term comes from the decoder's state and the held
+       ingress word. The gate's enable is the macros' own enable net with
+       the reset ORed in.
+     - enable slack at ``u_bcast.u_vec_ram.u_gate`` after the tree (+302.8
+       ps in run p1); open edges equal to gated edges at every gate in the
+       duty count
+   * - M2
+     - The enable budget left out the gate's own delay: its clock pin is 73
+       to 134 ps ahead of the register mean, and placement with ideal clocks
+       sees none of it.
+     - minor
+     - The plan gives the loss as lead, gate and taps, and the slack is
+       judged after the tree, where the gate stands in its branch.
+     - memory branch report after the tree, runs p1 and p2
+   * - M3
+     - The duty table lies below a count of the workload's accesses taken
+       from 502 ACTab of 12 MACab each, and the four new branch chains that
+       never stop were left out of the expected power.
+     - minor
+     - The workload of this bench issues 2,816 MACab on each subchannel
+       (its own summary line), one vector read each, so the vectors' 5,886
+       open edges after reset hold every read and 254 writes. The chains'
+       power is added to the expected figure.
+     - duty count with gated edges equal to open edges; sign-off's power
+       against the expected figure
+   * - M4
+     - A gate at its 40 ps budget would put insertion at 284.1 ps in func
+       and 293.1 ps in shift, over the 280 and 290 ps budgets, and only
+       ck_core's register tree would move, so the crossings' offset grows.
+     - minor
+     - The gates are ICGx8DC, as fast as the node buffer. Every register
+       tree waits through the equal-latency step, as before, and the lead is
+       budgeted as the range the closing stage holds.
+     - insertion and skew over every sink in both modes, hold buffers by
+       cause, runs p1 and p2
+   * - M5
+     - "Equivalent to that copy" read as release 2.2's copy, which has no
+       gates.
+     - minor
+     - Every netlist of release 3.1 is proved against release 3.1's patched
+       copy, and release 3.0 against 3.1 is left to the trace comparison.
+     - equivalence in CI (placed netlist) and in sign-off (final netlist)
+   * - M6
+     - "Rebuild to their committed GDS" would need GDS in the repository.
+     - minor
+     - The releases commit GDS checksums, and each level's rebuilt check
+       compares its new GDS with its checksum.
+     - rebuilt check and its one-byte fault on every level

@@ -2313,8 +2313,8 @@ access. Function, ports, access cycles, outline, pins, macro places, supply
 mesh, spare grid and scan plan are release 3.0's. The sources are release
 2.2's patched copy with a further patch in eco/, which puts a clock gate in
 front of each kind of memory clock pin. The level is synthesized afresh, and
-its netlists are proved equivalent to that copy. Releases 1.0 to 3.0 stay as
-they are and rebuild to their committed GDS.
+its netlists are proved equivalent to its own patched copy. Releases 1.0 to
+3.0 stay as they are and rebuild to their committed GDS checksums.
 
 Power and IR drop rest on typical-only views and on macro views that charge
 a fixed energy on every clock edge, so every power figure of this section is
@@ -2466,8 +2466,10 @@ share, plus the gates' own power from their TT views at the measured duty
      - -0.81
    * - nine gates
      - +0.01
+   * - four more branch chains ahead of the gates
+     - about +0.1
    * - expected release 3.1
-     - 51.09, within 5%: 48.53 to 53.64
+     - 51.2, within 5%: 48.6 to 53.8
 
 The goal is at most 105 mW. The figure to reach is the estimate above within
 5%, and a difference beyond it is recorded with its cause.
@@ -2525,9 +2527,10 @@ access stays release 3.0's.
      - core
 
 Synthesis instantiates each gate as ICGx1. The tree step finds every clock
-gate whose loads are macro clock pins alone, sizes it to ICGx5 SLVT, and
+gate whose loads are macro clock pins alone, sizes it to ICGx8DC SLVT, and
 places it at the centre of its macros' clock pins, where release 3.0's
-branch had its node buffer. Each pin gets its own tap buffer, so the
+branch had its node buffer. ICGx8DC is as fast as that buffer at SS (14.9
+against 15.3 ps at 5.76 fF), where ICGx5 takes 22.4 ps. Each pin gets its own tap buffer, so the
 partial-sum macros have 16 taps where they had 8.
 
 Read data and traces
@@ -2627,7 +2630,7 @@ final layout (``flow/gate_report.tcl``), and release 3.1's budget follows.
      - Limit
    * - node buffer or gate, clock in to out
      - 15 to 24 ps
-     - at most 40 ps
+     - at most 5 ps over the node buffer
      -
    * - gate out to macro pins (taps and wires)
      - 26 to 45 ps
@@ -2635,7 +2638,7 @@ final layout (``flow/gate_report.tcl``), and release 3.1's budget follows.
      -
    * - macro pins ahead of the register mean
      - 32 to 49 ps
-     - 45 ps as the closing stage holds it
+     - the same range, about the 45 ps target
      -
    * - slew at a macro clock pin
      - at most 36 ps
@@ -2648,24 +2651,26 @@ final layout (``flow/gate_report.tcl``), and release 3.1's budget follows.
 
 An ICGx1 driving a group directly would add 97 to 171 ps and its slew at
 23 fF would pass the macros' 227 ps, so the gate is sized for its taps
-alone. Where the gate is slower than the node buffer it replaced, the
-register trees wait the difference, which the insertion budget above
-allows for. Skew and insertion are measured over every sink, gated macro
+alone. Where a gate is slower than the node buffer it replaced, every
+register tree waits the difference, because the trees are brought to one
+latency from their muxes, and ck_core and ck_host to one mean arrival
+from their ports, after the macro branches are built. Skew and insertion are measured over every sink, gated macro
 pins included, in both modes.
 
 Enable timing
 -------------
 
-A gate's clock pin lies upstream of its taps, so its enable has the cycle
-less the tap stage and the macro lead, about 70 to 90 ps less than the
-macro's own enable pin. Each of the nine enables is a few gates from a
+A gate's clock pin lies upstream of its taps, so its enable loses the macro
+lead, the gate's own delay and the tap stage against a register path, 73 to
+134 ps at SS by the budget below, and the gate's enable setup on top. Each of the nine enables is a few gates from a
 register: the broadcast read is a register, the micro-op fetch and grant
 come from the sequencer's state, the partial-sum read selects come from the
 drain and update picks with their bank, and the ingress write and read from
 the capture valid and the FIFO's pointers. The enable slack at each gate is
 measured at the first placement with ideal clocks and again after the tree
-with the gate in place (``flow/gate_report.tcl``), and must be positive at
-SS with the flow's margin after the tree. An enable with margin is not
+with the gate in place (``flow/gate_report.tcl``). Only the second sees the
+gate's position, so it decides, and it must be positive at SS with the
+flow's margin. An enable with margin is not
 moved, and the issue decision's one-cycle loop is never lengthened to make
 an enable earlier.
 
