@@ -23,4 +23,18 @@ module fakeregfile_64x64 (
       rdata_out <= mem[raddr_in];
   end
 
+  // The output may change only in the time step of an enabled edge, so that
+  // a stopped clock and a low enable hold it alike; the units rely on that.
+  realtime read_edge = -1.0;
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      read_edge = $realtime;
+  end
+
+  always @(rdata_out) begin
+    if ($realtime > 0.0 && $realtime != read_edge)
+      $error("read port: a memory output changed with no enabled read edge, %m at %0.3f ns", $realtime);
+  end
+
 endmodule

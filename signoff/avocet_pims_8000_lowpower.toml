@@ -15,7 +15,7 @@ reason = "CTRL.HOLD0 and CTRL.HOLD1 are loaded by the CTRL write, with address, 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.reg_wdata[23]"]
+from = ["u_ring_node.out_position[2]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the ck_ring chain ends at this flop and its scan_out, which is not observed in functional mode; the flop is the last of the chain in the stitch order of this netlist"
@@ -39,7 +39,7 @@ build = '''sed -i 's/^  assign limit = \(.*\);/  logic [3:0] limit_next; always_
 command = "make LEVEL=lowpower sim SIM_MATCH=test=window"
 says = "window: the waiting ACTab of subchannel 0 appeared in W + 4 after the write of N_AAW 1, expected W + 3"
 
-# the read-port rule, a T_AAW write taken late, and the trace comparison
+# the memory models' read-port rule, a T_AAW write taken late, and the trace comparison
 [[fault]]
 name = "read_port_drops_output"
 build = '''sed -i "s/rdata_out <= mem\[raddr_in\];/begin rdata_out <= mem[raddr_in]; rdata_out <= #1 64'bx; end/" models/fakeregfile_64x64.v'''
