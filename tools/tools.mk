@@ -37,7 +37,8 @@ endif
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   NETLIST=$(SYNTH_NETLIST) SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS) \
   FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)" TIMER_SETTINGS=$(TIMER_SETTINGS) MODE_VARS='$(MODE_VARS)' \
-  ECO_MACRO_DRIFT=$(ECO_MACRO_DRIFT) MESH_EDGE=$(MESH_EDGE) SPARE_GRID=$(SPARE_GRID) SCAN_HOLD_FLOOR=$(SCAN_HOLD_FLOOR)
+  ECO_MACRO_DRIFT=$(ECO_MACRO_DRIFT) MESH_EDGE=$(MESH_EDGE) SPARE_GRID=$(SPARE_GRID) SCAN_HOLD_FLOOR=$(SCAN_HOLD_FLOOR) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
@@ -114,7 +115,7 @@ $(FINISH_ODB): $(RESULTS_DIR)/finish.stamp
 
 ifneq ($(LEVEL),eco1)
 $(RESULTS_DIR)/eco.stamp: $(FINISH_ODB) FORCE
-	$(call content_stamp,$(FINISH_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/eco.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION)$(if $(ECO_MACRO_DRIFT), macro drift $(ECO_MACRO_DRIFT))$(if $(SCAN_HOLD_FLOOR), scan hold floor $(SCAN_HOLD_FLOOR)))
+	$(call content_stamp,$(FINISH_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/eco.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION)$(if $(ECO_MACRO_DRIFT), macro drift $(ECO_MACRO_DRIFT))$(if $(SCAN_HOLD_FLOOR), scan hold floor $(SCAN_HOLD_FLOOR))$(if $(ECO_SETUP_MARGIN), setup margin $(ECO_SETUP_MARGIN)))
 
 # the ECO rewrites the final folder, so the views and the GDS follow it
 $(CLOSURE_ODB): $(RESULTS_DIR)/eco.stamp
