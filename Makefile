@@ -83,7 +83,7 @@ SOURCE_READY := $(HOLD_SRC)/patched
 else ifeq ($(LEVEL),lowpower)
 LEVEL_NAME := $(LOWPOWER_LEVEL)
 DESIGN_JSON := eco/$(LOWPOWER_LEVEL).json
-GDS_DATE := 2026-12-26T14:00:00
+GDS_DATE := 2026-12-26T13:47:37
 SOURCE_READY := $(LOWPOWER_SRC)/patched
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
@@ -117,8 +117,11 @@ endif
 # Its own targets check reads the slew at every pin of its trees at each
 # corner and mode against the macros' clock-pin limit, 227 ps, the tightest
 # on any tree pin (the cells' is 320 ps).
+# The closing stage repairs setup to 60 ps, release 3.0's figure, where the
+# releases leave it to the routing stage's sizing (run p3).
 ifeq ($(LEVEL),lowpower)
 SCAN_HOLD_FLOOR := 11
+ECO_SETUP_MARGIN := 60
 CHECK_MEMORY_GATES = 1
 CHECK_CLOCK_SLEW_LIMIT := 227
 endif

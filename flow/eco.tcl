@@ -157,7 +157,13 @@ foreach inst [concat $held $hand_built] {
 }
 
 # timing repair
+# A level may ask for setup margin here (ECO_SETUP_MARGIN, in ps), where the
+# releases leave the figure to the routing stage's sizing, which moved it by
+# 48 ps between two placements of one netlist.
 set setup_margin 0.0
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set hold_margin 4.0
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
