@@ -38,7 +38,7 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REP
   NETLIST=$(SYNTH_NETLIST) SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS) \
   FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)" TIMER_SETTINGS=$(TIMER_SETTINGS) MODE_VARS='$(MODE_VARS)' \
   ECO_MACRO_DRIFT=$(ECO_MACRO_DRIFT) MESH_EDGE=$(MESH_EDGE) SPARE_GRID=$(SPARE_GRID) SCAN_HOLD_FLOOR=$(SCAN_HOLD_FLOOR) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SCAN_ENABLE_HELD=$(SCAN_ENABLE_HELD)
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
@@ -91,7 +91,7 @@ endif
 SPARE_CLOCK_SCRIPT := $(if $(filter spare compact lowpower,$(LEVEL)),flow/spare_clock.tcl)
 
 $(RESULTS_DIR)/cts.stamp: $(PLACE_DEF) FORCE
-	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS))
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS)$(if $(SCAN_ENABLE_HELD), scan enable held))
 
 $(CTS_ODB): $(RESULTS_DIR)/cts.stamp
 	rm -f $@
