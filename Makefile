@@ -118,10 +118,12 @@ endif
 # corner and mode against the macros' clock-pin limit, 227 ps, the tightest
 # on any tree pin (the cells' is 320 ps).
 # The closing stage repairs setup to 60 ps, release 3.0's figure, where the
-# releases leave it to the routing stage's sizing (run p3).
+# releases leave it to the routing stage's sizing (run p3), and the tree
+# step holds the scan enable tree as built (run p4).
 ifeq ($(LEVEL),lowpower)
 SCAN_HOLD_FLOOR := 11
 ECO_SETUP_MARGIN := 60
+SCAN_ENABLE_HELD := 1
 CHECK_MEMORY_GATES = 1
 CHECK_CLOCK_SLEW_LIMIT := 227
 endif

@@ -583,6 +583,21 @@ set fd [open $reports/cts_tree.txt w]
 report_clock_trees $fd
 close $fd
 
+# A level may hold the scan enable tree as built (SCAN_ENABLE_HELD). Both
+# modes hold scan_en constant, so repair sees no slew on it and may shrink
+# its buffers: release 3.1's first layouts had level buffers cut from BUFx4
+# to BUFx2, which left 328 ps at leaf inputs at SS (run p3).
+if {[info exists ::env(SCAN_ENABLE_HELD)] && $::env(SCAN_ENABLE_HELD) ne ""} {
+  set held_enables 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_(leaf|level[0-9]+)_[0-9]+_buffer$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr held_enables
+    }
+  }
+  puts "cts: $held_enables scan enable buffers held"
+}
+
 set setup_margin 10.0
 set hold_margin 10.0
 repair_design
