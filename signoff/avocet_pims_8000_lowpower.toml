@@ -44,7 +44,7 @@ says = "window: the waiting ACTab of subchannel 0 appeared in W + 4 after the wr
 name = "read_port_drops_output"
 build = '''sed -i "s/rdata_out <= mem\[raddr_in\];/begin rdata_out <= mem[raddr_in]; rdata_out <= #1 64'bx; end/" models/fakeregfile_64x64.v'''
 command = "make LEVEL=lowpower sim SIM_MATCH=test=phyupd"
-says = "read port: a memory output changed with no enabled read edge"
+says = "read port: read data changed with no enabled read edge"
 
 [[fault]]
 name = "t_aaw_one_decision_late"
