@@ -148,6 +148,37 @@ proc read_slacks {file} {
   return $slacks
 }
 
+# each clock's reference pins and their arrivals, as a session wrote them
+proc read_references {file} {
+  set references [dict create]
+  set fd [open $file]
+  foreach line [split [string trim [read $fd]] \n] {
+    if {$line ne {}} {
+      lassign $line clock pin early late
+      dict lappend references $clock [list $early $late]
+    }
+  }
+  close $fd
+  return $references
+}
+
+# the greatest distance between a reference arrival of the constraints and
+# one of the hand-off file, early or late, for one clock
+proc reference_spread {wanted found clock} {
+  if {![dict exists $wanted $clock] || ![dict exists $found $clock]} {
+    return 0.0
+  }
+  set spread 0.0
+  foreach a [dict get $wanted $clock] {
+    foreach b [dict get $found $clock] {
+      foreach index {0 1} {
+        set spread [expr {max($spread, abs([lindex $a $index] - [lindex $b $index]))}]
+      }
+    }
+  }
+  return $spread
+}
+
 # the commands of a written SDC, continuations joined, with each reference
 # pin's name left out: the pin nearest the mean arrival may differ by corner
 proc read_commands {file} {
@@ -191,7 +222,8 @@ foreach mode $modes {
     dict set sessions handoff [start_session handoff [dict get $written $mode] $corner $folder/handoff]
     set ran 1
     dict for {kind pipe} $sessions {
-      if {[catch {close $pipe}] || ![file exists $folder/$kind.slacks] || ![file exists $folder/$kind.ends]} {
+      if {[catch {close $pipe}] || ![file exists $folder/$kind.slacks] || ![file exists $folder/$kind.ends] \
+          || ![file exists $folder/$kind.references]} {
         set log [open $folder/$kind.log]
         set lines [lrange [split [string trim [read $log]] \n] end-4 end]
         close $log
@@ -211,6 +243,8 @@ foreach mode $modes {
 
     set reference [read_slacks $folder/constraints.slacks]
     set measured [read_slacks $folder/handoff.slacks]
+    set wanted_pins [read_references $folder/constraints.references]
+    set found_pins [read_references $folder/handoff.references]
     foreach key [lsort -unique [concat [dict keys $reference] [dict keys $measured]]] {
       lassign $key side clock
       set want [expr {[dict exists $reference $key] ? [dict get $reference $key] : "absent"}]
@@ -218,8 +252,12 @@ foreach mode $modes {
       if {$want eq {} && $got eq {}} {
         verdict 1 "$scene $side $clock: no timed path with either"
       } elseif {[string is double -strict $want] && [string is double -strict $got]} {
-        verdict [expr {abs($got - $want) <= $tolerance_ps}] [format "%s %s %s: worst %.2f ps, %.2f ps from the constraints" \
-          $scene $side $clock $got $want]
+        # The two reference registers' spread at this corner is allowed on
+        # top, since one hand-off file cannot take each corner's own.
+        set spread [reference_spread $wanted_pins $found_pins $clock]
+        verdict [expr {abs($got - $want) <= $tolerance_ps + $spread}] \
+          [format "%s %s %s: worst %.2f ps, %.2f ps from the constraints (reference registers %.2f ps apart)" \
+          $scene $side $clock $got $want $spread]
       } else {
         verdict 0 "$scene $side $clock: worst [expr {$got eq {} ? "none" : $got}], [expr {$want eq {} ? "none" : $want}] from the constraints"
       }

@@ -58,6 +58,33 @@ read_spef $spef
 # the constraints as the timer holds them
 write_sdc -no_timestamp $out.sdc
 
+# Each clock's port budgets count from a reference register's clock
+# arrival. The constraints take the register nearest the mean at the one
+# corner that is loaded, the hand-off file the one nearest it at every
+# corner, so their slacks may differ by the two registers' spread; each
+# reference pin's arrival is written for the comparison.
+set fd [open $out.sdc]
+set text [string map [list "\\\n" { }] [read $fd]]
+close $fd
+set references [dict create]
+foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*?\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+  dict set references $clock $pin 1
+}
+set fd [open $out.references w]
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    sta::redirect_string_begin
+    report_arrival -digits 6 [get_pins [string map {[ \\[ ] \\]} $pin]]
+    set report [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+      puts "FAIL  no rising arrival of $clock at the reference pin $pin"
+      exit 1
+    }
+    puts $fd [list $clock $pin $early $late]
+  }
+}
+close $fd
+
 # worst setup and hold slack of each clock's endpoints
 set fd [open $out.slacks w]
 foreach clock [all_clocks] {
