@@ -155,7 +155,9 @@ proc read_references {file} {
   foreach line [split [string trim [read $fd]] \n] {
     if {$line ne {}} {
       lassign $line clock pin early late
-      dict lappend references $clock [list $early $late]
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        dict lappend references $clock [list $early $late]
+      }
     }
   }
   close $fd

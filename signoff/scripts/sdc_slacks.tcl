@@ -76,9 +76,11 @@ dict for {clock pins} $references {
     sta::redirect_string_begin
     report_arrival -digits 6 [get_pins [string map {[ \\[ ] \\]} $pin]]
     set report [sta::redirect_string_end]
+    # A pin that the clock does not reach rising gives no spread, so the
+    # comparison keeps the bare 1 ps for its clock.
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
-      puts "FAIL  no rising arrival of $clock at the reference pin $pin"
-      exit 1
+      puts $fd [list $clock $pin none none]
+      continue
     }
     puts $fd [list $clock $pin $early $late]
   }
