@@ -475,10 +475,10 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
 # free space for a whole run
-# Six levels leave about 21.3 GB in build/, and sign-off's fault copies take
-# up to 2.6 GB more on the same disk while they run, so 30 GB is asked for
-# with a 25% margin.
-SIGNOFF_FREE_GB ?= 30
+# Six levels left 21 GB in build/ in run r16, release 3.1 adds 3.3 GB and
+# its traces 0.3 GB, and sign-off's fault copies take up to 2.6 GB more on
+# the same disk while they run, so 34 GB is asked for with a 25% margin.
+SIGNOFF_FREE_GB ?= 34
 
 signoff-space:
 	@mkdir -p build
