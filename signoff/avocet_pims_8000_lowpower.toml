@@ -58,3 +58,15 @@ name = "trace_write_enable_one_cycle_late"
 build = '''make LEVEL=lowpower build/avocet_pims_8000_lowpower/src/patched && sed -i -e 's/^  logic read;$/  logic read;\n  logic [3:0] wrdata_en_late;/' -e 's/^    dfi0_wrdata_en <= \(.*\);$/    wrdata_en_late <= \1;\n    dfi0_wrdata_en <= wrdata_en_late;/' build/avocet_pims_8000_lowpower/src/rtl/pims_bcast.sv'''
 command = "make trace-compare"
 says = "port dfi0_wrdata_en: release-3.0"
+
+# the released GDS: the one just built must have the committed checksum
+[[rebuilt]]
+committed = "signoff/releases/avocet_pims_8000_lowpower.gds.sha256"
+built = "build/avocet_pims_8000_lowpower/final/avocet_pims.gds.sha256"
+
+# a GDS that differs from the release by one byte
+[[fault]]
+name = "changed_release_gds"
+build = "printf x >> build/avocet_pims_8000_lowpower/final/avocet_pims.gds && make --no-print-directory LEVEL=lowpower gds-checksum"
+needs = ["build/avocet_pims_8000_lowpower/final/avocet_pims.gds"]
+fails = "rebuilt"
