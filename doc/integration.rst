@@ -1264,3 +1264,83 @@ drops onto the block's M9 pins must follow these positions, not release
 Clock insertion, timing views and power differ from release 2.2's by the
 new layout; the release record gives the figures, and the views'
 ``clock_insertion.txt`` the insertion delay per clock and corner.
+
+Release 3.1: gated memory clocks
+================================
+
+Release 3.1, level ``avocet_pims_8000_lowpower``, has release 3.0's
+function, ports, registers, reset values, boot order, clocks, port budgets
+and DFI requirements, and release 3.0's die, pins, macro places and supply
+pins, so a chip that integrates release 3.0 keeps its RTL, constraints,
+floorplan and software. ``make LEVEL=lowpower handoff-level`` writes the
+same set of views into ``build/avocet_pims_8000_lowpower/handoff``.
+
+Inside the block each kind of memory clock pin sits behind a clock gate,
+which opens in the cycles in which its macros are enabled, through every
+reset of its domain, and in shift mode through ``scan_en``. Nothing of this
+shows at the ports: the cycle of every access and every port's behaviour
+are release 3.0's, which the block's own comparison of both releases' port
+traces checks in every testbench run. The macro clock pins keep their lead
+over the registers.
+
+.. list-table:: Clock insertion at SS from the port (``clock_insertion.txt``), ps
+   :header-rows: 1
+   :widths: 18 18 16 16 16 16
+
+   * - Mode
+     - Clock
+     - Sinks
+     - Least
+     - Mean
+     - Greatest
+   * - func
+     - ck_core
+     - 9,043 registers
+     - 235.8
+     - 243.4
+     - 257.0
+   * - func
+     - ck_core
+     - 30 gated macro pins
+     - 191.4
+     - 202.4
+     - 208.4
+   * - func
+     - ck_host
+     - 1,075 registers
+     - 240.0
+     - 243.7
+     - 251.8
+   * - func
+     - ck_host
+     - 8 gated macro pins
+     - 199.3
+     - 202.3
+     - 205.0
+   * - func
+     - ck_ring
+     - 167 registers
+     - 256.2
+     - 257.2
+     - 259.1
+   * - shift
+     - ck_scan
+     - 10,285 registers
+     - 268.1
+     - 275.4
+     - 289.3
+
+Power at TT on the workload is 51.2 mW, against release 3.0's 140.5 mW.
+The macros' clock pins take 2.8 mW where they took 91.5 mW, and the rest is
+unchanged in kind: 32.3 mW of the macros' constant access power, 2.9 mW of
+macro leakage and signal pins, and 13.2 mW in the cells (clock tree 3.9,
+registers 8.1, logic 1.2 mW). The chip's power analysis should expect the
+block's power to follow its memory traffic: with the memories accessed in
+every cycle it approaches release 3.0's figure, and with the block idle the
+macro clock pins take almost nothing while the cells' clock tree and
+registers still toggle. All these figures come from the macros' abstract,
+typical-only views, in which a clock edge costs the same energy whether or
+not the memory is enabled; a compiler memory that already gates its clock
+on its own enable saves less than these figures show, and the chip should
+use its memory vendor's views for its own estimate. The static IR drop on
+the supply mesh is 0.8% at that power.

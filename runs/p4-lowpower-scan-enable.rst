@@ -61,3 +61,40 @@ wires from the north pins. The overflow is against the router's reserve of
 20% on M4 to M7 only, and detailed routing finished with 0 violations, so
 the layout was routed with it rather than changing release 3.0's
 floorplan, which release 3.1 keeps.
+
+.. list-table:: Power by group at TT on the workload, planned against sign-off's instance table of this run (``make LEVEL=lowpower power-groups``), mW
+   :header-rows: 1
+
+   * - Group
+     - Plan
+     - Run p4
+     - Cause of the difference
+   * - macro clock pins
+     - 2.83
+     - 2.83
+     - none: the netlist's gates open in exactly the cycles the RTL run counted
+   * - macro access power, leakage and signal pins
+     - 35.19
+     - 35.19
+     - none
+   * - clock tree
+     - 3.70
+     - 3.85
+     - 32 more tree cells on every edge (four more branch chains, eight more
+       taps, the scan enable tree held at BUFx4)
+   * - registers
+     - 8.04
+     - 8.05
+     - none
+   * - logic
+     - 1.31
+     - 1.16
+     - the closing stage's sizing and this layout's own wires
+   * - hold buffers and spares
+     - 0.10
+     - 0.11
+     - 674 more hold buffers, mostly on the crossings
+   * - all
+     - 51.2
+     - 51.18
+     -

@@ -400,3 +400,47 @@ area. Records of the runs that decided something stand beside this table.
      - 6,911
      - SIGNOFF PASS on all six levels from one uninterrupted make signoff
        (148 min), PASS with --release (31 checks); every GDS bit-exact
+   * - p1 release 3.1, first layout (ICGx5 gates)
+     - 0696726
+     - GDS, sign-off stopped
+     - +98.4 (flow)
+     - 0
+     - +11.1 (FF, flow)
+     - 73 tracks before detailed routing, 0 after
+     - 0
+     - 6,950
+     - bench reached inside the design (read-port bind) and a ck_ring
+       chain end unlisted; shift insertion 303.6 ps over the plan's budget
+   * - p2 gates sized ICGx8DC
+     - c6f1285
+     - GDS, sign-off stopped for p3
+     - +36.2 (flow)
+     - 0
+     - +11.2 (FF, flow)
+     - 64 tracks before detailed routing, 0 after
+     - 0
+     - 6,951
+     - one register-tree delay buffer less; setup left by the routing
+       stage's sizing
+   * - p3 closing setup margin of 60 ps
+     - a8df363
+     - GDS, whole sign-off
+     - +61.2
+     - 0
+     - +11.0 (FF)
+     - 64 tracks before detailed routing, 0 after
+     - 0
+     - 6,950
+     - power 51.11 mW; mutants ERROR (models unreadable as black boxes),
+       slew 328 ps at four scan enable leaves
+   * - p4 scan enable tree held
+     - 3f69d56
+     - GDS, hand-off, whole sign-off, own checks
+     - +105.6
+     - 0
+     - +10.6 (FF)
+     - 107 tracks before detailed routing, all with free tracks, 0 after
+     - 0
+     - 6,989
+     - every design check passes, power 51.18 mW; record on the release
+       run; layout frozen as release 3.1
