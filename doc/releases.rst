@@ -5,7 +5,7 @@ Avocet-PIMS releases
 Avocet-PIMS is released as one flat block, ``avocet_pims``, in ASAP7. Each
 release is a level of the Makefile and is named by its commit, since the
 repository carries no tags. Every release stays buildable from the current
-commit, and ``make signoff`` rebuilds and signs off all six levels.
+commit, and ``make signoff`` rebuilds and signs off all seven levels.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -17,6 +17,12 @@ commit, and ``make signoff`` rebuilds and signs off all six levels.
      - Commit
      - Run
      - Verdicts
+   * - 3.1, release 3.0 with gated memory clocks
+     - ``avocet_pims_8000_lowpower``
+     - ``lowpower``
+     - 23da7b7
+     - r17
+     - R17_VERDICT
    * - 3.0, release 2.2's function in a compact outline
      - ``avocet_pims_8000_compact``
      - ``compact``
@@ -63,8 +69,8 @@ The GDS of each level carries a fixed date in its library and structure
 records (``GDS_DATE`` in the Makefile) in place of the time at which it was
 written, so a rebuild of a release gives the same file. Releases 1.0 and 1.1
 keep the dates of run r11's GDS, release 2.0 that of run r12's, release
-2.2 the date of the commit that added its ECO stage, and release 3.0 that of
-the commit that added its level. Sign-off's rebuilt check
+2.2 the date of the commit that added its ECO stage, and releases 3.0 and
+3.1 that of the commit that added each level. Sign-off's rebuilt check
 holds each released level's GDS to the checksum committed in
 ``signoff/releases``. A GDS
 written by the merge before the fixed dates differs from its release only in
@@ -78,13 +84,213 @@ goal of at most 30,150 um2. The floorplan script builds it from fixed
 figures and sign-off measures it. Releases 1.0 to 2.2 keep it, with the same
 pins and macro places. Release 3.0 has its own outline, a core of 202.23 x
 126.36 um in a die of 204.39 x 128.52 um (26,268 um2), against its goal of
-at most 26,300 um2, with the same pin sides and order.
+at most 26,300 um2, with the same pin sides and order, and release 3.1 keeps
+release 3.0's outline, pins and macro places.
 
 Paths through the macros and the power and IR-drop figures rest on the
 macros' typical-only views, timed with a 10% derate, so those figures are
 estimates. The grade's macro access power is the specification's figures
 times 10/9.
 
+
+Release 3.1
+===========
+
+Release 3.1 is commit 23da7b7, level ``avocet_pims_8000_lowpower`` (``make
+LEVEL=lowpower``), signed off in run r17. It is release 3.0 with the
+memories' clocks stopped in the cycles without an access: a clock gate in
+front of each kind of memory clock pin (nine in all), opened by the access
+enable that the macros already sample and by its domain's reset, with its
+test enable on ``scan_en``. Function, ports, access cycles, outline, pins,
+macro places, supply mesh, spare grid and scan plan are release 3.0's. Its
+sources are release 2.2's patched copy with ``eco/avocet_pims_8000_lowpower.patch``,
+and the level is synthesized afresh; a further bench patch adds the T_AAW
+check. Limits are release 3.0's with a power goal of at most 105 mW. The
+plan gives the power by group, duty, expected figure, gates, read-data
+rule, reset, branch budgets and enable timing in section Memory clock
+gating (release 3.1), and the design review covers it in rows L1 to L5, K1
+to K6 and M1 to M6.
+
+RUN_PARAGRAPH
+
+.. list-table:: GDS of release 3.1
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-26T13:47:37
+     - run p4 and run r17, equal to the committed checksum
+     - ``85302bac8659ab0be20b71a35603e1af9640ea1212b9eee99cd74edc2a3cea03``
+
+The `floorplan picture <floorplan_8000_lowpower.png>`__ and the `layout
+picture <layout_8000_lowpower.png>`__ are drawn by ``make LEVEL=lowpower
+floorplan-picture`` and ``layout-picture`` from run p4's final layout.
+
+.. list-table:: Targets and results of release 3.1 (run r17, commit 23da7b7), beside release 3.0 (run r16)
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - Target
+     - Specification
+     - 3.1
+     - 3.0
+   * - setup at SS, 5% OCV, func, shift
+     - 1,000 ps period
+     - +105.6, +937.8 ps
+     - +62.6, +943.5 ps
+   * - hold at SS, TT and FF, both modes
+     - met
+     - +19.6, +17.6, +10.6 ps
+     - +26.2, +14.9, +8.5 ps
+   * - hold buffers by cause
+     - under 10% of cell area
+     - 3.21%: macros 0.66, crossings 1.36, scan 1.03, other 0.16
+     - 2.35%: macros 0.54, crossings 0.66, scan 1.03, other 0.12
+   * - skew over every sink, spares and gated macro pins included, SS
+     - 80 ps
+     - 70.3 ck_core, 52.3 ck_host, 3.2 ck_ring, 70.3 ck_scan
+     - 63.1, 64.3, 3.2, 67.7 ps
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 270.4 ck_core, 258.4 ck_host, 267.9 ck_ring, 304.7 ck_scan
+     - 259.1, 242.9, 227.6, 268.1 ps
+   * - clock slew at every tree pin, every corner and mode
+     - 227 ps (the macros' clock pins)
+     - at most 79.9 ps
+     - not measured against a limit
+   * - SLVT share
+     - at most 28%
+     - 6.1%
+     - 6.5%
+   * - signal routing
+     - M1 to M7
+     - M2 to M7 wired, 0 router violations, DRC passed
+     - the same
+   * - static IR drop
+     - 3%
+     - 0.81%, estimate
+     - 1.55%, estimate
+   * - act_window_pct
+     - at least 95
+     - 95.80
+     - 95.80
+   * - starting utilization
+     - 65% within half a point
+     - 65.3% (71.3% final)
+     - 65.3% (71.0% final)
+   * - die
+     - at most 26,300 um2
+     - 26,268.2 um2, release 3.0's outline and pins
+     - 26,268.2 um2
+   * - power at TT on the workload
+     - at most 105 mW
+     - 51.18 mW, estimate (plan 51.2 within 5%)
+     - 140.5 mW, estimate
+   * - placed cells
+     - about 50,000
+     - 44,537
+     - 43,821
+
+.. list-table:: Power by group at TT on the workload (``make LEVEL=lowpower power-groups``), mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - 3.0 (run r16)
+     - 3.1 (run p4)
+     - Plan
+   * - macro clock pins
+     - 91.46
+     - 2.83
+     - 2.83
+   * - macro access power, constant
+     - 32.30
+     - 32.30
+     - 32.30
+   * - macro leakage and signal pins
+     - 2.89
+     - 2.89
+     - 2.89
+   * - clock tree
+     - 4.41
+     - 3.85
+     - 3.70
+   * - registers
+     - 8.04
+     - 8.05
+     - 8.04
+   * - logic
+     - 1.31
+     - 1.16
+     - 1.31
+   * - hold buffers and spares
+     - 0.10
+     - 0.11
+     - 0.10
+   * - all
+     - 140.52
+     - 51.18
+     - 51.2
+
+The macro clock pins fall by the idle share that the plan measured, to the
+hundredth of a milliwatt, because the gatesim workload opens each gate in
+exactly the cycles that the RTL run counted. The clock tree is 0.15 mW over
+the plan: the 32 more tree cells (four more branch chains, eight more taps
+and the scan enable tree held at BUFx4) toggle on every edge. Logic is 0.15
+mW under release 3.0's, from the closing stage's upsizing and the layout's
+own wires. The macros' access power and leakage, 35.2 mW of the 51.2 mW,
+do not depend on the gates. A compiler memory that gates its own clock on
+its chip enable would save less than these views show.
+
+Hold at FF is 10.6 ps, over release 2.2's 9.6 ps, because the closing stage
+buffered the seven scan links under 11 ps (K1). The crossings' share of
+hold buffers rose from 0.66% to 1.36% (budget 2%), close to release 2.1's
+1.37%, because the closing stage's setup margin makes faster cells on the
+capture side of the ck_host and ck_core buses. Insertion in shift mode is
+304.7 ps, 14.7 ps over the plan's budget of 290 ps and within the 350 ps
+limit: the register trees wait two delay buffers for the latest macro
+branch (partial-sum bank 1), where release 3.0's waited one.
+
+Closed at release 3.1
+---------------------
+
+- Power at TT on the workload is 51.18 mW against the 105 mW goal, within
+  the plan's 48.6 to 53.8 mW, with every target of release 3.0 kept.
+- SIGNOFF PASS and ``--release`` PASS from one uninterrupted clean-checkout
+  run of all seven levels, and the own checks, the slew at every tree pin
+  and the trace comparison pass on the final layout.
+- Every read port's output changes only at an enabled read edge, checked in
+  the memory models in every run, and release 3.0's and release 3.1's RTL
+  give the same ports at every edge of every run (L1).
+- The four-state reset check holds every macro clock pin known once the
+  reset synchronizers fill, on RTL and final netlist (L5).
+- Hold at FF is back above 9.6 ps without a blanket margin (K1); the plan
+  landed before the first layout (K2); release 3.0's and release 3.1's
+  worst paths are recorded and the 48 ps swing explained (K4); a T_AAW
+  write is taken from the decision of W+1, as the interface specification
+  says (K5); the floorplan check names a level's own limits (K6).
+
+Open at release 3.1
+-------------------
+
+Nothing stands in ``signoff/pending``. These weaknesses are known, besides
+those of the releases below:
+
+- Global routing leaves 107 tracks over the router's reserve on 101 gcell
+  edges, all with free tracks, over the macros' pin edges at the 8 um
+  vector and ingress channel (x 72.9 to 81.2 um), and detailed routing
+  starts from it (K3, run p4). Release 3.0's floorplan, which release 3.1
+  keeps, was not changed for it.
+- Shift-mode insertion is 14.7 ps over the plan's own budget.
+- The read-port rule is asserted in the memory models, not in a bench
+  patch, because sign-off's bench may not reach inside the design; the
+  models' rule therefore holds for every level's runs.
+- The duty and the power rest on one workload run (seed 1), and no
+  register group was gated, although three groups would each save at least
+  0.5 mW.
+- Only a downward T_AAW crossing (151 to 1) is tested.
 
 Release 3.0
 ===========

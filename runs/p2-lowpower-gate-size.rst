@@ -24,7 +24,7 @@ placement::
      - 237.1 to 254.8 ps
      - 230.7 to 248.0 ps
    * - ck_scan registers at SS, shift
-     - 303.6 ps at the latest sink (own check)
+     - 271.2 to 289.1 ps
      - 258.5 to 275.8 ps
    * - macro pins ahead of the register mean
      - 39.3 ps
@@ -39,8 +39,11 @@ placement::
      - 73 tracks, 69 edges
      - 64 tracks, 62 edges
 
-The gates now cost the branch nothing, and shift insertion falls back under
-the plan's budget. Setup fell by 62 ps with no change of placement or of any
+The gates now cost the branch nothing, and the registers arrive 13 ps
+earlier in both modes. These are the flow's figures over the registers; the
+own targets check, which reads every sink at its late arrival, gave 303.6
+ps in shift mode for run p1 and 304.7 ps for run p4, over the plan's 290 ps
+budget and within the 350 ps limit. Setup fell by 62 ps with no change of placement or of any
 path's logic: the worst path is again an FP32 adder stage of the collector,
 whose cells the routing stage's repair sizes from whatever slack it starts
 with, as the record of release 3.0's worst paths found for runs d5 and d6.
