@@ -63,6 +63,22 @@ avocet_pims_8000_eco1,setup_slack_ns,0.082315
 avocet_pims_8000_eco1,synth_cells,35719
 avocet_pims_8000_eco1,timed_endpoints,44859
 avocet_pims_8000_eco1,wire_length_um,372577
+avocet_pims_8000_lowpower,bench_act_window_gross_pct,93.66
+avocet_pims_8000_lowpower,bench_act_window_pct,95.8
+avocet_pims_8000_lowpower,bench_cycles,44551
+avocet_pims_8000_lowpower,cell_area_um2,6989.24
+avocet_pims_8000_lowpower,core_area_um2,25553.8
+avocet_pims_8000_lowpower,die_area_um2,26268.2
+avocet_pims_8000_lowpower,excepted_endpoints,2522
+avocet_pims_8000_lowpower,exceptions,16
+avocet_pims_8000_lowpower,hold_slack_ns,0.010604
+avocet_pims_8000_lowpower,max_delays_ns,1
+avocet_pims_8000_lowpower,period_ns,1
+avocet_pims_8000_lowpower,power_mw,51.1838
+avocet_pims_8000_lowpower,setup_slack_ns,0.105565
+avocet_pims_8000_lowpower,synth_cells,35639
+avocet_pims_8000_lowpower,timed_endpoints,44881
+avocet_pims_8000_lowpower,wire_length_um,416247
 avocet_pims_8000_spare,bench_act_window_gross_pct,93.66
 avocet_pims_8000_spare,bench_act_window_pct,95.8
 avocet_pims_8000_spare,bench_cycles,44551
