@@ -22,7 +22,8 @@ commit, and ``make signoff`` rebuilds and signs off all seven levels.
      - ``lowpower``
      - 23da7b7
      - r17
-     - R17_VERDICT
+     - SIGNOFF PASS on all seven levels from one uninterrupted ``make
+       signoff``, and PASS with ``--release`` on the lowpower level
    * - 3.0, release 2.2's function in a compact outline
      - ``avocet_pims_8000_compact``
      - ``compact``
@@ -111,7 +112,20 @@ rule, reset, branch budgets and enable timing in section Memory clock
 gating (release 3.1), and the design review covers it in rows L1 to L5, K1
 to K6 and M1 to M6.
 
-RUN_PARAGRAPH
+Run r17 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r17`` from a
+clean checkout of 23da7b7, with an empty build folder and an empty HOME, at
+the pinned eight threads: one uninterrupted run of all seven levels in 160
+min 43 s, after the free-space check. Every level passed with its own
+checks: ``SIGNOFF PASS`` for releases 1.0 to 3.0 (30, 31, 30, 30, 31 and 30
+checks) and ``SIGNOFF PASS avocet_pims_8000_lowpower: 30 passed``, followed
+by ``TRACE COMPARE PASS: 12 runs, every port the same at every edge``.
+Every GDS equals its committed checksum, and the csv rows of releases 1.0 to
+3.0 equal the committed ones; release 3.1's rows are new. ``signoff run
+signoff/avocet_pims_8000_lowpower.toml --release`` on that build gave
+``SIGNOFF PASS avocet_pims_8000_lowpower: 31 passed`` in 14 min 1 s (goals
+3 of 3, faults 7 of 7, record 18 of 18). The layout is run p4's, which run
+r17 rebuilt bit-exact, and every sign-off figure of run r17 equals run
+p4's.
 
 .. list-table:: GDS of release 3.1
    :header-rows: 1

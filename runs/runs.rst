@@ -444,3 +444,15 @@ area. Records of the runs that decided something stand beside this table.
      - 6,989
      - every design check passes, power 51.18 mW; record on the release
        run; layout frozen as release 3.1
+   * - r17 release 3.1
+     - 23da7b7
+     - GDS of all seven levels, whole sign-off and own checks of each,
+       trace comparison, --release on the lowpower level
+     - +105.6
+     - 0
+     - +10.6 (FF)
+     - 107 tracks before detailed routing, all with free tracks, 0 after
+     - 0
+     - 6,989
+     - SIGNOFF PASS on all seven levels from one uninterrupted make signoff
+       (161 min), PASS with --release (31 checks); every GDS bit-exact
