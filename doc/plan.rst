@@ -2697,3 +2697,306 @@ route are judged first, with the enable slack at each gate, insertion and
 skew in both modes and the macro pins' arrival. Detailed routing starts
 from a global route with no overflow, or the record gives the reason. The
 floorplan check, own checks and final utilization limit are release 3.0's.
+
+Wide vector memories (release 4.0)
+==================================
+
+Release 4.0, level ``avocet_pims_8000_wide`` (``make LEVEL=wide``), is
+release 3.1 with the input-vector memory on two 256x256 macros of the kit
+(fakeram7_256x256) in place of four 256x128 macros. It is a drop-in for the
+chip in functional mode: the same function at every port in every cycle,
+the same outline, pins, port budgets and hand-off constraints, and two fewer
+memory instances for the chip's memory test. Like every release laid out
+from synthesis, it has its own scan chain order and its own memory list,
+which the chip takes from its netlist and integration notes. Releases 1.0 to
+3.1 stay as they are and rebuild to their committed GDS checksums.
+
+Power, IR drop and the macro paths rest on typical-only views, so their
+figures are estimates, as in release 3.1.
+
+The macro
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Property
+     - fakeram_256x128 (release 3.1)
+     - fakeram7_256x256 (release 4.0)
+   * - LEF size
+     - 16.72 x 84.0 um, 1,404.5 um2
+     - 33.25 x 84.0 um, 2,793.0 um2
+   * - instances for the vectors
+     - four, 5,618.0 um2
+     - two, 5,586.0 um2
+   * - pins, all on M4 along the west edge in R0
+     - 128 read, 128 write, 8 address, 3 control
+     - 256 read, 256 write, 8 address, 3 control
+   * - pin pitch within a bus
+     - 0.288 um (six M4 tracks)
+     - 0.144 um (three M4 tracks)
+   * - read data, write data, address and control
+     - lowest 37 um, 39.7 to 76.5 um, top 7.5 um
+     - the same
+   * - obstructions
+     - M1 to M4 over the whole macro
+     - the same
+   * - timing and energy per clock edge
+     - 1.345 pJ
+     - the same tables, bit for bit
+   * - access power at 1,000 MHz (specification)
+     - 2.78 mW
+     - 5.56 mW
+
+The Liberty area of the new macro is 2,751.9 um2; utilization counts the LEF.
+The vector group's access power stays 11.12 mW, because each access moves
+twice the bits at the same depth.
+
+The wrapper
+-----------
+
+``pims_vec_ram`` is the only changed module: segment bits 255 to 0 go to
+``g_macro[0]`` and 511 to 256 to ``g_macro[1]``, and both macros share the
+address, chip enable, write enable and the one memory clock gate. Every
+access keeps its cycle, and the read data still changes only at an enabled
+read edge. The change is one patch in eco/, applied after release 3.1's to a
+copy. The project's model of fakeram7_256x256 in models/ carries the
+read-port rule and the four-state behaviour of the other models, since the
+locked testbench cannot name the new macro.
+
+The first stage behind the macros is unchanged: ``low_half`` (256 flops)
+takes bits 255 to 0 and ``high_half`` (two copies of 256 flops) takes bits
+511 to 256, and both feed the 512 write-data port registers at the south
+edge.
+
+Vector block
+------------
+
+The outline (204.39 x 128.52 um), pins, ingress row, micro-op and
+partial-sum places, upper mesh and scan plan are release 3.1's. The vector
+block keeps its footprint, 82.88 x 84.24 um from x 15.08 um above the write
+band. Its two macros face each other across one channel of 82.88 - 2 x 33.25
+= 16.38 um: the west macro ``g_macro[0]`` is mirrored (MY) and the east
+macro ``g_macro[1]`` stays R0, because the pins lie on the macro's west edge
+in R0. The micro-ops keep their place against the block's east edge
+(x 97.96 um). The channel's mouths are kept free of global placement over
+10.8 um, as release 3.1's channels were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Floorplan, synthesized netlist
+     - Release 3.1
+     - Release 4.0
+   * - standard cells
+     - 5,444.0 um2
+     - 5,448.8 um2
+   * - taps
+     - 87.9 um2
+     - 78.8 um2
+   * - macros (LEF)
+     - 11,142.2 um2
+     - 11,110.3 um2
+   * - start utilization of 25,553.8 um2
+     - 65.3%
+     - 65.1%
+
+The start lies in the floorplan check's window of 65% +/- 0.5, and the
+final ceiling stays 71.7%.
+
+Routing demand
+--------------
+
+Release 3.1's two 8 um channels each carried 256 read and 256 write nets
+and left 107 tracks over the router's reserve on 101 gcell edges, 75 of them
+on M6 over the pin edges (run p4). The wide channel carries 1,046 pin nets
+in twice the width, about the same share of tracks per pin, so that share
+alone predicts the same overflow. The long runs of the vector buses are
+therefore planned over the macro bodies, where M5 to M7 are free: write data
+come down over the macros from the ingress row and turn on M6 at their
+pins' height; read data and the first stage's outputs leave on M6 over the
+read zone and drop over the macros into the write band. The channel keeps
+the via stacks, the first stage and the local clock, scan and control
+wiring.
+
+Tracks are counted from the layer pitches (M3 0.036, M5 0.048, M7 0.064 um
+vertical; M4 0.048, M6 0.064 um horizontal), less the supply straps (M5
+pairs of 0.312 um and M6 pairs of 0.672 um every 5.4 um, M7 pairs of
+1.44 um every 10.8 um), less the router's reserve (30% on M3, 20% on M4 to
+M7). M1 to M4 are blocked over the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Cut (usable tracks)
+     - M3
+     - M5
+     - M6
+     - M7
+     - Planned nets
+   * - channel, any horizontal cut, 16.38 um
+     - 318
+     - 257
+     -
+     - 178
+     - under 100: clock, scan, control, first-stage links
+   * - channel mouth if the read side went south through it
+     - 318
+     - 257
+     -
+     - 178
+     - 512 to 768 (68 to 100%), avoided
+   * - over a macro, horizontal cut, 33.25 um
+     -
+     - 522
+     -
+     - 360
+     - west 256, east up to 512 (29 to 58%)
+   * - pin edge, read zone, 36.8 um
+     -
+     -
+     - 403
+     -
+     - 256 a side (64%)
+   * - pin edge, write zone, 36.8 um
+     -
+     -
+     - 403
+     -
+     - 256 a side (64%)
+   * - pin edge, top, 7.5 um
+     -
+     -
+     - 82
+     -
+     - address, enables and clock, 11 a side
+
+An over-macro cut counts write data above the write zone (256 a macro) or
+the read side below the read zone (256 read nets, or up to 512 first-stage
+outputs where both copies of ``high_half`` sit in the channel), never both,
+because the zones do not overlap. The tightest planned share is 64% on M6
+at the pin edges, under release 3.1's, where each 8 um channel turned 512
+nets onto 36.8 um of M6 on both sides. The first global route's congestion
+map is read against this table cut by cut. The alternative, both macros R0
+with their pins facing west into two 8.2 um channels, the west one opening
+into the west strip, is judged at global route only if the facing pair
+overflows. Detailed routing starts with no edge over its capacity less the
+reserve.
+
+Spares
+------
+
+Release 3.1 had three spare modules in each 8 um vector channel and reached
+every channel row within about 14 um. Three in the 16.38 um channel would
+reach about 22 um, and a fix at that distance costs 60 to 75 ps at SS. Six
+modules down the channel's middle, at twelfths of its height, keep every row
+within about 13 um (``flow/spare_grid_wide.tcl``); the other regions are
+release 3.1's. The spare check's region table gives the worst distance.
+
+Trees
+-----
+
+The vector gate now drives two taps 16.38 um apart at the top of the
+channel instead of four in two channels, so its branch is lighter. The
+register trees do not follow it: in release 3.1 they waited two delay
+buffers for the ingress branches (0 delay buffers each), not for the vector
+branch, which itself took one delay buffer. The hand-off Liberty's port
+arcs and the chip's timing rest on the register trees' insertion, so it
+stays release 3.1's, and the vector branch is brought back to the 45 ps lead
+by the tree step's own delay buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At SS
+     - Release 3.1 (run p4)
+     - Budget, release 4.0
+   * - register trees' wait for the macro branches
+     - two delay buffers, ck_core and ck_host
+     - the same
+   * - ck_core and ck_host register mean, func
+     - 243.4, 243.7 ps
+     - within 3 ps
+   * - vector branch, delay buffers
+     - one
+     - two or three
+   * - every macro branch ahead of the register mean
+     - 32.7 to 49.4 ps
+     - the same range
+   * - insertion, func (ck_core, ck_host, ck_ring)
+     - 270.4, 258.4, 267.9 ps
+     - within 5 ps of release 3.1
+   * - insertion, shift
+     - 304.7 ps
+     - at most 310 ps (limit 350)
+   * - hold buffers by cause
+     - macros 0.66, crossings 1.36, scan 1.03, other 0.16%
+     - within 0.3 points each, 3.5% in all
+
+The crossings' hold buffers stay at release 3.1's share, because the
+register trees keep their wait; shortening it would move every port arc.
+The record of each layout compares insertion in both modes and the hold
+buffers by cause with this budget.
+
+The scan enable tree's leaves and levels are grouped by place for this
+level (``SCAN_ENABLE_BY_PLACE``): each group is cut in two across the longer
+side of its box until it fits, so that no level net spans the die, and
+repair treats the tree as any other net. Release 3.1 held its tree against
+repair instead; the slew at SS at every tree pin is checked against 227 ps.
+
+Power and IR
+------------
+
+Each macro clock pin is charged 1.345 pJ on each edge. The vector gate opens
+in 13.41% of the cycles on the workload (seed 1), so release 3.1's four
+vector clock pins drew 4 x 2.69 mW x 0.1341 = 1.44 mW on both edges and two
+pins draw half of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - release 3.1 (run p4)
+     - 51.18
+   * - two fewer vector clock pins
+     - -0.72
+   * - two fewer taps, one more or two more delay buffers
+     - about -0.02
+   * - expected release 4.0
+     - 50.4, within 5%: 47.9 to 53.0
+
+The goal is at most 54 mW. The power by group and the nine gates' enable
+duty are also given on a second seed of the workload, from the project's
+own power script beside sign-off's figure. The supply current and its place
+are release 3.1's within 1%, so IR drop is expected at release 3.1's 0.81%,
+and it is read on the first layout.
+
+Hand-off
+--------
+
+The hand-off LEF keeps release 3.1's size, pin names, layers and shapes,
+which ``make LEVEL=wide dropin-check`` compares and fails on any
+difference, and the hand-off SDC keeps its port budgets. The hand-off
+Liberty's port arcs are compared with release 3.1's at every corner, and the
+differences are listed with the largest. The integration notes give the
+memory instance list (instance, master, place, orientation) and state that
+the scan chain order is the new netlist's.
+
+Verification and checks
+-----------------------
+
+The locked testbench runs unchanged on the level's RTL and netlists, with
+coverage and mutant draws. The port traces of all twelve runs are compared
+between release 3.1's RTL and release 4.0's, every port at every edge,
+which covers functional mode only. Equivalence is proved for the placed and
+final netlists against the patched copy. The four-state reset check runs
+on the RTL and the final netlist, and the scan shift simulation through
+every chain. The floorplan check, own checks and final utilization limit
+are release 3.1's; placement and global route are judged first against the
+demand table, the spare reach and the tree budget above.
