@@ -16,7 +16,9 @@ override THREADS := 8
 # and release 3.0 (LEVEL compact), release 2.2's netlist laid out afresh in a
 # smaller outline, with its own floorplan, supply mesh and spare grid; and
 # release 3.1 (LEVEL lowpower), release 3.0's outline with the memories'
-# clocks gated, from release 2.2's sources with the patch in eco/.
+# clocks gated, from release 2.2's sources with the patch in eco/; and release
+# 4.0 (LEVEL wide), release 3.1 with the input vectors on two 256x256 macros,
+# from release 3.1's sources with one more patch.
 LEVEL ?= base
 BASE_BUILD := build/$(DESIGN)
 ECO_LEVEL := $(DESIGN)_eco1
@@ -37,6 +39,9 @@ LOWPOWER_LEVEL := $(GRADE_LEVEL)_lowpower
 LOWPOWER_PATCH := eco/$(LOWPOWER_LEVEL).patch
 LOWPOWER_BENCH_PATCH := eco/$(LOWPOWER_LEVEL)_bench.patch
 LOWPOWER_SRC := build/$(LOWPOWER_LEVEL)/src
+WIDE_LEVEL := $(GRADE_LEVEL)_wide
+WIDE_PATCH := eco/$(WIDE_LEVEL).patch
+WIDE_SRC := build/$(WIDE_LEVEL)/src
 ifeq ($(LEVEL),eco1)
 LEVEL_NAME := $(ECO_LEVEL)
 DESIGN_JSON := eco/design.json
@@ -85,17 +90,22 @@ LEVEL_NAME := $(LOWPOWER_LEVEL)
 DESIGN_JSON := eco/$(LOWPOWER_LEVEL).json
 GDS_DATE := 2026-12-26T13:47:37
 SOURCE_READY := $(LOWPOWER_SRC)/patched
+else ifeq ($(LEVEL),wide)
+LEVEL_NAME := $(WIDE_LEVEL)
+DESIGN_JSON := eco/$(WIDE_LEVEL).json
+GDS_DATE := 2026-12-26T19:45:00
+SOURCE_READY := $(WIDE_SRC)/patched
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 DESIGN_JSON := design.json
 GDS_DATE := 2026-12-25T12:36:04
 SOURCE_READY :=
 else
-$(error LEVEL is base, eco1, 8000, spare, 8000eco1, compact or lowpower)
+$(error LEVEL is base, eco1, 8000, spare, 8000eco1, compact, lowpower or wide)
 endif
 
-# the compact outline, shared by releases 3.0 and 3.1
-ifneq ($(filter compact lowpower,$(LEVEL)),)
+# the compact outline, shared by releases 3.0, 3.1 and 4.0
+ifneq ($(filter compact lowpower wide,$(LEVEL)),)
 CHECK_BUILD = $(BUILD)/checks
 CHECK_SPARES = 1
 CHECK_SYNTH_NETLIST = $(BUILD)/final/$(DESIGN).v
@@ -103,7 +113,7 @@ ECO_MACRO_DRIFT := 5
 FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
 PLACE_SCRIPT := flow/place_compact.tcl
 # its spare regions, which every script that reads the grid takes from here
-export SPARE_GRID := flow/spare_grid_compact.tcl
+export SPARE_GRID := $(if $(filter wide,$(LEVEL)),flow/spare_grid_wide.tcl,flow/spare_grid_compact.tcl)
 # No level of this outline is without spares, so the spare check holds the
 # chains to the synthesized flops and the planned chains.
 CHECK_SPARE_REFERENCE :=
@@ -120,12 +130,24 @@ endif
 # The closing stage repairs setup to 60 ps, release 3.0's figure, where the
 # releases leave it to the routing stage's sizing (run p3), and the tree
 # step holds the scan enable tree as built (run p4).
-ifeq ($(LEVEL),lowpower)
+ifneq ($(filter lowpower wide,$(LEVEL)),)
 SCAN_HOLD_FLOOR := 11
 ECO_SETUP_MARGIN := 60
-SCAN_ENABLE_HELD := 1
 CHECK_MEMORY_GATES = 1
 CHECK_CLOCK_SLEW_LIMIT := 227
+endif
+ifeq ($(LEVEL),lowpower)
+SCAN_ENABLE_HELD := 1
+endif
+
+# Release 4.0 groups the scan enable tree's levels by place, so that repair
+# treats its nets as any other, and reads the wide vector macros.
+ifeq ($(LEVEL),wide)
+SCAN_ENABLE_BY_PLACE := 1
+export MACRO_MASTERS := fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+else
+MACRO_MASTERS :=
+unexport MACRO_MASTERS
 endif
 
 # release 3.0's floorplan limits: its die goal, a start of 65% within half a
@@ -134,7 +156,7 @@ endif
 # layout with spares, 5.4 points or about 1,590 um2 of cells, to the top of
 # the start window. On this core that area is 6.2 points, so the ceiling is
 # 65.5% + 6.2 = 71.7%.
-ifneq ($(filter compact lowpower,$(LEVEL)),)
+ifneq ($(filter compact lowpower wide,$(LEVEL)),)
 CHECK_DIE_MAX_UM2 := 26300
 CHECK_START := 0.65
 CHECK_START_TOLERANCE := 0.005
@@ -148,7 +170,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
 # Each mode's constraints are a list of files, read in order in one session.
 # The grade's own file sets its periods ahead of the shared constraints, and
 # the releases, which have none, keep the periods written in them.
-ifneq ($(filter 8000 spare 8000eco1 compact lowpower,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1 compact lowpower wide,$(LEVEL)),)
 LEVEL_SDC := constraints/$(GRADE_LEVEL).sdc
 else
 LEVEL_SDC :=
@@ -180,7 +202,7 @@ FINISH_ODB := $(RESULTS_DIR)/6_final.odb
 CLOSURE_ODB := $(RESULTS_DIR)/7_eco.odb
 ifeq ($(LEVEL),eco1)
 ECO_ODB := $(RESULTS_DIR)/eco_final.odb
-else ifneq ($(filter spare compact lowpower,$(LEVEL)),)
+else ifneq ($(filter spare compact lowpower wide,$(LEVEL)),)
 ECO_ODB := $(RESULTS_DIR)/8_margin.odb
 else ifeq ($(LEVEL),8000eco1)
 ECO_ODB := $(RESULTS_DIR)/9_eco.odb
@@ -199,7 +221,7 @@ HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).v \
   $(HANDOFF_DIR)/$(DESIGN)_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/clock_insertion.txt
 # the levels with spare cells hand off their list too
-ifneq ($(filter spare 8000eco1 compact lowpower,$(LEVEL)),)
+ifneq ($(filter spare 8000eco1 compact lowpower wide,$(LEVEL)),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/spare_cells.txt
 endif
 RUN_NAME ?= local
@@ -267,7 +289,8 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 # build/avocet_pims_8000_spare/handoff (the grade with spare cells),
 # build/avocet_pims_8000_eco1/handoff (release 2.2) and
 # build/avocet_pims_8000_compact/handoff (release 3.0) and
-# build/avocet_pims_8000_lowpower/handoff (release 3.1)
+# build/avocet_pims_8000_lowpower/handoff (release 3.1) and
+# build/avocet_pims_8000_wide/handoff (release 4.0)
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST.txt
 handoff:
 	$(MAKE) --no-print-directory LEVEL=base handoff-level
@@ -277,6 +300,7 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=8000eco1 handoff-level
 	$(MAKE) --no-print-directory LEVEL=compact handoff-level
 	$(MAKE) --no-print-directory LEVEL=lowpower handoff-level
+	$(MAKE) --no-print-directory LEVEL=wide handoff-level
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 BENCH_JOBS ?= $(THREADS)
@@ -294,8 +318,8 @@ bench: $(SOURCE_READY)
 # cell before the flops are swapped and stitched (scan_in drives nothing and
 # scan_out is tied low), so the functional false paths from scan_in and to
 # scan_out match no path, which sign-off excuses only while scan pins are open.
-EARLY_DEF := $(if $(filter spare compact lowpower,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
-EARLY_DATABASE := $(if $(filter spare compact lowpower,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
+EARLY_DEF := $(if $(filter spare compact lowpower wide,$(LEVEL)),$(RESULTS_DIR)/4_cts.def,$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
+EARLY_DATABASE := $(if $(filter spare compact lowpower wide,$(LEVEL)),$(CTS_ODB),$(if $(filter 8000eco1,$(LEVEL)),$(SPARE_BUILD)/results/4_cts.def,$(PLACE_DEF)))
 
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff-early-$(LEVEL) -j $(THREADS)
@@ -314,6 +338,7 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=8000 $(GRADE_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=8000eco1 $(HOLD_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=lowpower $(LOWPOWER_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=wide $(WIDE_SRC)/patched
 	$(MAKE) --no-print-directory -j 9 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
 	  ci-bench-8000eco1 ci-bench-lowpower ci-layout-base ci-layout-8000-spare ci-layout-compact ci-layout-lowpower
 
@@ -397,9 +422,19 @@ $(LOWPOWER_SRC)/patched: $(LOWPOWER_SRC)/inputs.stamp
 	patch -s -p1 -d $(LOWPOWER_SRC) < $(LOWPOWER_BENCH_PATCH)
 	touch $@
 
+# release 4.0's copy: release 3.1's sources with the wide vector memories
+$(WIDE_SRC)/inputs.stamp: $(LOWPOWER_SRC)/patched FORCE
+	$(call content_stamp,$(sort $(wildcard $(LOWPOWER_SRC)/rtl/*.sv $(LOWPOWER_SRC)/tb/*.sv)) $(WIDE_PATCH),)
+
+$(WIDE_SRC)/patched: $(WIDE_SRC)/inputs.stamp
+	rm -rf $(WIDE_SRC)/rtl $(WIDE_SRC)/tb
+	cp -r $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/tb $(WIDE_SRC)/
+	patch -s -p1 -d $(WIDE_SRC) < $(WIDE_PATCH)
+	touch $@
+
 # the kit's layers and cells; the macros have no layout of their own and stay empty
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
-KIT_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+KIT_MACROS = $(if $(MACRO_MASTERS),$(MACRO_MASTERS),fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64)
 
 # The GDS carries its level's fixed date in place of the build time, so that a
 # rebuild gives the release's checksum. Releases 1.0 and 1.1 keep the dates of
@@ -498,6 +533,7 @@ signoff: signoff-space
 	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
 	$(MAKE) --no-print-directory LEVEL=compact signoff-level
 	$(MAKE) --no-print-directory LEVEL=lowpower signoff-level
+	$(MAKE) --no-print-directory LEVEL=wide signoff-level
 
 # Sign-off reads the level's synthesized netlist too, which release 2.2's
 # ECO stage does not need and so does not build. Release 3.1 then compares
@@ -507,6 +543,7 @@ signoff-level: handoff-level $(GDS_CHECKSUM) $(SYNTH_NETLIST) $(SOURCE_READY)
 	  | tee build/signoff-$(LEVEL_NAME).log
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(FINAL_DEF)
 	$(if $(filter lowpower,$(LEVEL)),$(MAKE) --no-print-directory trace-compare)
+	$(if $(filter wide,$(LEVEL)),$(MAKE) --no-print-directory trace-compare-wide)
 
 picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PLACE_DEF) PICTURE=$(BUILD)/$(DESIGN).png \
@@ -514,7 +551,7 @@ picture: $(PLACE_DEF)
 
 # the README's pictures of the final layout: the releases' in doc/layout.png
 # and doc/floorplan.png, the grade's with its level in the name
-PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,$(if $(filter 8000eco1,$(LEVEL)),_8000_eco1,$(if $(filter compact,$(LEVEL)),_8000_compact,$(if $(filter lowpower,$(LEVEL)),_8000_lowpower,)))))
+PICTURE_SUFFIX := $(if $(filter 8000,$(LEVEL)),_8000,$(if $(filter spare,$(LEVEL)),_8000_spare,$(if $(filter 8000eco1,$(LEVEL)),_8000_eco1,$(if $(filter compact,$(LEVEL)),_8000_compact,$(if $(filter lowpower,$(LEVEL)),_8000_lowpower,$(if $(filter wide,$(LEVEL)),_8000_wide,))))))
 
 layout-picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/layout$(PICTURE_SUFFIX).png \

@@ -14,9 +14,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The memories have a typical view only, so their own delays take twice the derate.
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+# A level reads only the macros that it has.
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {[llength $cells] > 0} {
+        set_timing_derate -cell_delay -early 0.90 $cells
+        set_timing_derate -cell_delay -late 1.10 $cells
+    }
 }
 
 # drivers and loads

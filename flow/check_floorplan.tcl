@@ -195,7 +195,7 @@ foreach inst $macros {
     "$name faces the pins of [$partner getName] across [format %.2f [um $gap]] um on its $side edge"
 }
 foreach master $macro_masters {
-  set expected [dict get {fakeram_256x128 4 fakeram_256x64 2 fakeregfile_128x64 8 fakeregfile_64x64 8} $master]
+  set expected [dict get {fakeram_256x128 4 fakeram7_256x256 2 fakeram_256x64 2 fakeregfile_128x64 8 fakeregfile_64x64 8} $master]
   check {[dict get $macro_count $master] == $expected} "[dict get $macro_count $master] of $expected $master"
 }
 
@@ -348,7 +348,7 @@ proc pin_place {name} {
 
 set vector_x1 0
 foreach inst $macros {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] in {fakeram_256x128 fakeram7_256x256}} {
     set vector_x1 [expr {max($vector_x1, [[$inst getBBox] xMax])}]
   }
 }

@@ -45,14 +45,14 @@ make_tracks
 odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 make_tracks M4 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 
-proc macros_of {master_name} {
+proc macros_of {master_name {needed 1}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
       lappend found [$inst getName]
     }
   }
-  if {$found eq {}} {
+  if {$found eq {} && $needed} {
     error "no instance of $master_name in the netlist"
   }
   return [lsort -dictionary $found]
@@ -100,14 +100,24 @@ set channel 8.0
 set west_strip 14.0
 set write_band 14.04
 
-# input vectors above the write band, one macro of each half in a pair
-set vector [macros_of fakeram_256x128]
+# Input vectors above the write band, one macro of each half in a pair. Two
+# 256x256 macros take the four 256x128's width and face each other across
+# what is left of it.
 set vector_x0 [expr {$core_x0 + $west_strip}]
 set vector_y0 [snap_y [expr {$core_y0 + $write_band}] 1]
-set x $vector_x0
-foreach {west east} [list [lindex $vector 0] [lindex $vector 2] [lindex $vector 1] [lindex $vector 3]] {
-  lassign [place_pair $west $east $x $vector_y0 $channel] box x
+set vector_width 82.88
+set vector [macros_of fakeram7_256x256 0]
+if {$vector ne {}} {
+  set vector_channel [expr {$vector_width - 2 * [lindex [macro_size [lindex $vector 0]] 0]}]
+  lassign [place_pair {*}$vector $vector_x0 $vector_y0 $vector_channel] box x
   lappend wide_channels $box
+} else {
+  set vector [macros_of fakeram_256x128]
+  set x $vector_x0
+  foreach {west east} [list [lindex $vector 0] [lindex $vector 2] [lindex $vector 1] [lindex $vector 3]] {
+    lassign [place_pair $west $east $x $vector_y0 $channel] box x
+    lappend wide_channels $box
+  }
 }
 set vector_x1 $x
 set vector_y1 [expr {$vector_y0 + [lindex [macro_size [lindex $vector 0]] 1]}]

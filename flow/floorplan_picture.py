@@ -30,6 +30,7 @@ UNIT_OF_BLOCK = {block: index for index, (_, _, blocks) in enumerate(UNITS) for 
 
 MACRO_GROUPS = {
     "fakeram_256x128": ("vector memories", "vector", 0xFFF2CC),
+    "fakeram7_256x256": ("vector memories", "vector", 0xFFF2CC),
     "fakeram_256x64": ("micro-op memories", "micro-op", 0xE2F0D9),
     "fakeregfile_128x64": ("partial-sum memories", "psum", 0xDEEBF7),
     "fakeregfile_64x64": ("ingress memories", "ingress", 0xFBE5D6),

@@ -9,6 +9,9 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} {
+  set macro_masters $::env(MACRO_MASTERS)
+}
 set macro_lefs {}
 set macro_libs {}
 foreach master $macro_masters {

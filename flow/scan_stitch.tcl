@@ -198,12 +198,42 @@ proc place_at_centre {inst sinks} {
   $inst setPlacementStatus PLACED
 }
 
+# A level with SCAN_ENABLE_BY_PLACE groups every level by place instead:
+# the sinks are cut in two across the longer side of their box, in
+# proportion to the groups that each half takes, until a group fits.
+proc groups_by_place {sinks size} {
+  set count [llength $sinks]
+  if {$count <= $size} {
+    return [list $sinks]
+  }
+  set points {}
+  foreach sink $sinks {
+    lappend points [list $sink {*}[[$sink getInst] getLocation]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -integer -index [expr {$wide ? 1 : 2}] $points] {lindex $point 0}]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {round($count * double($groups / 2) / $groups)}]
+  return [concat [groups_by_place [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [groups_by_place [lrange $sorted $first end] $size]]
+}
+
 proc buffer_level {sinks size level} {
   global block scan_enable_buffer
   set buffer [[ord::get_db] findMaster $scan_enable_buffer]
   set inputs {}
-  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+  if {[info exists ::env(SCAN_ENABLE_BY_PLACE)] && $::env(SCAN_ENABLE_BY_PLACE) ne ""} {
+    set groups [groups_by_place $sinks $size]
+  } else {
+    set groups {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      lappend groups [lrange $sinks $first [expr {$first + $size - 1}]]
+    }
+  }
+  foreach group $groups {
     # Buffers and nets take different names, because a netlist reader
     # refuses a cell and a wire of one name.
     set name scan_en_${level}_[llength $inputs]

@@ -13,7 +13,7 @@ CHECK_SHIFT_SDC ?= $(if $(SHIFT_SDC),$(SHIFT_SDC),constraints/shift.sdc)
 CHECK_SPEF ?=
 CHECK_FLOORPLAN_RECORD ?= $(if $(RESULTS_DIR),$(RESULTS_DIR),build/avocet_pims/results)/floorplan_area.txt
 CHECK_RTL_FILES ?= $(if $(RTL_FILES),$(RTL_FILES),rtl/pims_pkg.sv $(filter-out rtl/pims_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-CHECK_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+CHECK_MACROS = fakeram_256x128 fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 CHECK_MACRO_MODELS = $(addprefix models/,$(addsuffix .v,$(CHECK_MACROS)))
 # whatever makes the RTL files, such as a patched copy
 CHECK_RTL_READY ?= $(SOURCE_READY)

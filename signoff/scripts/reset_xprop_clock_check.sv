@@ -21,6 +21,7 @@ module reset_xprop_clock_check (
 endmodule
 
 bind fakeram_256x128 reset_xprop_clock_check u_clock_check (.read_clock(clk), .write_clock(clk));
+bind fakeram7_256x256 reset_xprop_clock_check u_clock_check (.read_clock(clk), .write_clock(clk));
 bind fakeram_256x64 reset_xprop_clock_check u_clock_check (.read_clock(clk), .write_clock(clk));
 bind fakeregfile_128x64 reset_xprop_clock_check u_clock_check (.read_clock(rclk), .write_clock(wclk));
 bind fakeregfile_64x64 reset_xprop_clock_check u_clock_check (.read_clock(rclk), .write_clock(wclk));

@@ -38,3 +38,36 @@ trace-compare-fault: trace-reference $(LOWPOWER_SRC)/patched
 	grep -q 'port dfi0_wrdata_en: ' $(TRACE_BUILD)/fault_compare.txt
 
 .PHONY: trace-reference trace-compare trace-compare-fault
+
+# Release 4.0 against release 3.1, both under release 3.1's testbench. Scan
+# chains are restitched by each layout, so this covers functional mode only.
+TRACE_WIDE_DESIGN := eco/$(LOWPOWER_LEVEL).json
+TRACE_WIDE_BENCH = $(shell $(TRACE_JSON_FIELD) $(TRACE_WIDE_DESIGN) bench files)
+TRACE_WIDE_RTL = $(shell $(TRACE_JSON_FIELD) eco/$(WIDE_LEVEL).json files)
+TRACE_WIDE_NAMES := release-3.1,release-4.0
+
+trace-reference-wide: $(LOWPOWER_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=lowpower trace-sim TRACE_DIR=$(TRACE_BUILD)/release31-bench31 \
+	  TRACE_RTL="$(TRACE_LOWPOWER_RTL)" TRACE_BENCH="$(TRACE_WIDE_BENCH)"
+
+trace-compare-wide: trace-reference-wide $(WIDE_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=lowpower trace-sim TRACE_DIR=$(TRACE_BUILD)/release40 \
+	  TRACE_RTL="$(TRACE_WIDE_RTL)" TRACE_BENCH="$(TRACE_WIDE_BENCH)"
+	python3 signoff/scripts/trace_compare.py --design $(TRACE_WIDE_DESIGN) --names $(TRACE_WIDE_NAMES) \
+	  $(TRACE_BUILD)/release31-bench31 $(TRACE_BUILD)/release40
+
+# the same against a release 4.0 copy with the second macro's read data on the low half
+trace-compare-wide-fault: trace-reference-wide $(WIDE_SRC)/patched
+	rm -rf $(TRACE_FAULT_SRC)
+	mkdir -p $(TRACE_FAULT_SRC)
+	cp -r $(WIDE_SRC)/rtl $(TRACE_FAULT_SRC)/
+	sed -i 's/\.rd_out (rdata\[256\*i +: 256\])/.rd_out (rdata[256*(1-i) +: 256])/' $(TRACE_FAULT_SRC)/rtl/pims_vec_ram.sv
+	grep -q '256\*(1-i)' $(TRACE_FAULT_SRC)/rtl/pims_vec_ram.sv
+	$(MAKE) --no-print-directory LEVEL=lowpower trace-sim TRACE_DIR=$(TRACE_BUILD)/fault-wide \
+	  TRACE_RTL="$(subst $(WIDE_SRC),$(TRACE_FAULT_SRC),$(TRACE_WIDE_RTL))" TRACE_BENCH="$(TRACE_WIDE_BENCH)"
+	! python3 signoff/scripts/trace_compare.py --design $(TRACE_WIDE_DESIGN) --names $(TRACE_WIDE_NAMES) \
+	  $(TRACE_BUILD)/release31-bench31 $(TRACE_BUILD)/fault-wide > $(TRACE_BUILD)/fault_wide_compare.txt
+	cat $(TRACE_BUILD)/fault_wide_compare.txt
+	grep -q 'port dfi0_wrdata: ' $(TRACE_BUILD)/fault_wide_compare.txt
+
+.PHONY: trace-reference-wide trace-compare-wide trace-compare-wide-fault
