@@ -17,7 +17,11 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # macros last: their libraries are in ns and the first library sets the unit
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} {
+    set macros $::env(MACRO_MASTERS)
+}
+foreach macro $macros {
     read_liberty $libs/$macro.lib
 }
 
@@ -32,7 +36,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 

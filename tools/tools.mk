@@ -11,7 +11,7 @@ EQCHECK_VERSION = $(shell $(EQCHECK) --version)
 # synthesis
 
 $(SYNTH_DIR)/inputs.stamp: $(SOURCE_READY) FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER),$(GATESYN_VERSION) $(RTL_FILES) $(RTL_INCLUDES))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER),$(GATESYN_VERSION) $(RTL_FILES) $(RTL_INCLUDES)$(if $(MACRO_MASTERS), macros $(MACRO_MASTERS)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages
@@ -30,7 +30,7 @@ CTS_ARGS ?= -max_skew 30
 # these settings the ECO stage of release 1.1 routes its nets otherwise and
 # its GDS is no longer run r11's. make LEVEL=eco1 timer-correlation
 # TIMER_SETTINGS=tools/timer.tcl times release 1.1 with them.
-ifneq ($(filter 8000 spare 8000eco1 compact lowpower,$(LEVEL)),)
+ifneq ($(filter 8000 spare 8000eco1 compact lowpower wide,$(LEVEL)),)
 TIMER_SETTINGS ?= tools/timer.tcl
 endif
 
@@ -38,14 +38,15 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REP
   NETLIST=$(SYNTH_NETLIST) SDC="$(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" THREADS=$(THREADS) \
   FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)" TIMER_SETTINGS=$(TIMER_SETTINGS) MODE_VARS='$(MODE_VARS)' \
   ECO_MACRO_DRIFT=$(ECO_MACRO_DRIFT) MESH_EDGE=$(MESH_EDGE) SPARE_GRID=$(SPARE_GRID) SCAN_HOLD_FLOOR=$(SCAN_HOLD_FLOOR) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SCAN_ENABLE_HELD=$(SCAN_ENABLE_HELD)
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SCAN_ENABLE_HELD=$(SCAN_ENABLE_HELD) \
+  SCAN_ENABLE_BY_PLACE=$(SCAN_ENABLE_BY_PLACE)
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PLACE_SCRIPT ?= flow/place.tcl
 
 $(RESULTS_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) flow/platform.tcl $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/platform.tcl $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION)$(if $(MACRO_MASTERS), macros $(MACRO_MASTERS)))
 
 $(SWAP_ODB): $(RESULTS_DIR)/floorplan.stamp
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -63,7 +64,7 @@ ifneq ($(LEVEL),spare)
 PLACE_SPARE_SCRIPTS := $(if $(SPARE_GRID),flow/spare_cells.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/spare_plan.py)
 
 $(RESULTS_DIR)/place.stamp: $(PDN_ODB) FORCE
-	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl $(PLACE_SCRIPT) flow/place_setup.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(PLACE_SPARE_SCRIPTS) $(TIMER_SETTINGS),$(LAYPNR_VERSION))
+	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl $(PLACE_SCRIPT) flow/place_setup.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(PLACE_SPARE_SCRIPTS) $(TIMER_SETTINGS),$(LAYPNR_VERSION)$(if $(SCAN_ENABLE_BY_PLACE), scan enable by place))
 
 $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/4_place.log $(PLACE_SCRIPT)
@@ -88,7 +89,7 @@ $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
 endif
 
 # The spare flops' clock pins are joined to the trees once they are built.
-SPARE_CLOCK_SCRIPT := $(if $(filter spare compact lowpower,$(LEVEL)),flow/spare_clock.tcl)
+SPARE_CLOCK_SCRIPT := $(if $(filter spare compact lowpower wide,$(LEVEL)),flow/spare_clock.tcl)
 
 $(RESULTS_DIR)/cts.stamp: $(PLACE_DEF) FORCE
 	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS)$(if $(SCAN_ENABLE_HELD), scan enable held))
@@ -123,7 +124,7 @@ $(CLOSURE_ODB): $(RESULTS_DIR)/eco.stamp
 
 # Control endpoints of the level with spare cells get their setup margin by
 # threshold swaps on the routed database, which rewrite the final folder.
-ifneq ($(filter spare compact lowpower,$(LEVEL)),)
+ifneq ($(filter spare compact lowpower wide,$(LEVEL)),)
 $(RESULTS_DIR)/margin.stamp: $(CLOSURE_ODB) FORCE
 	$(call content_stamp,$(CLOSURE_ODB) flow/platform.tcl flow/session.tcl flow/final.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/control_margin.tcl $(TIMER_SETTINGS),$(LAYPNR_VERSION))
 
@@ -224,7 +225,7 @@ $(RESULTS_DIR)/clock_insertion_%.txt: $(ECO_ODB) $(HANDOFF_DIR)/$(DESIGN)_%.spef
 	CORNER=$* $(HANDOFF_RUN) -log $(LOG_DIR)/9_clock_insertion_$*.log flow/clock_insertion.tcl
 
 # the spare cells of the levels that have them, with place, region and clock
-ifneq ($(filter spare 8000eco1 compact lowpower,$(LEVEL)),)
+ifneq ($(filter spare 8000eco1 compact lowpower wide,$(LEVEL)),)
 $(HANDOFF_DIR)/spare_cells.txt: $(ECO_ODB) $(SPARE_RECORD) flow/platform.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/scan_trace.tcl \
     flow/spare_list.tcl
 	mkdir -p $(@D) $(LOG_DIR)

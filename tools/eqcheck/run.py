@@ -12,7 +12,8 @@ import sys
 from pathlib import Path
 
 TOP = "avocet_pims"
-MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
+MACROS = os.environ.get("MACRO_MASTERS", "").split() or ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64",
+                                                     "fakeregfile_64x64"]
 
 
 def libraries(platform):
