@@ -1262,3 +1262,185 @@ to K6). No requirement was eased, and the power goal stays at 105 mW.
      - The releases commit GDS checksums, and each level's rebuilt check
        compares its new GDS with its checksum.
      - rebuilt check and its one-byte fault on every level
+
+Wide vector memories
+--------------------
+
+The plan's section on release 4.0 was reviewed before its first layout, once
+with the kit's views of both vector macros for budgets and ordinary
+operation (E1 to E7), and once more by a reviewer who had only the
+requirements and the plan (W1 to W8). The findings of release 3.1's review
+stand beside them (N1 to N5). No requirement was eased, and the power goal
+is 54 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 16.4 um channel has about 1,052 vertical tracks on M3, M5 and M7
+       for 1,046 pin nets. With 512 write-data nets across its upper cut and
+       512 first-stage outputs through its south mouth it runs at the share
+       per pin that left release 3.1 107 tracks over the reserve, and the
+       two 8.2 um channels of the alternative run at the same share.
+     - serious
+     - The long bus runs go over the macro bodies on M5 to M7, the channel
+       keeps via stacks, the first stage and local wiring, demand is counted
+       at every cut and layer before placement, and detailed routing starts
+       with no edge over its capacity less the reserve.
+     - the plan's demand table against each global route's congestion map;
+       the overflow of every layout in the run table
+   * - E2
+     - The drop-in claim of the same function at every port in every cycle
+       fails in shift mode: placement restitches the chains and the first
+       stage moves into one channel, so ``scan_out`` gives another sequence,
+       which neither the trace comparison nor equivalence would show.
+     - serious
+     - The claim is for functional mode. The chain order and the memory list
+       are hand-off items that change, as for every release laid out from
+       synthesis, and the integration notes say so.
+     - scan shift simulation through every chain; trace comparison in
+       functional mode; the integration notes' memory list
+   * - E3
+     - The locked testbench cannot name the new macro, so a read-port rule
+       bound from it would check nothing there.
+     - minor
+     - The new macro's model carries the read-port rule and four-state
+       behaviour, as release 3.1's models do.
+     - fault ``wide_read_port_changes_on_disabled_edge``
+   * - E4
+     - The macro was given 2,751.9 um2, the Liberty area, where the LEF has
+       2,793.0 um2 against 2,809.0 for two 256x128.
+     - minor
+     - Area corrected; utilization counts the LEF.
+     - floorplan utilization of the first layout (65.11%)
+   * - E5
+     - Three spare modules in the 16.4 um channel reach about 22 um, not
+       release 3.1's 14 um, and a fix at that distance costs 60 to 75 ps.
+     - minor
+     - The channel takes more modules, so that no vector-block cell is
+       farther from one than in release 3.1.
+     - the spare reach table of the level
+   * - E6
+     - A facing pair written as R0 and MY in that order puts the macros back
+       to back, because the pins lie on the west edge in R0.
+     - minor
+     - The west macro is MY and the east macro R0.
+     - the floorplan check's orientation test
+   * - E7
+     - Letting the register trees wait no longer than they must would
+       shorten ck_core and ck_host insertion and move every port arc of the
+       hand-off Liberty, against the drop-in promise.
+     - minor
+     - The register trees keep release 3.1's insertion, and the lighter
+       vector branch is built back to its lead of about 45 ps.
+     - insertion and skew over every sink; the Liberty arc comparison with
+       release 3.1
+   * - N1
+     - Release 3.1 began detailed routing with 107 tracks over the router's
+       reserve on 101 gcell edges, 75 on M6 over the vector and ingress pin
+       edges, where release 3.0 had 23 on the same floorplan.
+     - serious
+     - Release 4.0's global route has no edge over capacity less the reserve
+       before detailed routing, and its record shows the congestion map of
+       the first and final layouts with the demand count beside it.
+     - global route overflow of each layout in its record
+   * - N2
+     - The scan enable tree's level buffers grouped leaves by chain order,
+       so one level net spanned up to 137 um, and release 3.1 held the tree
+       against repair to keep its slew.
+     - minor
+     - Release 4.0 groups every level of the tree by place
+       (``SCAN_ENABLE_BY_PLACE``) and leaves it to repair as any other net.
+     - clock and enable slew at every tree pin against 227 ps at SS, both
+       modes
+   * - N3
+     - Release 3.1's shift insertion was 304.7 ps against its plan's 290 ps,
+       and the crossings' hold buffers doubled to 1.36%, because the
+       register trees waited two delay buffers for the latest macro branch.
+     - minor
+     - The plan budgets every macro branch and the register trees' wait,
+       and each layout's record compares insertion in both modes and the
+       hold buffers by cause with it.
+     - the tree budget in the records of the layouts
+   * - N4
+     - Power and enable duty rested on one workload run (seed 1).
+     - minor
+     - Power by group and the nine gates' duty are given on a second seed
+       beside sign-off's, from the project's own power script, with the
+       difference.
+     - ``make LEVEL=wide power-seed POWER_SEED=2``
+   * - N5
+     - The hand-off SDC check's tolerance adds the spread of the two
+       port-budget reference registers (1.22 ps on ck_host setup at FF in
+       release 3.1), because one file cannot take each corner's reference.
+     - minor
+     - The integration notes say so with the figure for every level where
+       it applies.
+     - integration notes; the hand-off SDC own check
+   * - W1
+     - Both copies of ``high_half`` may sit in the channel, so that their
+       512 outputs cross the east macro's pin edge on M6, 127% of its 403
+       usable tracks over the read zone.
+     - serious
+     - The demand table counts the read side by where the first stage
+       sits, and placement is judged at global route against it, with
+       routability-driven spreading for this level.
+     - global route congestion map of each layout against the table
+   * - W2
+     - The new macro's access power is not in the statement of work's
+       memory list, and without an entry sign-off would read about 11 mW
+       less.
+     - serious
+     - The locked limits of the level carry fakeram7_256x256 at 5.56 mW,
+       twice the 256x128's, and the plan cites them.
+     - sign-off's power against the plan's expected figure
+   * - W3
+     - Six modules at twelfths of the channel stand inside its 10.8 um
+       mouths and reach about 15 um, not the 13 um claimed.
+     - minor
+     - Eight modules at sixteenths, each within 14 um of every channel
+       row; the planner fails a layout where a row is out of reach.
+     - the spare planner and the spare reach table
+   * - W4
+     - The expected power left out the leakage of two fewer macros.
+     - minor
+     - The two macros' leakage and signal power are taken from sign-off's
+       instance table of the first layout and the difference recorded.
+     - power by group of the first layout against the plan
+   * - W5
+     - Delay buffers between the vector gate and its taps would take 15 to
+       48 ps from its enable.
+     - minor
+     - The vector branch's delay buffers stand ahead of the gate's clock
+       pin, as in release 3.1, and the enable slack at every gate is
+       reported after the tree.
+     - ``make LEVEL=wide memory-branches``
+   * - W6
+     - The drop-in check lists the Liberty arcs and does not compare the
+       hand-off SDC, so it cannot fail on timing.
+     - minor
+     - The LEF comparison fails on any difference; the arcs are listed with
+       the largest; the hand-off SDC own check holds the port budgets of the
+       level. The integration notes name the new macro's views for the
+       chip's memory test.
+     - ``dropin-check`` and its fault; hand-off SDC own check
+   * - W7
+     - Rebuilding the scan enable tree changes the load that the chip sees
+       on ``scan_en``.
+     - minor
+     - The port's capacitance is among the listed Liberty differences.
+     - the Liberty arc comparison
+   * - W8
+     - No run shows that the new model's read-port rule can fail, and no
+       proof compares release 3.1's RTL with 4.0's, whose macros differ.
+     - minor
+     - A fault in the new model fails the bench; the functional identity
+       rests on the trace comparison of all twelve runs, with its fault.
+     - faults ``wide_read_port_changes_on_disabled_edge`` and
+       ``trace_wide_halves_crossed``

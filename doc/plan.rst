@@ -2877,7 +2877,11 @@ M7). M1 to M4 are blocked over the macros.
 An over-macro cut counts write data above the write zone (256 a macro) or
 the read side below the read zone (256 read nets, or up to 512 first-stage
 outputs where both copies of ``high_half`` sit in the channel), never both,
-because the zones do not overlap. The tightest planned share is 64% on M6
+because the zones do not overlap. Where both copies of ``high_half`` sit in
+the channel, their 512 outputs would cross the east pin edge on M6 at 127%
+of its read-zone tracks, so the read side is counted by where the placer
+puts the first stage, and the placement of this level is routability-driven,
+so that it spreads cells from gcells that the router would crowd. The tightest planned share is 64% on M6
 at the pin edges, under release 3.1's, where each 8 um channel turned 512
 nets onto 36.8 um of M6 on both sides. The first global route's congestion
 map is read against this table cut by cut. The alternative, both macros R0
@@ -2892,8 +2896,9 @@ Spares
 Release 3.1 had three spare modules in each 8 um vector channel and reached
 every channel row within about 14 um. Three in the 16.38 um channel would
 reach about 22 um, and a fix at that distance costs 60 to 75 ps at SS. Six
-modules down the channel's middle, at twelfths of its height, keep every row
-within about 13 um (``flow/spare_grid_wide.tcl``); the other regions are
+at twelfths of its height would still leave 15.2 um, so eight modules stand
+down the channel's middle at sixteenths of its height and keep every row
+within 14 um (``flow/spare_grid_wide.tcl``); the other regions are
 release 3.1's. The spare check's region table gives the worst distance.
 
 Trees
@@ -2906,7 +2911,12 @@ buffers for the ingress branches (0 delay buffers each), not for the vector
 branch, which itself took one delay buffer. The hand-off Liberty's port
 arcs and the chip's timing rest on the register trees' insertion, so it
 stays release 3.1's, and the vector branch is brought back to the 45 ps lead
-by the tree step's own delay buffers.
+by the tree step's own delay buffers, which stand ahead of the gate's clock
+pin, so that the gate's enable keeps its slack. The tree step takes the
+registers' mean arrival at SS from release 3.1's tree step (ck_core 249.6,
+ck_host 252.6 ps, ``REGISTER_ARRIVAL``) in place of the wait for the latest
+branch, because a placement that delays one macro branch by a few
+picoseconds would otherwise add a delay buffer to every register.
 
 .. list-table::
    :header-rows: 1
@@ -2970,6 +2980,10 @@ pins draw half of it.
      - about -0.02
    * - expected release 4.0
      - 50.4, within 5%: 47.9 to 53.0
+
+The macros' leakage and signal power are taken as release 3.1's; the first
+layout's instance table gives the two macros' figure, and a difference is
+recorded with the others.
 
 The goal is at most 54 mW. The power by group and the nine gates' enable
 duty are also given on a second seed of the workload, from the project's
