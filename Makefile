@@ -142,8 +142,12 @@ endif
 
 # Release 4.0 groups the scan enable tree's levels by place, so that repair
 # treats its nets as any other, and reads the wide vector macros.
+# Its registers keep release 3.1's mean arrival at SS after the tree step,
+# and its placement spreads cells where the global route would crowd them.
 ifeq ($(LEVEL),wide)
 SCAN_ENABLE_BY_PLACE := 1
+REGISTER_ARRIVAL := ck_core 249.6 ck_host 252.6
+PLACE_ROUTABILITY := 1
 export MACRO_MASTERS := fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 else
 MACRO_MASTERS :=
@@ -269,9 +273,15 @@ include tools/checks.mk
 include tools/sim.mk
 include signoff/scripts/checks.mk
 include signoff/scripts/traces.mk
+include signoff/scripts/dropin.mk
 include runs/runs.mk
 -include model/model.mk
 -include formal/formal.mk
+
+# release 4.0's drop-in comparison and its trace comparison with release 3.1, each seen to fail
+ifeq ($(LEVEL),wide)
+CHECK_FAULT_TARGETS += dropin-check-fault trace-compare-wide-fault
+endif
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(SWAP_ODB)
@@ -329,7 +339,7 @@ early: $(EARLY_DATABASE)
 # 2.1's routed database, so only its bench runs here, and its layout is
 # built and signed off by make signoff. The level with spare cells has the
 # grade's bench, and its spare step starts from the grade's first global
-# placement, so it follows the grade's layout job. Releases 3.0 and 3.1 are laid
+# placement, so it follows the grade's layout job. Releases 3.0, 3.1 and 4.0 are laid
 # out in jobs of their own.
 # The patched source copies come first, since the grade's copy serves its
 # bench and its layout, which run side by side.
@@ -339,8 +349,9 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=8000eco1 $(HOLD_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=lowpower $(LOWPOWER_SRC)/patched
 	$(MAKE) --no-print-directory LEVEL=wide $(WIDE_SRC)/patched
-	$(MAKE) --no-print-directory -j 9 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
-	  ci-bench-8000eco1 ci-bench-lowpower ci-layout-base ci-layout-8000-spare ci-layout-compact ci-layout-lowpower
+	$(MAKE) --no-print-directory -j 11 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
+	  ci-bench-8000eco1 ci-bench-lowpower ci-bench-wide ci-layout-base ci-layout-8000-spare ci-layout-compact \
+	  ci-layout-lowpower ci-layout-wide
 
 # Release 3.0's bench, coverage and mutants are release 2.2's, which
 # ci-bench-8000eco1 runs; its own configuration is checked beside its layout.
@@ -362,6 +373,10 @@ ci-layout-compact: ci-design-compact
 # database after the tree step, as release 3.0's does.
 ci-layout-lowpower:
 	$(MAKE) --no-print-directory LEVEL=lowpower place equivalence early floorplan-check
+
+# Release 4.0 is synthesized from its own copy as release 3.1 is.
+ci-layout-wide:
+	$(MAKE) --no-print-directory LEVEL=wide place equivalence early floorplan-check
 
 ci-layout-8000-spare: ci-layout-8000
 	$(MAKE) --no-print-directory LEVEL=spare place equivalence check-spares-placed cts
@@ -510,10 +525,11 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
 # free space for a whole run
-# Six levels left 21 GB in build/ in run r16, release 3.1 adds 3.3 GB and
-# its traces 0.3 GB, and sign-off's fault copies take up to 2.6 GB more on
-# the same disk while they run, so 34 GB is asked for with a 25% margin.
-SIGNOFF_FREE_GB ?= 34
+# Seven levels left 23.5 GB in build/ in run r17, release 4.0 adds about
+# 3.6 GB, and the fault copies of the two sign-off runs that stand side by
+# side take up to 2.6 GB each while they run, so 40 GB is asked for with a
+# 25% margin.
+SIGNOFF_FREE_GB ?= 40
 
 signoff-space:
 	@mkdir -p build
@@ -523,27 +539,50 @@ signoff-space:
 
 .PHONY: signoff-space
 
-# sign-off of every level: the command's own checks, then the project's own
+# Sign-off of every level: the command's own checks, then the project's own.
 # The verdict's exit status passes through the log's pipe.
+# Two streams run side by side: releases 1.0 to 2.2, each built on the one
+# before, and the compact outline's releases 3.0 to 4.0, which take only
+# release 2.2's sources and netlist. Those, and every patched copy, are made
+# first, so that neither stream writes what the other reads.
 signoff: signoff-space
+	$(MAKE) --no-print-directory signoff-sources
+	$(MAKE) --no-print-directory -j 2 signoff-releases signoff-compact
+
+signoff-sources:
+	$(MAKE) --no-print-directory LEVEL=eco1 $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=8000 $(GRADE_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=8000eco1 $(HOLD_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=8000eco1 synth
+	$(MAKE) --no-print-directory LEVEL=lowpower $(LOWPOWER_SRC)/patched
+	$(MAKE) --no-print-directory LEVEL=wide $(WIDE_SRC)/patched
+
+signoff-releases:
 	$(MAKE) --no-print-directory LEVEL=base signoff-level
 	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000 signoff-level
 	$(MAKE) --no-print-directory LEVEL=spare signoff-level
 	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
+
+signoff-compact:
 	$(MAKE) --no-print-directory LEVEL=compact signoff-level
 	$(MAKE) --no-print-directory LEVEL=lowpower signoff-level
 	$(MAKE) --no-print-directory LEVEL=wide signoff-level
 
+.PHONY: signoff-sources signoff-releases signoff-compact
+
 # Sign-off reads the level's synthesized netlist too, which release 2.2's
 # ECO stage does not need and so does not build. Release 3.1 then compares
-# its ports' traces with release 3.0's in every run of the testbench.
+# its ports' traces with release 3.0's in every run of the testbench, and
+# release 4.0 its traces with release 3.1's and its hand-off views with
+# release 3.1's, which the stream has built before it.
 signoff-level: handoff-level $(GDS_CHECKSUM) $(SYNTH_NETLIST) $(SOURCE_READY)
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL_NAME) $(SIGNOFF_FLAGS) \
 	  | tee build/signoff-$(LEVEL_NAME).log
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(FINAL_DEF)
 	$(if $(filter lowpower,$(LEVEL)),$(MAKE) --no-print-directory trace-compare)
 	$(if $(filter wide,$(LEVEL)),$(MAKE) --no-print-directory trace-compare-wide)
+	$(if $(filter wide,$(LEVEL)),$(MAKE) --no-print-directory LEVEL=wide dropin-check)
 
 picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PLACE_DEF) PICTURE=$(BUILD)/$(DESIGN).png \

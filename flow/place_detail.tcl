@@ -4,7 +4,8 @@ global_connect
 write_db $results/4_2_scan_stitch.odb
 
 # place again from there with the chains, then repair at the slow corner
-global_placement -timing_driven -incremental -density $density
+global_placement -timing_driven -incremental {*}[expr {[info exists place_options] ? $place_options : {}}] \
+  -density $density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -2,10 +2,10 @@
 
 source [file dirname [info script]]/spare_grid_compact.tcl
 
-# Six modules down the middle of the 16.4 um channel keep every row of it
-# within about 13 um of one, where three left 22.
+# Eight modules down the middle of the 16.4 um channel keep every row of it
+# within 14 um of one, where three left 22 (six left 15.2).
 set channels {{vector u_bcast.u_vec_ram.g_macro\[0\].u_mem u_bcast.u_vec_ram.g_macro\[1\].u_mem
-  {0.0833 0.25 0.4167 0.5833 0.75 0.9167} 2 14}}
+  {0.0625 0.1875 0.3125 0.4375 0.5625 0.6875 0.8125 0.9375} 2 14}}
 foreach channel $spare_channels {
   if {[lindex $channel 0] ne "vector"} {
     lappend channels $channel

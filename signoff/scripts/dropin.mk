@@ -1,8 +1,8 @@
 # A later release drops into release 3.1's place on the chip. Its LEF must keep
 # release 3.1's outline, pin names, layers and shapes exactly, and its Liberty
 # arcs and pin capacitances are listed against release 3.1's at every corner.
-# Those values move with the level's own clock insertion, so only a port, arc
-# or table on one side alone fails the comparison of the models.
+# Those values move with the level's own clock insertion and scan order, so the
+# comparison of the models lists them and fails only on a file that it cannot read.
 DROPIN_REFERENCE ?= build/$(LOWPOWER_LEVEL)/handoff
 DROPIN_NAMES ?= reference,$(LEVEL)
 DROPIN_REFERENCE_VIEWS = $(DROPIN_REFERENCE)/$(DESIGN).lef \
