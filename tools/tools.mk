@@ -39,7 +39,7 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REP
   FINAL_DIR=$(FINAL_DIR) CTS_ARGS="$(CTS_ARGS)" TIMER_SETTINGS=$(TIMER_SETTINGS) MODE_VARS='$(MODE_VARS)' \
   ECO_MACRO_DRIFT=$(ECO_MACRO_DRIFT) MESH_EDGE=$(MESH_EDGE) SPARE_GRID=$(SPARE_GRID) SCAN_HOLD_FLOOR=$(SCAN_HOLD_FLOOR) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SCAN_ENABLE_HELD=$(SCAN_ENABLE_HELD) \
-  SCAN_ENABLE_BY_PLACE=$(SCAN_ENABLE_BY_PLACE)
+  SCAN_ENABLE_BY_PLACE=$(SCAN_ENABLE_BY_PLACE) REGISTER_ARRIVAL="$(REGISTER_ARRIVAL)" PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
@@ -64,7 +64,7 @@ ifneq ($(LEVEL),spare)
 PLACE_SPARE_SCRIPTS := $(if $(SPARE_GRID),flow/spare_cells.tcl flow/spare_grid.tcl $(SPARE_GRID) flow/spare_plan.py)
 
 $(RESULTS_DIR)/place.stamp: $(PDN_ODB) FORCE
-	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl $(PLACE_SCRIPT) flow/place_setup.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(PLACE_SPARE_SCRIPTS) $(TIMER_SETTINGS),$(LAYPNR_VERSION)$(if $(SCAN_ENABLE_BY_PLACE), scan enable by place))
+	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) $(SDC_HELPER) flow/platform.tcl $(PLACE_SCRIPT) flow/place_setup.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(PLACE_SPARE_SCRIPTS) $(TIMER_SETTINGS),$(LAYPNR_VERSION)$(if $(SCAN_ENABLE_BY_PLACE), scan enable by place)$(if $(PLACE_ROUTABILITY), routability))
 
 $(PLACE_DEF): $(RESULTS_DIR)/place.stamp
 	$(LAYPNR_RUN) -log $(LOG_DIR)/4_place.log $(PLACE_SCRIPT)
@@ -92,7 +92,7 @@ endif
 SPARE_CLOCK_SCRIPT := $(if $(filter spare compact lowpower wide,$(LEVEL)),flow/spare_clock.tcl)
 
 $(RESULTS_DIR)/cts.stamp: $(PLACE_DEF) FORCE
-	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS)$(if $(SCAN_ENABLE_HELD), scan enable held))
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/platform.tcl flow/session.tcl flow/cts.tcl $(SPARE_CLOCK_SCRIPT) $(TIMER_SETTINGS),$(LAYPNR_VERSION) $(CTS_ARGS)$(if $(SCAN_ENABLE_HELD), scan enable held)$(if $(REGISTER_ARRIVAL), register arrival $(REGISTER_ARRIVAL)))
 
 $(CTS_ODB): $(RESULTS_DIR)/cts.stamp
 	rm -f $@
