@@ -142,11 +142,9 @@ endif
 
 # Release 4.0 groups the scan enable tree's levels by place, so that repair
 # treats its nets as any other, and reads the wide vector macros.
-# Its registers keep release 3.1's mean arrival at SS after the tree step,
-# and its placement spreads cells where the global route would crowd them.
+# Its placement spreads cells where the global route would crowd them.
 ifeq ($(LEVEL),wide)
 SCAN_ENABLE_BY_PLACE := 1
-REGISTER_ARRIVAL := ck_core 249.6 ck_host 252.6
 PLACE_ROUTABILITY := 1
 export MACRO_MASTERS := fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 else

@@ -446,10 +446,6 @@ proc latest_lead {clock} {
   return [expr {[mean_register_arrival $clock func_ss] - [tcl::mathfunc::max {*}$latest]}]
 }
 
-# A level may give the registers' mean arrival from the port instead
-# (REGISTER_ARRIVAL, ps at SS by clock), so that its port arcs stay those of
-# the release that it replaces; the clusters then wait for that.
-set register_arrival [expr {[info exists ::env(REGISTER_ARRIVAL)] ? $::env(REGISTER_ARRIVAL) : {}}]
 set_mode func
 foreach clock [lsort -unique [lmap cluster $clusters {lindex $cluster 0}]] {
   set tree_roots {}
@@ -458,12 +454,7 @@ foreach clock [lsort -unique [lmap cluster $clusters {lindex $cluster 0}]] {
       lappend tree_roots $iterm
     }
   }
-  set name [string map {ck_ ""} $clock]_register_delay
-  if {[dict exists $register_arrival $clock]} {
-    set added [pad_loads $tree_roots [dict get $register_arrival $clock] [list mean_register_arrival $clock func_ss] $name]
-  } else {
-    set added [pad_loads $tree_roots $macro_lead [list latest_lead $clock] $name]
-  }
+  set added [pad_loads $tree_roots $macro_lead [list latest_lead $clock] [string map {ck_ ""} $clock]_register_delay]
   puts [format "cts: %s registers wait %d delay buffers for the macros, %.1f ps ahead of the latest" $clock $added \
     [latest_lead $clock]]
 }

@@ -107,10 +107,13 @@ set vector_x0 [expr {$core_x0 + $west_strip}]
 set vector_y0 [snap_y [expr {$core_y0 + $write_band}] 1]
 set vector_width 82.88
 set vector [macros_of fakeram7_256x256 0]
+set vector_upper {}
 if {$vector ne {}} {
   set vector_channel [expr {$vector_width - 2 * [lindex [macro_size [lindex $vector 0]] 0]}]
   lassign [place_pair {*}$vector $vector_x0 $vector_y0 $vector_channel] box x
   lappend wide_channels $box
+  lassign $box x0 y0 x1 y1
+  set vector_upper [list $x0 [expr {$y0 + 38.88}] $x1 $y1]
 } else {
   set vector [macros_of fakeram_256x128]
   set x $vector_x0
@@ -229,6 +232,12 @@ foreach box $channels {
   create_blockage -region $box -soft
 }
 set mouth 10.8
+# The wide pair's channel keeps only its read zone open: cells placed beside
+# the write pins took the M6 tracks over the east macro that the write data
+# turn on, with nets to logic east of the block (run w2).
+if {$vector_upper ne {}} {
+  create_blockage -region $vector_upper -soft
+}
 foreach box $wide_channels {
   lassign $box x0 y0 x1 y1
   create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $mouth}]] -soft
