@@ -53,25 +53,55 @@ sim-random-start: $(SOURCE_READY)
 
 # Enable duty of every clock gate on the workload run, from the RTL with a bound
 # monitor. The window defaults to sign-off's workload window of release 3.0 (run r16).
+# DUTY_SEED runs the workload with another seed, into a report of its own.
 DUTY_FROM_NS ?= 0
 DUTY_TO_NS ?= 44551.037
-ENABLE_DUTY_REPORT = $(REPORTS_DIR)/enable_duty.tsv
+DUTY_SEED ?=
+DUTY_NAME = enable_duty$(if $(DUTY_SEED),_seed$(DUTY_SEED))
+ENABLE_DUTY_REPORT = $(REPORTS_DIR)/$(DUTY_NAME).tsv
 
 enable-duty: $(SOURCE_READY)
 	mkdir -p $(SIM_DIR) $(REPORTS_DIR)
-	rm -f $(SIM_DIR)/enable_duty.counts
+	rm -f $(SIM_DIR)/$(DUTY_NAME).counts
 	plusargs=$$($(DESIGN_FIELD) bench plusargs | grep -E '^\+test=workload( |$$)'); \
 	test -n "$$plusargs" || { echo "enable-duty: no workload run in $(DESIGN_JSON)"; exit 1; }; \
+	$(if $(DUTY_SEED),plusargs=$$(echo "$$plusargs" | sed 's/+seed=[0-9]*/+seed=$(DUTY_SEED)/');) \
 	$(POPPY) sim --top $(BENCH_TOP) $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) \
 	  $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) signoff/scripts/enable_duty.sv \
-	  $$plusargs +period_ns=$(CORE_PERIOD_NS) +duty_file=$(SIM_DIR)/enable_duty.counts \
-	  +duty_from_ns=$(DUTY_FROM_NS) +duty_to_ns=$(DUTY_TO_NS) > $(SIM_DIR)/enable_duty.log 2>&1 \
-	  && tail -n 1 $(SIM_DIR)/enable_duty.log | grep -qx "BENCH PASS" \
-	  || { tail -n 30 $(SIM_DIR)/enable_duty.log; exit 1; }
-	python3 signoff/scripts/enable_duty.py $(SIM_DIR)/enable_duty.counts $(DUTY_FROM_NS) $(DUTY_TO_NS) > $(ENABLE_DUTY_REPORT)
+	  $$plusargs +period_ns=$(CORE_PERIOD_NS) +duty_file=$(SIM_DIR)/$(DUTY_NAME).counts \
+	  +duty_from_ns=$(DUTY_FROM_NS) +duty_to_ns=$(DUTY_TO_NS) > $(SIM_DIR)/$(DUTY_NAME).log 2>&1 \
+	  && tail -n 1 $(SIM_DIR)/$(DUTY_NAME).log | grep -qx "BENCH PASS" \
+	  || { tail -n 30 $(SIM_DIR)/$(DUTY_NAME).log; exit 1; }
+	python3 signoff/scripts/enable_duty.py $(SIM_DIR)/$(DUTY_NAME).counts $(DUTY_FROM_NS) $(DUTY_TO_NS) > $(ENABLE_DUTY_REPORT)
 	cat $(ENABLE_DUTY_REPORT)
 
 .PHONY: enable-duty
+
+# The workload run on the level's final netlist, as sign-off runs it for power,
+# with the cells modelled from the TT Liberty and every net of the design
+# written to a VCD. WORKLOAD_SEED replaces the seed of the design file's run.
+WORKLOAD_SEED ?= 1
+WORKLOAD_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+WORKLOAD_DIR = $(BUILD)/power-seed/seed$(WORKLOAD_SEED)
+WORKLOAD_THREADS ?= 4
+
+workload-netlist: $(SOURCE_READY)
+	test -f $(WORKLOAD_NETLIST) || { echo "workload-netlist: missing input $(WORKLOAD_NETLIST)"; exit 1; }
+	mkdir -p $(WORKLOAD_DIR)
+	rm -f $(WORKLOAD_DIR)/workload.vcd
+	$(CHECK_PYTHON) signoff/scripts/cell_models.py --liberty $(CHECK_LIBERTY_TT) --netlist $(WORKLOAD_NETLIST) \
+	  --skip $(KIT_MACROS) -o $(WORKLOAD_DIR)/cells.v > $(WORKLOAD_DIR)/cells.log
+	printf '%s\n' $(WORKLOAD_DIR)/cells.v $(MACRO_MODELS) $(WORKLOAD_NETLIST) $(BENCH_FILES) \
+	  signoff/scripts/workload_dump.sv > $(WORKLOAD_DIR)/files.f
+	plusargs=$$($(DESIGN_FIELD) bench plusargs | grep -E '^\+test=workload( |$$)' | sed 's/+seed=[0-9]*/+seed=$(WORKLOAD_SEED)/'); \
+	test -n "$$plusargs" || { echo "workload-netlist: no workload run in $(DESIGN_JSON)"; exit 1; }; \
+	$(POPPY) sim -f $(WORKLOAD_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(WORKLOAD_THREADS) \
+	  --seed $(WORKLOAD_SEED) $$plusargs +period_ns=$(CORE_PERIOD_NS) +dump=$(WORKLOAD_DIR)/workload.vcd \
+	  > $(WORKLOAD_DIR)/sim.log 2>&1 \
+	  && tail -n 1 $(WORKLOAD_DIR)/sim.log | grep -qx "BENCH PASS" && test -s $(WORKLOAD_DIR)/workload.vcd \
+	  || { tail -n 30 $(WORKLOAD_DIR)/sim.log; exit 1; }
+
+.PHONY: workload-netlist
 # Every run of the level with the port recorder bound into the design, TRACE_JOBS at a
 # time. A run's own verdict is left to its log: the traces are compared afterwards, and a
 # run that stops early leaves a trace without its closing line.
