@@ -62,3 +62,68 @@ power-groups: $(if $(filter lowpower,$(LEVEL)),enable-duty)
 	cat $(POWER_OUT)
 
 .PHONY: power-groups
+
+# Power by group and the memory gates' enable duty on a second seed of the
+# workload, beside sign-off's figure of seed 1. Each seed runs on the final
+# netlist and is timed on the final layout's TT parasitics by the own script,
+# seed 1 too, so that its distance from sign-off's figure shows. The two seeds
+# run side by side at four threads each.
+POWER_SEED ?= 2
+POWER_SEED_SIGNOFF ?= build/signoff/$(LEVEL_NAME)
+POWER_SEED_SPEF ?= $(HANDOFF_DIR)/$(DESIGN)_tt.spef
+POWER_SEED_LIMITS ?= signoff/$(LEVEL_NAME).limits.toml
+POWER_SEED_OUT ?= $(REPORTS_DIR)/power_seed$(POWER_SEED).rst
+POWER_SEED_FILES = $(BUILD)/power-seed/seed$(1)/instances.tsv $(BUILD)/power-seed/seed$(1)/macro_pins.tsv \
+  $(REPORTS_DIR)/enable_duty_seed$(1).tsv
+
+power-seed:
+	for input in $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(POWER_SEED_SPEF) $(POWER_SEED_LIMITS) \
+	  $(POWER_SEED_SIGNOFF)/report.json $(POWER_SEED_SIGNOFF)/power/instances.tsv \
+	  $(POWER_SEED_SIGNOFF)/activity/activity.tcl; do \
+	  test -f $$input || { echo "power-seed: missing input $$input"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j 2 --output-sync=target power-seed-run-1 power-seed-run-$(POWER_SEED)
+	$(CHECK_PYTHON) signoff/scripts/power_seed.py $(POWER_SEED_SIGNOFF) $(FINAL_DIR)/$(DESIGN).v \
+	  --limits $(POWER_SEED_LIMITS) --seed $(POWER_SEED) \
+	  --reference $(call POWER_SEED_FILES,1) --other $(call POWER_SEED_FILES,$(POWER_SEED)) > $(POWER_SEED_OUT)
+	cat $(POWER_SEED_OUT)
+
+# one seed: the netlist run, its activity by net, power by instance, and the
+# gates' duty from the RTL over the same run
+power-seed-run-%:
+	$(MAKE) --no-print-directory workload-netlist WORKLOAD_SEED=$*
+	$(CHECK_PYTHON) signoff/scripts/vcd_activity.py $(BUILD)/power-seed/seed$*/workload.vcd --scope $(BENCH_TOP).dut \
+	  -o $(BUILD)/power-seed/seed$*/activity.tsv
+	FLOW_HOME=$(FLOW_HOME) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(POWER_SEED_SPEF) POWER_SDC="$(FUNC_SDC)" \
+	  POWER_ACTIVITY=$(BUILD)/power-seed/seed$*/activity.tsv POWER_WORK=$(BUILD)/power-seed/seed$*/liberty \
+	  POWER_TABLE=$(BUILD)/power-seed/seed$*/instances.tsv POWER_PINS=$(BUILD)/power-seed/seed$*/macro_pins.tsv \
+	  openroad -no_splash -no_init -exit -threads 4 -log $(BUILD)/power-seed/seed$*/power.log \
+	  signoff/scripts/workload_power.tcl > /dev/null \
+	  || { grep -E '^Error|^pins|^nets' $(BUILD)/power-seed/seed$*/power.log; exit 1; }
+	grep -E '^pins|^nets' $(BUILD)/power-seed/seed$*/power.log
+	end_ns=$$(sed -n '1s/.* to \([0-9.]*\) ns$$/\1/p' $(BUILD)/power-seed/seed$*/activity.tsv); \
+	test -n "$$end_ns" || { echo "power-seed: no run length in $(BUILD)/power-seed/seed$*/activity.tsv"; exit 1; }; \
+	$(MAKE) --no-print-directory enable-duty DUTY_SEED=$* DUTY_TO_NS=$$end_ns > $(BUILD)/power-seed/seed$*/duty.log \
+	  || { cat $(BUILD)/power-seed/seed$*/duty.log; exit 1; }
+
+.PHONY: power-seed
+
+# Seed 1's activity with one toggling net dropped must stop the power script.
+power-seed-fault:
+	test -f $(BUILD)/power-seed/seed1/activity.tsv || { echo "power-seed-fault: run make power-seed first"; exit 1; }
+	mkdir -p $(BUILD)/power-seed/fault
+	net=$$(awk -F '\t' '$$1 ~ /^_[0-9]+_$$/ && $$2 > 0 { print $$1; exit }' $(BUILD)/power-seed/seed1/activity.tsv); \
+	test -n "$$net" || { echo "power-seed-fault: no net to drop"; exit 1; }; \
+	grep -v -P "^\Q$$net\E\t" $(BUILD)/power-seed/seed1/activity.tsv > $(BUILD)/power-seed/fault/activity.tsv; \
+	FLOW_HOME=$(FLOW_HOME) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(POWER_SEED_SPEF) POWER_SDC="$(FUNC_SDC)" \
+	  POWER_ACTIVITY=$(BUILD)/power-seed/fault/activity.tsv POWER_WORK=$(BUILD)/power-seed/fault/liberty \
+	  POWER_TABLE=$(BUILD)/power-seed/fault/instances.tsv POWER_PINS=$(BUILD)/power-seed/fault/macro_pins.tsv \
+	  openroad -no_splash -no_init -exit -threads 4 -log $(BUILD)/power-seed/fault/power.log \
+	  signoff/scripts/workload_power.tcl > /dev/null \
+	  && { echo "power-seed-fault: the power script took the activity without $$net"; exit 1; }; \
+	grep -E '^Error|^nets' $(BUILD)/power-seed/fault/power.log; \
+	grep -q "^nets not in the run: 3 .*$$net" $(BUILD)/power-seed/fault/power.log \
+	  || { echo "power-seed-fault: the power script failed, but not on $$net"; exit 1; }; \
+	echo "power script stopped on the dropped net $$net"
+
+.PHONY: power-seed-fault

@@ -36,7 +36,7 @@ def main():
     missing = [path for path in GATES if path not in found]
     if missing:
         sys.exit(f"enable_duty: no monitor on {', '.join(missing)}; is this release 3.1's RTL?")
-    print(f"# workload run from the RTL; window {start} to {end} ns is sign-off's; duty is the fraction of rising edges")
+    print(f"# workload run from the RTL; duty over {start} to {end} ns, as the fraction of rising edges")
     print("gate\tname\tclock_period_ns\tedges_after_reset\tenabled\tduty_after_reset\t"
           "window_edges\twindow_open\twindow_duty\tgated_edges")
     order = list(GATES)
