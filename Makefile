@@ -93,7 +93,7 @@ SOURCE_READY := $(LOWPOWER_SRC)/patched
 else ifeq ($(LEVEL),wide)
 LEVEL_NAME := $(WIDE_LEVEL)
 DESIGN_JSON := eco/$(WIDE_LEVEL).json
-GDS_DATE := 2026-12-26T19:45:00
+GDS_DATE := 2026-12-26T19:05:14
 SOURCE_READY := $(WIDE_SRC)/patched
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
@@ -142,10 +142,13 @@ endif
 
 # Release 4.0 groups the scan enable tree's levels by place, so that repair
 # treats its nets as any other, and reads the wide vector macros.
-# Its placement spreads cells where the global route would crowd them.
+# Its placement spreads cells where the global route would crowd them, and
+# its spare flops more than 40 um from every leaf of their clock get a
+# branch of their own.
 ifeq ($(LEVEL),wide)
 SCAN_ENABLE_BY_PLACE := 1
 PLACE_ROUTABILITY := 1
+SPARE_BRANCH_REACH := 40
 export MACRO_MASTERS := fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 else
 MACRO_MASTERS :=

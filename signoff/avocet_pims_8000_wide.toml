@@ -19,7 +19,7 @@ reason = "CTRL.HOLD0 and CTRL.HOLD1 are loaded by the CTRL write, with address, 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.out_position[2]"]
+from = ["u_ring_node.hold_data[5][7]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the ck_ring chain ends at this flop and its scan_out, which is not observed in functional mode; the flop is the last of the chain in the stitch order of this netlist"
