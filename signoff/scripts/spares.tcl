@@ -400,11 +400,14 @@ verdict [expr {$loose eq {}}] [format "spare dont_touch: %d gates and tie cells 
 detail "spare dont_touch" $loose
 
 # Flop clocks: a leaf net of the kind's clock, which also clocks function
-# registers. On a placed database, before the tree step, every one is open.
+# registers, or the tap of a spare branch, which the flow builds from the
+# root mux for spares far from every leaf and names so. On a placed
+# database, before the tree step, every one is open.
 set placed [expr {[info exists ::env(CHECK_SPARE_PLACED)] && $::env(CHECK_SPARE_PLACED) ne ""}]
 set flops 0
 set misclocked {}
 set domains [dict create]
+set branched 0
 foreach {module members} $modules {
   foreach member $members {
     lassign $member kind inst
@@ -437,6 +440,9 @@ foreach {module members} $modules {
       lappend misclocked "[$inst getName] (on [$net getName] from [expr {$ports eq {} ? "no port" : $ports}])"
     } elseif {$gated} {
       lappend misclocked "[$inst getName] (on [$net getName] behind a clock gate)"
+    } elseif {$registers == 0 && [regexp {^[a-z]+_spare_branch[0-9]*$} [$net getName]]} {
+      dict incr domains $clock
+      incr branched
     } elseif {$registers == 0} {
       lappend misclocked "[$inst getName] (on [$net getName], which clocks no register)"
     } else {
@@ -449,8 +455,8 @@ if {$placed} {
   verdict [expr {$misclocked eq {}}] [format "spare flops: %d of %d with the clock pin open before the tree step%s" \
     [expr {$flops - [llength $misclocked]}] $flops [expr {$misclocked eq {} ? "" : ", not [first_of $misclocked]"}]]
 } else {
-  verdict [expr {$misclocked eq {}}] [format "spare flops: %d of %d on an ungated leaf net of their clock (%s)%s" \
-    [expr {$flops - [llength $misclocked]}] $flops [join $clocked {, }] \
+  verdict [expr {$misclocked eq {}}] [format "spare flops: %d of %d on an ungated leaf net or spare branch of their clock (%s, %d on branches)%s" \
+    [expr {$flops - [llength $misclocked]}] $flops [join $clocked {, }] $branched \
     [expr {$misclocked eq {} ? "" : ", not [first_of $misclocked]"}]]
 }
 detail "spare flops" $misclocked
