@@ -600,6 +600,19 @@ layout-picture: $(FINAL_GDS)
 # the floorplan picture of the final layout, routing and supply mesh hidden;
 # that of release 2.2 marks the spare cells and nets that its ECO took
 PICTURE_MARKS := $(if $(filter 8000eco1,$(LEVEL)),--used $(REPORTS_DIR)/metal_eco_spares.txt --nets $(REPORTS_DIR)/metal_eco_nets.txt)
+# the same floorplan with a global route's gcell edges over the router's
+# reserve marked, by default those that the routing stage left before
+# detailed routing
+CONGESTION_REPORT ?= $(REPORTS_DIR)/route_congestion_repair.rpt
+CONGESTION_PICTURE ?= $(REPORTS_DIR)/congestion.png
+
+congestion-picture: $(ECO_ODB)
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DEF) --out $(CONGESTION_PICTURE) --width 700 \
+	  --congestion $(CONGESTION_REPORT) --lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(KIT_MACROS)))
+
+.PHONY: congestion-picture
+
 floorplan-picture: $(ECO_ODB)
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DEF) --out doc/floorplan$(PICTURE_SUFFIX).png $(PICTURE_MARKS) \
 	  --lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

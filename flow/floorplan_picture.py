@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--width", type=int, default=900, help="in pixels")
     parser.add_argument("--used", help="an ECO's list of the spare cells that it takes, the instance first on each line")
     parser.add_argument("--nets", help="an ECO's list of the nets that it routes again, drawn with their wires")
+    parser.add_argument("--congestion", help="a global route's congestion report, whose gcell edges over the "
+                        "router's reserve are marked")
     args = parser.parse_args()
     used = set()
     if args.used:
@@ -260,6 +262,7 @@ def main():
     die_frame = layer(0x000000, fill=False, width=2)
     pin_layers = [layer(color) for _, color, _ in PIN_GROUPS]
     wire_layer = layer(0xFF00FF)
+    congestion_layer = layer(0xFF0000, fill=False, width=3)
     # Texts take the view's text colour. Their layer is white, so that the
     # origin mark that the view draws at every text is not seen.
     text_layer = layer(0xFFFFFF, fill=False)
@@ -288,6 +291,17 @@ def main():
     for index in range(len(names)):
         if unit[index] == USED:
             cell_layers[USED].insert(db.DBox(*boxes[index]).enlarged(1.2, 1.2))
+    # A gcell edge is about half a micron, so each is marked by a square of 3 um.
+    congested = []
+    if args.congestion:
+        report = pathlib.Path(args.congestion).read_text()
+        congested = [[float(value) for value in match] for match in
+                     re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", report)]
+        if report.count("violation type") != len(congested):
+            sys.exit(f"floorplan_picture: {args.congestion} has entries without a box")
+        for x0, y0, x1, y1 in congested:
+            centre = db.DBox(x0, y0, x1, y1).center()
+            congestion_layer.insert(db.DBox(centre.x - 1.5, centre.y - 1.5, centre.x + 1.5, centre.y + 1.5))
     rerouted = []
     if args.nets:
         rerouted = [name for name in pathlib.Path(args.nets).read_text().split() if name]
@@ -377,10 +391,14 @@ def main():
             entry(name, counts[index], [cell_layers[index]])
     if rerouted:
         entry("nets routed by the ECO", len(rerouted), [wire_layer])
+    if args.congestion:
+        entry("gcell edges over the reserve", len(congested), [congestion_layer],
+              pathlib.Path(args.congestion).name)
     y -= row / 2
     heading("macros")
     for master, (name, _, _) in MACRO_GROUPS.items():
-        entry(name, macro_counts[master], [macro_fills[master], macro_frames], master)
+        if macro_counts[master]:
+            entry(name, macro_counts[master], [macro_fills[master], macro_frames], master)
     y -= row / 2
     heading("pins")
     pin_counts = collections.Counter(group for _, group, _, _ in pins)
