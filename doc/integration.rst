@@ -961,9 +961,10 @@ lists the checksum of each view with the commit and the run that built them.
        its reference pin and the clocks are propagated
      - the hand-off SDC check: only SDC commands, and at SS and FF in each
        mode the worst setup and hold slack of each clock within 1 ps of the
-       repository's constraints, with the same constraints apart from the
-       names of the reference pins, and no fewer setup or hold endpoints
-       timed than in sign-off. Sign-off reads the repository's
+       repository's constraints, plus the spread of the two port-budget
+       reference registers (see below), with the same constraints apart
+       from the names of the reference pins, and no fewer setup or hold
+       endpoints timed than in sign-off. Sign-off reads the repository's
        constraints in both modes at SS, TT and FF, with all ports and
        endpoints constrained and each of the 16 exceptions with its reason
        (r10)
@@ -974,6 +975,57 @@ lists the checksum of each view with the commit and the run that built them.
        kind of macro clock pin apart and all sinks together, by mode, clock
        and corner
      - none
+
+The repository's constraints count each port budget from the mean clock
+arrival of the port registers at each corner, but the hand-off SDC names
+one reference register per budget for all three corners. Where the
+registers that stand at the mean differ between corners, a port's slack
+read through the hand-off SDC differs from the constraints' by up to that
+spread, and the check allows it. The largest difference that used the
+allowance, and the largest spread, are below (the releases from run r17,
+release 4.0 from run w9); the chip sees them as that much more or less
+margin at the ports.
+
+.. list-table:: Hand-off SDC against the repository's constraints, ps
+   :header-rows: 1
+   :widths: 16 42 20 22
+
+   * - Release
+     - Largest difference, where
+     - Spread there
+     - Largest spread
+   * - 1.0
+     - 0.00
+     - 1.20
+     - 1.20
+   * - 1.1
+     - 0.00
+     - 0.71
+     - 0.71
+   * - 2.0
+     - 0.35, ck_host setup at FF, func
+     - 0.35
+     - 1.42
+   * - 2.1
+     - 0.63, ck_host setup at FF, func
+     - 0.66
+     - 1.84
+   * - 2.2
+     - 0.63, ck_host setup at FF, func
+     - 0.66
+     - 1.17
+   * - 3.0
+     - 0.25, ck_host setup at FF, func
+     - 0.25
+     - 1.30
+   * - 3.1
+     - 1.22, ck_host setup at FF, func
+     - 1.22
+     - 1.60
+   * - 4.0
+     - 1.14, ck_host setup at SS, func
+     - 1.14
+     - 1.14
 
 The four SRAM masters are abstract views of the kit with no layout of their
 own, so the GDS holds them as empty cells. The chip must merge the memories'
@@ -1344,3 +1396,87 @@ not the memory is enabled; a compiler memory that already gates its clock
 on its own enable saves less than these figures show, and the chip should
 use its memory vendor's views for its own estimate. The static IR drop on
 the supply mesh is 0.8% at that power.
+
+Release 4.0: wide vector memories
+=================================
+
+Release 4.0, level ``avocet_pims_8000_wide``, is release 3.1 with the input
+vectors on two fakeram7_256x256 in place of four fakeram_256x128. Its
+function in functional mode, ports, registers, reset values, boot order,
+clocks, port budgets and DFI requirements are release 3.1's, and so are its
+die, pins and supply pins: the hand-off LEF equals release 3.1's in size,
+pin names, directions, layers and shapes (``make LEVEL=wide
+dropin-check``), so a chip that integrates release 3.1 keeps its floorplan
+and constraints. ``make LEVEL=wide handoff-level`` writes the same set of
+views into ``build/avocet_pims_8000_wide/handoff``.
+
+Three things change for the chip. The memory list has 20 macros where
+release 3.1 had 22, and the chip's memory test, its simulation models and
+its layout merge take the new vector macro's views. The scan chains are
+those of release 4.0's own netlist: placement restitched them, so the same
+shift-in gives another ``scan_out`` sequence than release 3.1's, and the
+chip's test patterns come from the hand-off netlist. The port arcs of the
+hand-off Liberty follow the new layout's trees and port buffers.
+
+.. list-table:: Memory instances, final layout (DEF orientation FN is MY)
+   :header-rows: 1
+   :widths: 46 22 20 12
+
+   * - Instance
+     - Master
+     - Place (um)
+     - Orientation
+   * - ``u_bcast.u_vec_ram.g_macro[0].u_mem``
+     - fakeram7_256x256
+     - 15.080, 15.120
+     - MY
+   * - ``u_bcast.u_vec_ram.g_macro[1].u_mem``
+     - fakeram7_256x256
+     - 64.710, 15.120
+     - R0
+   * - ``u_seq0.u_uop_ram.u_mem``
+     - fakeram_256x64
+     - 97.960, 43.200
+     - MY
+   * - ``u_seq1.u_uop_ram.u_mem``
+     - fakeram_256x64
+     - 122.680, 43.200
+     - R0
+   * - ``u_collector.g_bank[0].u_psum.g_macro[0..3].u_mem``
+     - fakeregfile_128x64
+     - x 153.870, 178.590; y 28.080, 62.640
+     - MY
+   * - ``u_collector.g_bank[1].u_psum.g_macro[0..3].u_mem``
+     - fakeregfile_128x64
+     - x 170.230, 194.950; y 28.080, 62.640
+     - R0
+   * - ``u_ingress.u_fifo.g_macro[0,2,4,6].u_mem``
+     - fakeregfile_64x64
+     - x 15.080, 39.800, 64.520, 89.240; y 99.360
+     - MY
+   * - ``u_ingress.u_fifo.g_macro[1,3,5,7].u_mem``
+     - fakeregfile_64x64
+     - x 31.440, 56.160, 80.880, 105.600; y 99.360
+     - R0
+
+The partial-sum macros of index 0 and 1 stand at y 28.080 and those of 2
+and 3 at y 62.640, each bank's at the two x places in index order.
+``g_macro[0]`` of the vectors holds segment bits 255 to 0 and ``g_macro[1]``
+bits 511 to 256.
+
+The hand-off Liberty's arcs were compared with release 3.1's at every
+corner (``build/avocet_pims_8000_wide/reports/liberty_arcs.txt``). Every
+port and arc of release 3.1 is there, except that ``scan_out[11]`` is now
+timed from ck_core and ``scan_out[12]`` from ck_host, the other way round
+from release 3.1, because the chains were restitched. The largest
+differences lie at the tables' edges, an input transition of 318 ps or a
+load of 46 fF, far beyond the constraints' drivers and loads: 540 ps of
+output transition at ``scan_out[8]`` and 447 ps at ``host_in_credit`` at
+46 fF, 122 ps of setup at ``host_in_valid`` at 318 ps, and 14.3 fF more
+pin capacitance at ``host_ready``, whose output net also feeds a gate
+inside the block in this layout, as about 300 output nets of both releases
+do (registered outputs that the logic reads back).
+The register trees arrive 9.1 ps (ck_core) and 7.6 ps (ck_host) later than release 3.1's at SS, so
+clock-to-output arcs at the constraints' loads are that much longer and
+setup arcs that much shorter. The port budgets of the constraints are met
+inside the block as before, which the hand-off SDC check times.

@@ -2881,7 +2881,12 @@ because the zones do not overlap. Where both copies of ``high_half`` sit in
 the channel, their 512 outputs would cross the east pin edge on M6 at 127%
 of its read-zone tracks, so the read side is counted by where the placer
 puts the first stage, and the placement of this level is routability-driven,
-so that it spreads cells from gcells that the router would crowd. The tightest planned share is 64% on M6
+so that it spreads cells from gcells that the router would crowd. The
+channel above its read zone lies under a soft blockage, so that only the
+first stage, the write path's cells and local logic stand in the channel:
+in run w1 the micro-op memories' write selects and sequencer cells stood
+beside the east macro's write pins and crossed the whole macro on M6 to
+logic east of the block. The tightest planned share is 64% on M6
 at the pin edges, under release 3.1's, where each 8 um channel turned 512
 nets onto 36.8 um of M6 on both sides. The first global route's congestion
 map is read against this table cut by cut. The alternative, both macros R0
@@ -2912,11 +2917,22 @@ branch, which itself took one delay buffer. The hand-off Liberty's port
 arcs and the chip's timing rest on the register trees' insertion, so it
 stays release 3.1's, and the vector branch is brought back to the 45 ps lead
 by the tree step's own delay buffers, which stand ahead of the gate's clock
-pin, so that the gate's enable keeps its slack. The tree step takes the
-registers' mean arrival at SS from release 3.1's tree step (ck_core 249.6,
-ck_host 252.6 ps, ``REGISTER_ARRIVAL``) in place of the wait for the latest
-branch, because a placement that delays one macro branch by a few
-picoseconds would otherwise add a delay buffer to every register.
+pin, so that the gate's enable keeps its slack. The register trees wait,
+as in release 3.1, until the latest macro branch leads them by the tree
+step's 45 ps less its 8 ps tolerance, and the delay buffers come in steps
+of 11 to 19 ps. A placement that delays one macro branch by a few
+picoseconds therefore adds a step to every register, and neither a target
+for the registers' arrival nor smaller steps held release 3.1's insertion
+better (runs w2 and w3). The difference that the final layout keeps is
+recorded, and the hand-off Liberty's arcs are listed against release
+3.1's.
+
+Spare flops hang on the nearest leaf of their clock once the trees stand,
+as in release 3.1. Release 4.0's ungated ck_host flops all stand at the
+west edge, so a spare farther than 40 um from every leaf of its clock gets
+a branch of its own from the root mux: a root buffer beside the mux, a
+buffer about every 80 um, a tap at the spares' centre and delay buffers to
+the registers' mean arrival (``SPARE_BRANCH_REACH``).
 
 .. list-table::
    :header-rows: 1
