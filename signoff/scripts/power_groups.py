@@ -315,7 +315,8 @@ def main():
                       f"{values['signal pins']:.3f}"])
         for key in ("access", "leakage", "signal pins"):
             sums[key] += values[key]
-    table.append(["all", "22", f"{sums['access']:.2f}", f"{sums['leakage']:.3f}", f"{sums['signal pins']:.3f}"])
+    count = sum(int(groups[group]["count"]) for group in ["input vectors", "micro-ops", "partial sums", "host ingress"])
+    table.append(["all", str(count), f"{sums['access']:.2f}", f"{sums['leakage']:.3f}", f"{sums['signal pins']:.3f}"])
     print(rst_table(["group", "macros", "access (macro_mw)", "leakage", "signal pins"], table))
     print()
 
