@@ -25,7 +25,7 @@ set rotated_def $results/4_place_rotated.def
 set fd [open $good_def]
 set text [read $fd]
 close $fd
-set pattern {(\n\s*- \S+ fakeram_256x128 \+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \) )(N|FN)( ;)}
+set pattern {(\n\s*- \S+ (?:fakeram_256x128|fakeram7_256x256) \+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \) )(N|FN)( ;)}
 if {![regexp $pattern $text -> head orient tail]} {
   puts "FAIL  no input-vector macro found in $good_def"
   exit 1
