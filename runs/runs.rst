@@ -456,3 +456,103 @@ area. Records of the runs that decided something stand beside this table.
      - 6,989
      - SIGNOFF PASS on all seven levels from one uninterrupted make signoff
        (161 min), PASS with --release (31 checks); every GDS bit-exact
+   * - w0 release 4.0, first placement
+     - 04c8b64
+     - placement, stopped
+     - n/a
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - spare planner: six channel modules leave rows 15.2 um from a module, over the 14 um reach
+   * - w1 release 4.0, first layout
+     - 04c8b64, eight channel modules
+     - detailed routing
+     - +75.2 (flow)
+     - 0
+     - +9.8 (FF, flow)
+     - 10 edges, one track each, before detailed routing, 0 after
+     - 0 (router)
+     - 6,966
+     - 5 edges at the east vector pin edge from micro-op and sequencer cells in the channel; registers 8 to 13 ps later than release 3.1
+   * - w2 routability-driven placement, register arrival target
+     - 71c696d
+     - detailed routing
+     - +66.0 (flow)
+     - 0
+     - +10.0 (FF, flow)
+     - 5 edges
+     - 0 (router)
+     - 6,959
+     - ck_host's tree overshot by 11 ps; ck_host spares far from a leaf
+   * - w3 channel blockage, finer delay buffers
+     - 71c696d with both (not committed)
+     - detailed routing
+     - +75.5 (flow)
+     - 0
+     - +9.0 (FF, flow)
+     - 10 edges, none at the vector pin edge
+     - 0 (router)
+     - n/a
+     - ingress branch 34 ps ahead; shift 348.4 ps at the spares; finer buffers dropped
+   * - x4, x4b trials on a copy
+     - 0244d7c variants (not committed)
+     - detailed routing
+     - +105.4, +11.9 (flow)
+     - 0
+     - +8.6, +10.7 (FF, flow)
+     - 6 (east half blocked), 9 (no blockage)
+     - 0 (router)
+     - n/a
+     - the full blockage kept; x1 (partial blockage) failed the placement check
+   * - w4 blockage, release 3.1's tree step
+     - 0244d7c
+     - detailed routing
+     - +60.9 (flow)
+     - 0
+     - +8.9 (FF, flow)
+     - 8 edges
+     - 0 (router)
+     - n/a
+     - shift 356.3 ps at ck_host spares 178 um from their leaf
+   * - w5 spares on the nearest tree net
+     - 0244d7c with the fallback (not committed)
+     - GDS
+     - +68.6 (flow)
+     - 0
+     - +11.3 (FF, flow)
+     - 4 edges
+     - 0 (router)
+     - 7,022
+     - skew 187.5 ps at spares beside the root; dropped
+   * - w6, w8 spares on leaves
+     - 0244d7c
+     - GDS, hand-off, whole sign-off (w8)
+     - +69.1
+     - 0
+     - +10.9 (FF)
+     - 8 edges
+     - 0
+     - 7,000
+     - sign-off FAIL: clock slew 118.7 ps at TT at ten ck_host spares, skew 84.1 ps; chain end crossing unlisted
+   * - w7 spares in the trees
+     - 0244d7c with the join (not committed)
+     - GDS
+     - +97.4 (flow)
+     - 0
+     - +11.1 (FF, flow)
+     - 15 edges
+     - 0 (router)
+     - 6,980
+     - trees grew 18 to 32 ps to reach the spares; dropped
+   * - w9 spare branch
+     - 261efaa
+     - GDS, hand-off, whole sign-off, own checks
+     - +73.8
+     - 0
+     - +11.0 (FF)
+     - 15 edges, one track each, all with free tracks, 0 after
+     - 0
+     - 6,982
+     - SIGNOFF PASS (30), own checks and their faults pass, power 50.24 mW; layout frozen as release 4.0
