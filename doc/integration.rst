@@ -1480,3 +1480,14 @@ The register trees arrive 9.1 ps (ck_core) and 7.6 ps (ck_host) later than relea
 clock-to-output arcs at the constraints' loads are that much longer and
 setup arcs that much shorter. The port budgets of the constraints are met
 inside the block as before, which the hand-off SDC check times.
+
+Power at TT on the workload is 50.2 mW, against release 3.1's 51.2 mW: the
+two vector clock pins take 0.72 mW where four took 1.44 mW, and the two
+fewer macros leak 0.26 mW less. The static IR drop on the supply mesh is
+0.76%. The figures rest on the macros' typical-only views, as release
+3.1's do. The spare cell list (``spare_cells.txt``) has the same regions
+as release 3.1's, with eight modules in the vector channel, and ten of the
+ck_host spare flops, which stand 52 to 178 um from the nearest ungated
+ck_host leaf, hang on a clock branch of their own from the root mux, delayed
+to the registers' mean arrival; a change that takes one of them times it
+on that branch.
