@@ -106,3 +106,15 @@ meets the vector macros' tops (5, y 96.9 to 99.2 um), at the west vector
 macro's pin edge in its read zone (1) and at the south edge (1). None is at
 the east vector pin edge in the write zone. The register trees' mean arrival stays 8 to 9 ps over release 3.1's,
 which the Liberty arc comparison lists.
+
+``make LEVEL=wide memory-branches`` on run w9's databases gives every gate's
+enable slack at SS after the tree step at 119.7 ps or more (the vector
+gate's, 281.6 ps with ideal clocks at placement), every gate an ICGx8DC
+SLVT with its delay buffers ahead of its clock pin (W5), and the vector
+branch's two pins 39.8 ps ahead of the register mean::
+
+    head                                                 cell                 clock   pins enable_ss     in_ss    out_ss   pins_ss  ahead_ss  slew_max
+    u_bcast.u_vec_ram.u_gate.u_icg                       ICGx8DC_ASAP7_75t_SL ck_core    2     119.7     163.4     180.8     208.2      39.8      21.3
+    u_collector.g_bank\[1\].u_psum.u_read_gate.u_icg     ICGx8DC_ASAP7_75t_SL ck_core    4     146.6     129.4     151.2     188.4      59.6      21.2
+    u_ingress.u_fifo.u_write_gate.u_icg                  ICGx8DC_ASAP7_75t_SL ck_host    8    1442.1     130.1     158.3     198.2      46.3      22.8
+    u_seq0.u_uop_ram.u_gate.u_icg                        ICGx8DC_ASAP7_75t_SL ck_core    1     222.9     173.9     187.7     213.4      34.6      21.0
