@@ -545,7 +545,10 @@ signoff-space:
 # Two streams run side by side: releases 1.0 to 2.2, each built on the one
 # before, and the compact outline's releases 3.0 to 4.0, which take only
 # release 2.2's sources and netlist. Those, and every patched copy, are made
-# first, so that neither stream writes what the other reads.
+# first, so that neither stream writes what the other reads. Each level runs
+# with -j 1, because some of its rules take files that an earlier recipe
+# writes on the side (release 2.2's spare record), which the streams'
+# job slots would otherwise look for too early (run r18).
 signoff: signoff-space
 	$(MAKE) --no-print-directory signoff-sources
 	$(MAKE) --no-print-directory -j 2 signoff-releases signoff-compact
@@ -559,16 +562,16 @@ signoff-sources:
 	$(MAKE) --no-print-directory LEVEL=wide $(WIDE_SRC)/patched
 
 signoff-releases:
-	$(MAKE) --no-print-directory LEVEL=base signoff-level
-	$(MAKE) --no-print-directory LEVEL=eco1 signoff-level
-	$(MAKE) --no-print-directory LEVEL=8000 signoff-level
-	$(MAKE) --no-print-directory LEVEL=spare signoff-level
-	$(MAKE) --no-print-directory LEVEL=8000eco1 signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=base signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=eco1 signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=8000 signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=spare signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=8000eco1 signoff-level
 
 signoff-compact:
-	$(MAKE) --no-print-directory LEVEL=compact signoff-level
-	$(MAKE) --no-print-directory LEVEL=lowpower signoff-level
-	$(MAKE) --no-print-directory LEVEL=wide signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=compact signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=lowpower signoff-level
+	$(MAKE) --no-print-directory -j 1 LEVEL=wide signoff-level
 
 .PHONY: signoff-sources signoff-releases signoff-compact
 
