@@ -556,3 +556,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,982
      - SIGNOFF PASS (30), own checks and their faults pass, power 50.24 mW; layout frozen as release 4.0
+   * - r18 release 4.0, first release run
+     - ddf8a00
+     - GDS of seven levels, their sign-off and own checks, both trace comparisons, the drop-in check
+     - +73.8 (4.0)
+     - 0
+     - +11.0 (FF, 4.0)
+     - 15 edges (4.0), 0 after
+     - 0
+     - 6,982 (4.0)
+     - stopped at release 2.2's spare list (a side file looked for too early in the streams' job slots); seven SIGNOFF PASS; not the release run
