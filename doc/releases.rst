@@ -5,7 +5,7 @@ Avocet-PIMS releases
 Avocet-PIMS is released as one flat block, ``avocet_pims``, in ASAP7. Each
 release is a level of the Makefile and is named by its commit, since the
 repository carries no tags. Every release stays buildable from the current
-commit, and ``make signoff`` rebuilds and signs off all seven levels.
+commit, and ``make signoff`` rebuilds and signs off all eight levels.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -17,6 +17,13 @@ commit, and ``make signoff`` rebuilds and signs off all seven levels.
      - Commit
      - Run
      - Verdicts
+   * - 4.0, release 3.1 with the input vectors on two 256x256 macros
+     - ``avocet_pims_8000_wide``
+     - ``wide``
+     - 6c750f2
+     - r19
+     - SIGNOFF PASS on all eight levels from one uninterrupted ``make
+       signoff``, and PASS with ``--release`` on the wide level
    * - 3.1, release 3.0 with gated memory clocks
      - ``avocet_pims_8000_lowpower``
      - ``lowpower``
@@ -86,12 +93,230 @@ figures and sign-off measures it. Releases 1.0 to 2.2 keep it, with the same
 pins and macro places. Release 3.0 has its own outline, a core of 202.23 x
 126.36 um in a die of 204.39 x 128.52 um (26,268 um2), against its goal of
 at most 26,300 um2, with the same pin sides and order, and release 3.1 keeps
-release 3.0's outline, pins and macro places.
+release 3.0's outline, pins and macro places. Release 4.0 keeps them too,
+with the two wide vector macros in the vector block's footprint.
 
 Paths through the macros and the power and IR-drop figures rest on the
 macros' typical-only views, timed with a 10% derate, so those figures are
 estimates. The grade's macro access power is the specification's figures
 times 10/9.
+
+
+Release 4.0
+===========
+
+Release 4.0 is commit 6c750f2, level ``avocet_pims_8000_wide`` (``make
+LEVEL=wide``), signed off in run r19. It is release 3.1 with the input
+vectors on two fakeram7_256x256 in place of four fakeram_256x128: the
+wrapper ``pims_vec_ram`` puts segment bits 255 to 0 in one macro and 511 to
+256 in the other, with address, enables and its one memory clock gate
+shared. Function in functional mode, ports, outline, pins, ingress row,
+micro-op and partial-sum places, upper mesh and scan plan are release
+3.1's; the vector block holds the two macros facing each other across a
+16.38 um channel, the west one mirrored. Its sources are release 3.1's
+patched copy with ``eco/avocet_pims_8000_wide.patch``, and the project's
+model ``models/fakeram7_256x256.v`` carries the read-port rule. Limits are
+release 3.1's with the new macro's access power and a power goal of at most
+54 mW. The plan gives the macro, the routing demand, the spares, the trees
+and the expected power in section Wide vector memories (release 4.0), and
+the design review covers it in rows E1 to E7, N1 to N5 and W1 to W8.
+
+Run r19 was ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=r19`` from a
+clean checkout of 6c750f2, with an empty build folder and an empty HOME, at
+the pinned eight threads: one uninterrupted run of all eight levels in
+132 min 53 s, after the free-space check, with releases 1.0 to 2.2 in one
+stream and releases 3.0 to 4.0 in another beside it. Every level passed
+with its own checks: ``SIGNOFF PASS`` for releases 1.0 to 3.1 (30, 31, 30, 30, 31, 30
+and 30 checks) and ``SIGNOFF PASS avocet_pims_8000_wide: 30 passed``, followed by the trace comparisons of
+releases 3.0 and 3.1 and of releases 3.1 and 4.0 (``TRACE COMPARE PASS: 12
+runs, every port the same at every edge``) and the drop-in check. Every GDS
+equals its committed checksum, and the csv rows of releases 1.0 to 3.1
+equal the committed ones; release 4.0's rows are new. ``signoff run
+signoff/avocet_pims_8000_wide.toml --release`` on that build gave
+``SIGNOFF PASS avocet_pims_8000_wide: 31 passed`` in 20 min 25 s (rebuilt 1 of
+1, goals 3 of 3, faults 7 of 7, record 18 of 18). The layout is run w9's, which run r19 rebuilt bit-exact. Run r18, the
+first release run from ddf8a00, passed seven levels and stopped at release
+2.2's spare list, which the streams' shared job slots looked for before its
+ECO recipe had written it; commit 6c750f2 makes each level with ``-j 1``.
+
+.. list-table:: GDS of release 4.0
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Date
+     - Comparison
+     - sha256 of ``avocet_pims.gds``
+   * - 2026-12-26T19:05:14
+     - run w9 and run r19, equal to the committed checksum
+     - ``ded621223db82ca7cd456abd1a02191758574d43cbe391a40cac4a58c3a8b032``
+
+The `floorplan picture <floorplan_8000_wide.png>`__ and the `layout
+picture <layout_8000_wide.png>`__ are drawn by ``make LEVEL=wide
+floorplan-picture`` and ``layout-picture`` from run w9's final layout.
+
+.. list-table:: Targets and results of release 4.0 (run r19, commit 6c750f2), beside release 3.1 (run r17)
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - Target
+     - Specification
+     - 4.0
+     - 3.1
+   * - setup at SS, 5% OCV, func, shift
+     - 1,000 ps period
+     - +73.8, +936.8 ps
+     - +105.6, +937.8 ps
+   * - hold at SS, TT and FF, both modes
+     - met; at FF at least release 3.1's
+     - +28.9, +18.0, +11.0 ps
+     - +19.6, +17.6, +10.6 ps
+   * - hold buffers by cause
+     - under 10% of cell area
+     - 2.97%: macros 0.65, crossings 1.16, scan 1.04, other 0.12
+     - 3.21%: macros 0.66, crossings 1.36, scan 1.03, other 0.16
+   * - skew over every sink, spares and gated macro pins included, SS
+     - 80 ps
+     - 59.6 ck_core, 50.4 ck_host, 3.7 ck_ring, 66.1 ck_scan
+     - 70.3, 52.3, 3.2, 70.3 ps
+   * - insertion delay from the port, SS
+     - 350 ps
+     - 274.0 ck_core, 266.6 ck_host, 281.9 ck_ring, 311.0 ck_scan
+     - 270.4, 258.4, 267.9, 304.7 ps
+   * - clock slew at every tree pin, every corner and mode
+     - 227 ps (the macros' clock pins)
+     - at most 75.3 ps
+     - at most 79.9 ps
+   * - SLVT share
+     - at most 28%
+     - 3.6%
+     - 6.1%
+   * - signal routing
+     - M1 to M7
+     - M2 to M7 wired, 0 router violations, DRC passed
+     - the same
+   * - static IR drop
+     - 3%
+     - 0.76%, estimate
+     - 0.81%, estimate
+   * - act_window_pct
+     - at least 95
+     - 95.80
+     - 95.80
+   * - starting utilization
+     - 65% within half a point
+     - 65.1% (71.1% final)
+     - 65.3% (71.3% final)
+   * - die and pins
+     - release 3.1's, at most 26,300 um2
+     - 26,268.2 um2, the hand-off LEF equal to release 3.1's
+     - 26,268.2 um2
+   * - power at TT on the workload
+     - at most 54 mW, the plan's estimate within 5%
+     - 50.24 mW, estimate (plan 50.4)
+     - 51.18 mW, estimate
+   * - placed cells, macros
+     - about 50,000
+     - 44,379, 20 macros
+     - 44,537, 22 macros
+
+.. list-table:: Power by group at TT on the workload (``make LEVEL=wide power-groups``), mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - 3.1 (run p4)
+     - 4.0 (run w9)
+     - Plan
+   * - macro clock pins
+     - 2.83
+     - 2.10
+     - 2.11
+   * - macro access power, constant
+     - 32.30
+     - 32.30
+     - 32.30
+   * - macro leakage and signal pins
+     - 2.89
+     - 2.63
+     - 2.89
+   * - clock tree
+     - 3.85
+     - 3.82
+     - 3.83
+   * - registers
+     - 8.05
+     - 8.08
+     - 8.05
+   * - logic
+     - 1.16
+     - 1.20
+     - 1.16
+   * - hold buffers and spares
+     - 0.11
+     - 0.11
+     - 0.11
+   * - all
+     - 51.18
+     - 50.24
+     - 50.4
+
+The vector clock pins take 0.72 mW where release 3.1's four took 1.44 mW.
+The two fewer macros leak 0.26 mW less, which the plan left out (W4).
+``make LEVEL=wide power-seed POWER_SEED=2`` reads the workload with seed 2
+on the final netlist and layout at 50.224 mW against 50.222 mW for seed 1
+from the same script and 50.239 mW from sign-off's instance table, and
+every gate's duty within 0.00002 of seed 1's: the seed draws the data and
+the PHY's read latency, not the jobs, so it moves no gate's cycles (N4).
+
+Every register arrives 9.1 ps (ck_core) and 7.6 ps (ck_host) later than in
+release 3.1, at SS: the tree step waits for the latest macro branch in
+steps of one delay buffer, and runs w2 and w3 found no setting that held
+release 3.1's insertion better (E7). Shift insertion is 311.0 ps at a
+vector channel spare, 1 ps over the plan's 310 ps budget and 6.3 ps over
+release 3.1's. The crossings' hold buffers fell from 1.36% to 1.16%.
+
+Closed at release 4.0
+---------------------
+
+- SIGNOFF PASS and ``--release`` PASS from one uninterrupted clean-checkout
+  run of all eight levels, with power 50.24 mW against the 54 mW goal and
+  within 5% of the plan's 50.4 mW, and every target of release 3.1 kept.
+- The hand-off LEF equals release 3.1's in size, pin names, directions,
+  layers and shapes, and the check fails on a pin moved by one track; the
+  Liberty arcs are listed against release 3.1's at every corner.
+- Release 3.1's and release 4.0's RTL give the same ports at every edge of
+  all twelve runs, in functional mode (E2); the new model's read-port rule
+  fails on a model that changes its output at a disabled edge (E3).
+- Hold at FF is 11.0 ps, over release 3.1's 10.6 ps, without a blanket
+  margin.
+- Every vector-block cell lies within 13.1 um of a spare module, against
+  16.6 um in release 3.1, with eight modules in the channel (E5).
+- The scan enable tree is grouped by place and repaired as any other net,
+  with every tree pin's slew within the macros' 227 ps (N2).
+- The hand-off SDC's reference allowance is given with its figure for every
+  release in the integration notes (N5).
+
+Open at release 4.0
+-------------------
+
+Nothing stands in ``signoff/pending``. These weaknesses are known, besides
+those of the releases below:
+
+- The global route leaves 15 gcell edges one track over the router's
+  reserve, all with free tracks, before detailed routing, which ends clean
+  (N1 not met; runs w1 to w9 left 4 to 15). The soft blockage over the
+  channel took every edge off the vector pin edges; the rest lie at the
+  ingress row's pin edges, release 3.1's place, where the ingress read data
+  fan out to the vector pins, the micro-op write selects and the decoder.
+- The register trees arrive 7.6 to 9.1 ps later than release 3.1's, so the
+  port arcs move by as much (E7 not held), and shift insertion is 1 ps over
+  the plan's budget.
+- The drop-in check compares the LEF and lists the Liberty; it does not
+  judge the arcs, whose largest differences lie at the tables' edges.
+- The second workload seed changes no job, so the power and duty still rest
+  on one job mix.
+- Ten ck_host spare flops hang on a branch of their own, not on a leaf that
+  clocks registers.
 
 
 Release 3.1

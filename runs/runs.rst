@@ -566,3 +566,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,982 (4.0)
      - stopped at release 2.2's spare list (a side file looked for too early in the streams' job slots); seven SIGNOFF PASS; not the release run
+   * - r19 release 4.0
+     - 6c750f2
+     - GDS of all eight levels, whole sign-off and own checks of each, both trace comparisons, the drop-in check, --release on the wide level
+     - +73.8
+     - 0
+     - +11.0 (FF)
+     - 15 edges one track over the reserve, all with free tracks, 0 after
+     - 0
+     - 6,982
+     - SIGNOFF PASS on all eight levels from one uninterrupted make signoff (133 min, two streams); every GDS bit-exact; PASS with --release (31 checks)
