@@ -372,6 +372,47 @@ act-window-sustained: $(SOURCE_READY)
 
 .PHONY: act-window-sustained
 
+# CTRL.enable back to 1 (interface specification, Issue rules and Where
+# requests meet): the testbench run enable_resume, which the enable patch adds
+# to a copy of release 4.1's sources, outside the sign-off bench list. It
+# checks W + 7 for a job stopped between tiles and for a job waiting after a
+# ck_core reset, and writes of 1 aimed at the seven cycles up to a stopped
+# tile's PREab. enable-resume-fault gives the sequencers' enable one more flop
+# and passes only when the run fails on the W + 7 check.
+ENABLE_PATCH := eco/$(WIDE_LEVEL)_enable.patch
+ENABLE_SRC = $(BUILD)/enable_resume
+ENABLE_SEED ?= 1
+ENABLE_FAULT ?= 0
+
+enable-resume: $(SOURCE_READY)
+	$(if $(filter wide,$(LEVEL)),,$(error enable-resume runs on release 4.1 only: make LEVEL=wide enable-resume))
+	rm -rf $(ENABLE_SRC)
+	mkdir -p $(ENABLE_SRC)
+	cp -r $(WIDE_SRC)/rtl $(WIDE_SRC)/tb $(ENABLE_SRC)/
+	patch -s -p1 -d $(ENABLE_SRC) < $(ENABLE_PATCH)
+ifeq ($(ENABLE_FAULT),1)
+	sed -i -e '/assign fetch = (state == RUN)/{s/run_enable);$$/run_enable_late);/;s/^/  logic run_enable_late;\n  always_ff @(posedge clk) run_enable_late <= run_enable;\n/}' \
+	  $(ENABLE_SRC)/rtl/pims_seq.sv
+	grep -q 'run_enable_late);' $(ENABLE_SRC)/rtl/pims_seq.sv
+endif
+	$(subst $(WIDE_SRC)/,$(ENABLE_SRC)/,$(BENCH_RUN)) +test=enable_resume +seed=$(ENABLE_SEED) \
+	  +period_ns=$(CORE_PERIOD_NS) > $(ENABLE_SRC)/run.log 2>&1; \
+	status=$$?; \
+	grep '^enable: ' $(ENABLE_SRC)/run.log | grep -v '^enable: aimed write'; \
+	if [ $$status != 0 ] || [ "$$(tail -n 1 $(ENABLE_SRC)/run.log)" != "BENCH PASS" ]; then \
+	  grep -m 4 '^ERROR' $(ENABLE_SRC)/run.log; echo "ENABLE RESUME FAIL (exit $$status, log $(ENABLE_SRC)/run.log)"; exit 1; \
+	fi; \
+	echo "ENABLE RESUME PASS"
+
+enable-resume-fault:
+	mkdir -p $(BUILD)
+	! $(MAKE) --no-print-directory LEVEL=wide enable-resume ENABLE_FAULT=1 ENABLE_SRC=$(BUILD)/enable_resume_fault \
+	  > $(BUILD)/enable_resume_fault.txt 2>&1
+	grep -m 2 'expected W + 7' $(BUILD)/enable_resume_fault.txt
+	echo "ENABLE RESUME FAULT CAUGHT (log $(BUILD)/enable_resume_fault/run.log)"
+
+.PHONY: enable-resume enable-resume-fault
+
 # The benches of every level run beside the layout steps of the levels that
 # the flow places, four jobs each. Release 2.2's ECO stage needs release
 # 2.1's routed database, so only its bench runs here, and its layout is
@@ -389,7 +430,7 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=wide $(WIDE_SRC)/patched
 	$(MAKE) --no-print-directory -j 11 --output-sync=target ci-bench-base ci-bench-eco1 ci-bench-8000 \
 	  ci-bench-8000eco1 ci-bench-lowpower ci-bench-wide ci-layout-base ci-layout-8000-spare ci-layout-compact \
-	  ci-layout-lowpower ci-layout-wide
+	  ci-layout-lowpower ci-layout-wide ci-enable-resume
 
 # Release 3.0's bench, coverage and mutants are release 2.2's, which
 # ci-bench-8000eco1 runs; its own configuration is checked beside its layout.
@@ -399,6 +440,9 @@ ci-design-compact:
 
 ci-bench-%:
 	$(MAKE) --no-print-directory LEVEL=$* bench BENCH_JOBS=4
+
+ci-enable-resume:
+	$(MAKE) --no-print-directory LEVEL=wide enable-resume enable-resume-fault
 
 
 ci-layout-%:
