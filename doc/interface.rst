@@ -766,9 +766,10 @@ A result read stays outstanding until the collector has taken its whole burst.
 
 A command appears no later than the later of the first cycle that its rules
 allow and the second cycle after the previous command of its subchannel. The
-ACTab that opens a tile can come up to 5 cycles after the previous command,
-and the ACTab that opens a job's first tile on the subchannel up to 7 cycles
-after it, where the job was accepted, CTRL.enable was 1 and the job's
+ACTab that opens a tile can come up to the later of cycle W+7 and 5 cycles
+after the previous command, and the ACTab that opens a job's first tile on the
+subchannel up to the later of cycle W+7 and 7 cycles after it, where W is the
+cycle in which CTRL.enable last became 1, and the job was accepted and its
 partial-sum bank had drained job n-2 by the cycle of that previous command.
 
 Vector and pacing slots
@@ -1225,11 +1226,12 @@ Where requests meet
      - Used from the next decision. Running timers keep their load. T_RDEN
        only while no read is outstanding.
    * - CTRL.enable
-     - ring write of 1, jobs waiting after a ck_core reset
-     - The waiting jobs start from the next decision of each sequencer. The
-       first ACTab of a waiting job appears in cycle W+7 when no other rule
-       holds it. A job loaded before the write gives the same results as one
-       loaded after it.
+     - ring write of 1, jobs waiting or stopped
+     - Waiting jobs start, and stopped jobs go on, from the next decision of
+       each sequencer. The first ACTab after the write, of a waiting job or of
+       a job that a write of 0 stopped, appears in cycle W+7 when no other
+       rule holds it. A job loaded before the write gives the same results as
+       one loaded after it.
    * - STATUS
      - ring clear, error event
      - The event wins and the bit stays set.
