@@ -626,3 +626,13 @@ area. Records of the runs that decided something stand beside this table.
      - 0
      - 6,977
      - SIGNOFF PASS on all eight levels from one uninterrupted make signoff (150 min, two streams); every GDS bit-exact; PASS with --release (31 checks)
+   * - i1 CTRL.enable back to 1
+     - 687f29b
+     - RTL simulation at 1,000 ps, release 4.1 (seeds 1 to 8) and a copy of release 3.1's testbench that was not kept (seeds 1, 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - first ACTab in W + 7 for a stopped and for a waiting job; after aimed writes every ACTab in the later of its rules and W + 7, up to 7 cycles after a stopped tile's PREab; the fault with the enable one flop later caught
