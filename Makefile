@@ -383,6 +383,7 @@ ENABLE_PATCH := eco/$(WIDE_LEVEL)_enable.patch
 ENABLE_SRC = $(BUILD)/enable_resume
 ENABLE_SEED ?= 1
 ENABLE_FAULT ?= 0
+ENABLE_PLUSARGS ?=
 
 enable-resume: $(SOURCE_READY)
 	$(if $(filter wide,$(LEVEL)),,$(error enable-resume runs on release 4.1 only: make LEVEL=wide enable-resume))
@@ -396,7 +397,7 @@ ifeq ($(ENABLE_FAULT),1)
 	grep -q 'run_enable_late);' $(ENABLE_SRC)/rtl/pims_seq.sv
 endif
 	$(subst $(WIDE_SRC)/,$(ENABLE_SRC)/,$(BENCH_RUN)) +test=enable_resume +seed=$(ENABLE_SEED) \
-	  +period_ns=$(CORE_PERIOD_NS) > $(ENABLE_SRC)/run.log 2>&1; \
+	  +period_ns=$(CORE_PERIOD_NS) $(ENABLE_PLUSARGS) > $(ENABLE_SRC)/run.log 2>&1; \
 	status=$$?; \
 	grep '^enable: ' $(ENABLE_SRC)/run.log | grep -v '^enable: aimed write'; \
 	if [ $$status != 0 ] || [ "$$(tail -n 1 $(ENABLE_SRC)/run.log)" != "BENCH PASS" ]; then \

@@ -1,6 +1,6 @@
 --- a/tb/pims_tb.sv
 +++ b/tb/pims_tb.sv
-@@ -2512,6 +2512,203 @@
+@@ -2512,6 +2512,207 @@
      wait_idle(20000);
    endtask
  
@@ -74,8 +74,11 @@
 +    int toggles;
 +    int skipped;
 +    int refs_before;
++    int trcd;
 +    toggles = 40;
++    trcd = 4;
 +    void'($value$plusargs("toggles=%d", toggles));
++    void'($value$plusargs("trcd=%d", trcd));
 +
 +    // the issue's input: jobs of G 2, T 20, S 10, B 2, stopped inside job 3
 +    start_run();
@@ -108,8 +111,9 @@
 +
 +    // writes of 1 aimed at the cycles before a stopped tile's PREab: every timing
 +    // register at its least value but tCCD 15, so that a tile of 128 MACab runs
-+    // for about 1,930 cycles and the write of 0 lands inside it
-+    reg_write(REG_T_RCD, 4);
++    // for about 1,930 cycles and the write of 0 lands inside it, and tRCD 4
++    // (+trcd=), since the DRAM model's MACab judge counts from tRCD alone
++    reg_write(REG_T_RCD, trcd);
 +    reg_write(REG_T_RAS, 0);
 +    reg_write(REG_T_RP, 0);
 +    reg_write(REG_T_CCD, 15);
@@ -204,7 +208,7 @@
    // one run may take a second test after the first, each from its own reset
    string then_name;
  
-@@ -2519,6 +2716,7 @@
+@@ -2519,6 +2720,7 @@
      case (name)
        "workload": test_workload();
        "sustained": test_sustained();
