@@ -764,13 +764,13 @@ command that passes its checks appears at the DFI port in the next cycle.
 
 A result read stays outstanding until the collector has taken its whole burst.
 
-A command appears no later than the later of the first cycle that its rules
-allow and the second cycle after the previous command of its subchannel. The
-ACTab that opens a tile can come up to the later of cycle W+7 and 5 cycles
-after the previous command, and the ACTab that opens a job's first tile on the
-subchannel up to the later of cycle W+7 and 7 cycles after it, where W is the
-cycle in which CTRL.enable last became 1, and the job was accepted and its
-partial-sum bank had drained job n-2 by the cycle of that previous command.
+A command appears no later than the first cycle, from the second after the
+previous command of its subchannel, that its rules allow. The ACTab that opens
+a tile can come up to the later of cycle W+7 and 5 cycles after the previous
+command, and the ACTab that opens a job's first tile on the subchannel up to
+the later of cycle W+7 and 7 cycles after it, where W is the cycle in which
+CTRL.enable last became 1, and the job was accepted and its partial-sum bank
+had drained job n-2 by the cycle of that previous command.
 
 Vector and pacing slots
 -----------------------
