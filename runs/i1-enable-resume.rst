@@ -6,10 +6,13 @@ tile appears (Issue rules) and the cycle of the first ACTab after a ring write
 of CTRL.enable = 1 (Where requests meet). This run checks both on release
 4.1's RTL with the testbench run ``enable_resume``, which
 ``eco/avocet_pims_8000_wide_enable.patch`` adds to a copy of release 4.1's
-testbench, outside the sign-off bench list, at commit 687f29b, 1,000 ps::
+testbench, outside the sign-off bench list, at 1,000 ps: first at commit
+687f29b, then with the tRCD of part 3 as a plusarg at d3dd599, which gave
+the same lines::
 
     make LEVEL=wide enable-resume
     make LEVEL=wide enable-resume-fault
+    make LEVEL=wide enable-resume ENABLE_PLUSARGS=+trcd=1
 
 W is the cycle in which the write is applied (interface specification,
 Register access), and P the cycle of the PREab or REFab before the ACTab.
@@ -26,7 +29,7 @@ The run has three parts:
 3. Writes of 1 aimed at ck_ring cycles (10 ck_core cycles each) so that W
    falls 0 to 9 cycles before the predicted PREab of the tile that a write of
    0 stopped, 40 writes. Every timing register is at its least value but
-   tCCD 15, tRCD 4, tWR and tWTR 8 and tRFC 10, so a tile of 128 MACab runs
+   tCCD 15, tRCD 4 (``+trcd=``), tWR and tWTR 8 and tRFC 10, so a tile of 128 MACab runs
    about 1,930 cycles and the next ACTab may follow a PREab in the next
    cycle. Each ACTab must appear in the later of the first cycle that its
    rules allow (P + 1 after a PREab, P + tRFC after a REFab) and W + 7, and
@@ -94,6 +97,30 @@ report W + 8 and the run fails (``enable-resume-fault``, 26 errors).
 The same test, inserted by hand into release 3.1's testbench (whose run
 dispatch differs, so the patch does not apply; the copy was not kept), gave
 the same lines in seeds 1 and 2.
+
+The 2-cycle bound and the vector slot
+-------------------------------------
+
+With ``ENABLE_PLUSARGS=+trcd=1`` (tRCD 1 in part 3) the run fails. The
+DRAM model's MACab judge, which expects each MACab in the first cycle that
+tRCD and tCCD allow, reports the first MACab of a job's first tile after an
+idle gap on both subchannels, and the aimed writes then miss P - W = 0 to 4
+(the tile's length moves against the prediction)::
+
+    ERROR cycle 40676 dfi0: MACab at cycle 40675, 1 cycles after its rules allowed it, expected 0
+    ERROR cycle 40677 dfi1: MACab at cycle 40676, 2 cycles after its rules allowed it, expected 0
+
+A copy of the model that also printed the ACTab's cycle (not kept) showed
+that ACTab in cycle 40673 on both subchannels: subchannel 0's MACab came in
+the second cycle after it, and subchannel 1's in the third, the first cycle
+of its vector slot from there. The specification's sentence read "no later
+than the later of the first cycle that its rules allow and the second cycle
+after the previous command", which gives 40675 for subchannel 1, a cycle
+that its slot does not allow. It now reads "no later than the first cycle,
+from the second after the previous command of its subchannel, that its rules
+allow", which is never earlier than the old bound and holds here. The
+judge's report at tRCD 1 is a limit of the judge, which counts from tRCD and
+tCCD alone; the sign-off runs do not meet it.
 
 Not run
 -------
