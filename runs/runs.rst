@@ -627,7 +627,7 @@ area. Records of the runs that decided something stand beside this table.
      - 6,977
      - SIGNOFF PASS on all eight levels from one uninterrupted make signoff (150 min, two streams); every GDS bit-exact; PASS with --release (31 checks)
    * - i1 CTRL.enable back to 1
-     - 687f29b
+     - 687f29b, and d3dd599 with the tRCD 1 variant
      - RTL simulation at 1,000 ps, release 4.1 (seeds 1 to 8) and a copy of release 3.1's testbench that was not kept (seeds 1, 2)
      - n/a
      - n/a
