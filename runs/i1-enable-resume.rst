@@ -29,9 +29,9 @@ The run has three parts:
 3. Writes of 1 aimed at ck_ring cycles (10 ck_core cycles each) so that W
    falls 0 to 9 cycles before the predicted PREab of the tile that a write of
    0 stopped, 40 writes. Every timing register is at its least value but
-   tCCD 15, tRCD 4 (``+trcd=``), tWR and tWTR 8 and tRFC 10, so a tile of 128 MACab runs
-   about 1,930 cycles and the next ACTab may follow a PREab in the next
-   cycle. Each ACTab must appear in the later of the first cycle that its
+   tCCD 15, tRCD 4 (``+trcd=``), tWR and tWTR 8 and tRFC 10, so a tile of
+   128 MACab runs about 1,930 cycles and the next ACTab may follow a PREab
+   in the next cycle. Each ACTab must appear in the later of the first cycle that its
    rules allow (P + 1 after a PREab, P + tRFC after a REFab) and W + 7, and
    each of P - W = 0 to 6 must occur at least once after a PREab.
 
